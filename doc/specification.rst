@@ -445,6 +445,37 @@ Setup uncertainty is 3% of each period, hold uncertainty 50 ps, and
 on-chip variation is a 5% derate on cells and nets, early and late, at the slow
 corner (1.08 V, 125 C) and the fast corner.
 
+Corners
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells and SRAMs
+     - interconnect
+     - used for
+   * - slow
+     - 1.08 V, 125 C
+     - maximum RC
+     - setup, power, drop
+   * - typical
+     - 1.20 V, 25 C
+     - nominal RC
+     - timing views only
+   * - fast
+     - 1.32 V, -40 C (SRAMs -55 C)
+     - minimum RC
+     - hold
+
+The RC corners are made as the sign-off makes its own. The routed layout is
+extracted once with the kit's rules for the router's extractor, which gives
+nominal RC. Maximum RC scales every capacitance, to ground and coupling, by
+1.12 and minimum RC by 0.88, with resistance unchanged, and each corner's SPEF
+carries its factor as its capacitance unit. Every timing view, SPEF and flat
+timing run of a corner is made from that corner's RC, in a session that loads
+that corner alone.
+
 Port budgets
 ~~~~~~~~~~~~
 

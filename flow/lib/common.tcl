@@ -160,6 +160,28 @@ proc rim_report_placement {stage} {
     rim_figure ${stage}_utilization_pct [format %.2f [expr {100.0 * $inside / $core_area}]]
 }
 
+# RC CORNERS
+# Setup at the slow corner is timed with maximum RC and hold at the fast one
+# with minimum RC. The sign-off makes them from the nominal extraction by
+# scaling every capacitance by 1.12 and 0.88, with resistance unchanged, so the
+# flow does the same through the SPEF's capacitance unit.
+set rim_rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc rim_write_spef {corner path} {
+    set scale [dict get $::rim_rc_scale $corner]
+    write_spef $path.nominal
+    set source [open $path.nominal]
+    set text [read $source]
+    close $source
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+        error "rim_write_spef: $path.nominal has no single '*C_UNIT 1 PF' line"
+    }
+    set target [open $path w]
+    puts -nonewline $target $text
+    close $target
+    file delete $path.nominal
+}
+
 # MULTI-CORNER SESSIONS
 # Repair after the tree sees the slow corner for setup and the fast one for hold.
 proc rim_corner_libs {corner} {

@@ -14,7 +14,7 @@ if {$stage eq "placed"} {
 } else {
     set ::clock_tree_built 1
     extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-    write_spef [file join $rim_out rim_channel_$rim_corner.spef]
+    rim_write_spef $rim_corner [file join $rim_out rim_channel_$rim_corner.spef]
 }
 
 # The views are timed without the port drivers of the channel's own SDC, so that

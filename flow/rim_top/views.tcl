@@ -17,7 +17,7 @@ read_db [file join $rim_out final.odb]
 # PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef [file join $rim_out rim_top_$corner.spef]
-write_spef $spef
+rim_write_spef $corner $spef
 read_spef $spef
 
 # TIMING BY MODE
