@@ -33,16 +33,17 @@ all: place-channel place-top
 
 # CONTINUOUS INTEGRATION
 # The README's test command: the model's own tests, the sign-off command's
-# function checks at both levels, the channel flow through placement with its
-# checks, equivalence of that flow's netlist, and the early sign-off runs.
+# function checks at both levels (coverage too, now that the RTL is frozen),
+# the channel flow through placement with its checks, equivalence of that
+# flow's netlist, and the early sign-off runs.
 ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy
 
 ci-model:
 	$(PYTHON) -m pytest -q model
 
 ci-function:
-	signoff run signoff/rim_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
-	signoff run signoff/rim_channel.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_channel
+	signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/rim_channel.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_channel
 
 ci-early: early-channel early-top
 	signoff run signoff/rim_channel.toml --early $(CHANNEL)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early_channel
