@@ -84,6 +84,21 @@ proc rim_macro_count {} {
     return $count
 }
 
+# ANTENNA DIODES
+# Places a diode on a net at a point, for the legalizer to move into a row.
+proc rim_place_diode {net x y name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::rim_antenna_cell]
+    set diode [odb::dbInst_create $block $master $name]
+    if {$diode eq "NULL"} {
+        error "rim_place_diode: cannot create $name"
+    }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    return $diode
+}
+
 # GEOMETRY
 proc rim_dbu {microns} {
     return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]

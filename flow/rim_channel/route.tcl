@@ -7,6 +7,28 @@ if {$::env(ROUTE_STEP) eq "global"} {
     rim_read_optimization_mode
     set_routing_layers -signal $rim_min_layer-$rim_max_layer -clock $rim_min_layer-$rim_max_layer
 
+    # PORT DIODES
+    # The top's wires join each input pin from Metal3 or above, while the stub
+    # below the pin joins only the gates inside. The kit's deck credits the
+    # top's diodes there, so every input gets a diode of its own beside its
+    # first gate, which the stub joins on the lowest layers.
+    set block [ord::get_db_block]
+    set diodes 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        set sinks [$net getITerms]
+        if {[llength $sinks] == 0} {
+            error "input [$bterm getName] joins no cell"
+        }
+        set location [[[lindex $sinks 0] getInst] getLocation]
+        rim_place_diode $net [lindex $location 0] [lindex $location 1] port_diode_$diodes
+        incr diodes
+    }
+    detailed_placement
+    global_connect
+    rim_figure port_diodes $diodes
+
     # GLOBAL ROUTE
     # Metal2 is kept sparse because crowding it slows the detailed router most.
     foreach {layer adjustment} $rim_layer_adjustments {
