@@ -133,6 +133,36 @@ proc rim_macro_area {} {
     return $area
 }
 
+# Splits a rectilinear outline into rectangles, one band between each two
+# corner heights, in database units.
+proc rim_outline_rects {polygon} {
+    set points [$polygon getPoints]
+    set heights [lsort -integer -unique [lmap point $points { lindex $point 1 }]]
+    set rects {}
+    for {set index 1} {$index < [llength $heights]} {incr index} {
+        set low [lindex $heights [expr {$index - 1}]]
+        set high [lindex $heights $index]
+        set middle [expr {($low + $high) / 2.0}]
+        set crossings {}
+        foreach start $points end [concat [lrange $points 1 end] [list [lindex $points 0]]] {
+            lassign $start x0 y0
+            lassign $end x1 y1
+            if {$x0 == $x1 && $middle > min($y0, $y1) && $middle < max($y0, $y1)} {
+                lappend crossings $x0
+            }
+        }
+        foreach {left right} [lsort -integer $crossings] {
+            lappend rects [list $left $low $right $high]
+        }
+    }
+    return $rects
+}
+
+proc rim_lef_number {dbu} {
+    regsub {\.?0+$} [format %.3f [rim_microns $dbu]] {} text
+    return $text
+}
+
 # REPORTS
 proc rim_figure {name value} {
     set line [format "%-28s %s" $name $value]
