@@ -417,15 +417,15 @@ test-check-clock-hierarchy:
 	@echo "the clock check rejects the delayed copy as expected"
 
 # SIGN-OFF
-# Every level from synthesis to GDS, the sign-off command on each (the channel
-# first, into the folder that the top's levels check reads), then our own
-# checks. Every step runs even when an earlier one fails, and the target fails
+# Every level from synthesis to GDS and its hand-off views, the sign-off
+# command on each (the channel first, into the folder that the top's levels
+# check reads), then our own checks. Every step runs even when an earlier one fails, and the target fails
 # if any did.
 signoff:
 	status=0; \
 	$(MAKE) gds-channel views-channel picture-channel || status=1; \
 	signoff run signoff/rim_channel.toml -j $(THREADS) || status=1; \
-	$(MAKE) gds-top views-top flat-timing || status=1; \
+	$(MAKE) gds-top views-top flat-timing handoff || status=1; \
 	signoff run signoff/rim_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
@@ -436,3 +436,4 @@ signoff:
 # Clock tree, routing, GDS and hand-off views of each level.
 -include flow/rim_channel/rules.mk
 -include flow/rim_top/rules.mk
+-include flow/handoff.mk
