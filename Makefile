@@ -36,7 +36,8 @@ all: place-channel place-top
 # function checks at both levels (coverage too, now that the RTL is frozen),
 # the channel flow through placement with its checks, equivalence of that
 # flow's netlist, and the early sign-off runs.
-ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy
+ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy \
+    test-antenna-strict
 
 ci-model:
 	$(PYTHON) -m pytest -q model

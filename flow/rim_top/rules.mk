@@ -131,3 +131,58 @@ $(TOP)/flat_timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_SDC)
 flat-timing: $(TOP)/flat_timing.txt
 
 .PHONY: flat-timing
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck credits a diode that only a higher metal joins, so a
+# top net on Metal3 that ends on a channel input passes it while the channel's
+# own stub below joins the input gate alone. A copy of the kit's deck, made at
+# run time in the build folder, counts a diode on a layer only once that layer
+# joins it, and is run on the merged GDS (ANTENNA_GDS) of the top. The copy
+# also logs the worst cumulative ratio over all gates at each metal layer.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(TOP)/final.gds
+ANTENNA_OUT ?= $(TOP)/antenna_strict
+
+define strict_antenna_deck
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	    -e '/^ *ant_b.output("Ant.b_/r flow/rim_top/antenna_ratio.rb' $(ANTENNA_DECKS)/antenna.drc > $(1)
+	@test $$(grep -c '"d" => diode' $(1)) -eq 1 \
+	  && test $$(grep -c 'WORST RATIO' $(1)) -eq 1 \
+	  && test $$(grep -c 'area(d) > 0.16 ? 0 : area' $(1)) -eq 1 \
+	  && ! grep -q 'area(d) > 0.16 ? 1 : 0' $(1) \
+	  && test $$(grep -c "script_dir = '$(ANTENNA_DECKS)'" $(1)) -eq 1 \
+	  || { echo "the kit's antenna deck no longer takes the strict edits"; exit 1; }
+endef
+
+run_antenna_deck = klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=rim_top -rd report=$(abspath $(3)).lyrdb \
+    -rd log=$(abspath $(3)).deck.log -rd threads=$(THREADS) > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
+
+antenna-strict-top:
+	@mkdir -p $(ANTENNA_OUT)
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/summary.txt
+	$(call strict_antenna_deck,$(ANTENNA_OUT)/strict.drc)
+	$(call run_antenna_deck,$(ANTENNA_OUT)/strict.drc,$(ANTENNA_GDS),$(ANTENNA_OUT)/antenna)
+	$(PYTHON) scripts/antenna_summary.py $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/antenna.deck.log > $(ANTENNA_OUT)/summary.txt; \
+	  status=$$?; cat $(ANTENNA_OUT)/summary.txt; exit $$status
+
+# A gate on a long Metal2 wire whose diode joins it on Metal4 alone must pass
+# the kit's deck and fail the strict copy on Metal2.
+ANTENNA_CASE := $(BUILD)/antenna_case
+
+test-antenna-strict:
+	@mkdir -p $(ANTENNA_CASE)
+	$(PYTHON) scripts/antenna_fixture.py --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --lef $(CELL_LEF) \
+	  --out $(ANTENNA_CASE)/fixture.gds
+	$(call strict_antenna_deck,$(ANTENNA_CASE)/strict.drc)
+	$(call run_antenna_deck,$(ANTENNA_DECKS)/antenna.drc,$(ANTENNA_CASE)/fixture.gds,$(ANTENNA_CASE)/kit)
+	$(call run_antenna_deck,$(ANTENNA_CASE)/strict.drc,$(ANTENNA_CASE)/fixture.gds,$(ANTENNA_CASE)/strict)
+	@$(PYTHON) scripts/antenna_summary.py $(ANTENNA_CASE)/kit.lyrdb > $(ANTENNA_CASE)/kit.txt \
+	  || { echo "the kit's deck flags the fixture"; cat $(ANTENNA_CASE)/kit.txt; exit 1; }
+	@if $(PYTHON) scripts/antenna_summary.py $(ANTENNA_CASE)/strict.lyrdb --log $(ANTENNA_CASE)/strict.deck.log > $(ANTENNA_CASE)/strict.txt; then \
+	  echo "the strict antenna check passed a gate whose diode joins only on Metal4"; exit 1; fi
+	@grep -q '^ANTENNA Ant.b_Metal2 ' $(ANTENNA_CASE)/strict.txt \
+	  || { echo "the strict antenna check missed the Metal2 fault"; cat $(ANTENNA_CASE)/strict.txt; exit 1; }
+	@echo "the kit's deck passes the fixture and the strict copy rejects it on Metal2, as expected"
+
+.PHONY: antenna-strict-top test-antenna-strict
