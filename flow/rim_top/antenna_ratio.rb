@@ -1,12 +1,14 @@
-  worst_ratio = 0.0
-  worst_x = 0.0
-  worst_y = 0.0
-  ar_all_layers.data.each do |gate|
-    value = gate.properties[ratio].to_f
-    if value > worst_ratio
-      worst_ratio = value
-      worst_x = gate.bbox.center.x * dbu
-      worst_y = gate.bbox.center.y * dbu
+worst_ratios = {}
+ar_all_layers.data.each do |gate|
+  steps.each do |step|
+    value = gate.properties[step[:ratio]].to_f
+    known = worst_ratios[step[:met_name]]
+    if known.nil? || value > known[0]
+      worst_ratios[step[:met_name]] = [value, gate.bbox.center.x * dbu, gate.bbox.center.y * dbu]
     end
   end
-  logger.info("WORST RATIO #{met_name} #{worst_ratio.round(1)} at #{worst_x.round(2)} #{worst_y.round(2)} um")
+end
+steps.each do |step|
+  ratio, x, y = worst_ratios[step[:met_name]] || [0.0, 0.0, 0.0]
+  logger.info("WORST RATIO #{step[:met_name]} #{ratio.round(1)} at #{x.round(2)} #{y.round(2)} um")
+end

@@ -146,7 +146,7 @@ ANTENNA_OUT ?= $(TOP)/antenna_strict
 define strict_antenna_deck
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
-	    -e '/^ *ant_b.output("Ant.b_/r flow/rim_top/antenna_ratio.rb' $(ANTENNA_DECKS)/antenna.drc > $(1)
+	    -e '/^ant_d_ratio = /r flow/rim_top/antenna_ratio.rb' $(ANTENNA_DECKS)/antenna.drc > $(1)
 	@test $$(grep -c '"d" => diode' $(1)) -eq 1 \
 	  && test $$(grep -c 'WORST RATIO' $(1)) -eq 1 \
 	  && test $$(grep -c 'area(d) > 0.16 ? 0 : area' $(1)) -eq 1 \
@@ -155,7 +155,7 @@ define strict_antenna_deck
 	  || { echo "the kit's antenna deck no longer takes the strict edits"; exit 1; }
 endef
 
-run_antenna_deck = klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=rim_top -rd report=$(abspath $(3)).lyrdb \
+run_antenna_deck = rm -f $(3).deck.log && klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=rim_top -rd report=$(abspath $(3)).lyrdb \
     -rd log=$(abspath $(3)).deck.log -rd threads=$(THREADS) > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
 
 antenna-strict-top:
