@@ -428,7 +428,8 @@ the channels is discarded, the output keeps only the word that it offers at that
 moment (it stays offered until taken), and the chirp that was leaving ends
 without ``out_last``. ADC words are taken from the FIFO and discarded while the
 pass runs. ``BIST_BUSY`` is high throughout. The chirps that a BIST start
-discards set neither ``CHIRP_CUT`` nor ``OVERRUN``. At the end, ``BIST_DONE`` is set,
+discards set neither ``CHIRP_CUT`` nor ``OVERRUN``, also when the same ``CTRL``
+write lowers ``RUN``. At the end, ``BIST_DONE`` is set,
 ``BIST_FAIL0`` and ``BIST_FAIL1`` hold the pass's result (cleared at each start),
 and words are discarded until the next ``adc_first``. A pass takes 5,150 core
 cycles or fewer.

@@ -19,6 +19,7 @@ DENSE_ERROR = 8                # correlation error that the dense chirps must ex
 DENSE_WINDOWS = 4              # exposing windows wanted per channel, slope, phase and sign
 SHORT_STALL_CHIRPS = 30        # chirps of 64 to 68 samples at the end of the stalls run
 BIST_DRAIN_DELAY = 4           # slots from a chirp's last word to the BIST write that meets its drain
+BIST_RUN_CHIRPS = 15           # 256-sample chirps from the BIST write that lowers RUN, past the pass
 
 
 class CaseError(Exception):
@@ -394,6 +395,15 @@ def run_bist():
     case.write(last + BIST_DRAIN_DELAY, model.CTRL, 0x0003)
     for _ in range(12):
         case.chirp(low_chirp(rng, 256))
+
+    # and once more 100 words into a chirp with RUN lowered by the same write,
+    # raised again well after the pass has ended
+    for index in range(BIST_RUN_CHIRPS):
+        start = case.chirp(low_chirp(rng, 256))
+        if index == 0:
+            case.write(start + 100, model.CTRL, 0x0002)
+        if index == BIST_RUN_CHIRPS - 4:
+            case.write(start + 100, model.CTRL, 0x0001)
     return case
 
 
