@@ -52,8 +52,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
 
+# Power is taken over the workload's steady state, from the first output word
+# of its first chirp to that of the last chirp whose readout starts while input
+# still arrives, where every line buffer and forward store is busy.
 [power]
 workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# The peak has every line buffer and forward store busy on every sample: two
+# writes and two reads of a line buffer and one of each of a forward store per
+# 20 ns, 2.141 mW a line buffer and 3.054 mW a store from the slow Liberty
+# energies. The timer counts less (0.629 and 2.560 mW in the workload's steady
+# state), because it takes MEN, WEN and REN as independent and the workload
+# writes back only its marked samples, so each macro gets the rest.
+[power.macro_mw]
+RM_IHPSG13_2P_512x32_c2_bm_bist = 1.512
+RM_IHPSG13_1P_512x64_c2_bm_bist = 0.494
 
 # Both levels are over 10,000 cells, so the kit's extra rules are left out as
 # at a release; the channel's GDS passed them in full in run r05.

@@ -105,8 +105,13 @@ from = ["rst_core_n", "rst_adc_n", "rst_reg_n", "u_reset.u_core_reset.u_sync.sta
 modes = ["bist"]
 reason = "test_mode is low in the memory test, so every reset is released through the functional synchronizers"
 
+# Power is taken over the workload's steady state, from the first output word
+# of its first chirp to that of the last chirp whose readout starts while input
+# still arrives, where every line buffer and forward store is busy.
 [power]
 workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 # Both levels are over 10,000 cells, so the kit's extra rules are left out as
 # at a release; the channel's GDS passed them in full in run r05.
