@@ -170,6 +170,41 @@ def report_worst(check, lef, worst):
                      f"{1000 * current:.4f} mA, {size_text}")
 
 
+# TAPS
+def tap_currents(check, design, net, path, figures):
+    """Current through each of the net's pins: the segments that leave the pin's shape."""
+    taps = [(name, layer, box) for name, pin in design["pins"].items() if pin["net"] == net
+            for layer, box in pin["ports"]]
+    if not taps:
+        check.report(False, "taps", f"{net} has no pin")
+        return
+
+    def tap_at(layer, point):
+        for index, (name, tap_layer, box) in enumerate(taps):
+            if layer == tap_layer and box[0] - 1e-6 <= point[0] <= box[2] + 1e-6 and box[1] - 1e-6 <= point[1] <= box[3] + 1e-6:
+                return index
+        return None
+
+    currents = [0.0] * len(taps)
+    for layer0, start, layer1, end, current in read_currents(path):
+        first = tap_at(layer0, start)
+        second = tap_at(layer1, end)
+        if first == second:
+            continue
+        for index in (first, second):
+            if index is not None:
+                currents[index] += current
+    for (name, layer, box), current in zip(taps, currents):
+        print(f"     tap {net} {layer} x {(box[0] + box[2]) / 2:.2f} y {(box[1] + box[3]) / 2:.2f}: "
+              f"{1000 * current:.3f} mA, {1000 * PEAK_MARGIN * current:.3f} mA at {PEAK_MARGIN} x workload")
+    if figures:
+        expected = figures.get("power_mw", 0.0) / SUPPLY_MV
+        total = sum(currents)
+        check.report(expected > 0 and abs(total - expected) <= 0.02 * expected, "taps",
+                     f"{net} draws {1000 * total:.3f} mA through {len(taps)} pin shapes, "
+                     f"{1000 * expected:.3f} mA from the run's power")
+
+
 # STATIC DROP
 def run_figures(check, run):
     path = os.path.join(run or "", "report.json")
@@ -245,6 +280,7 @@ def main():
             check.report(False, "currents", f"no current file for {net} in {args.run}/ir")
             continue
         check_net(check, files[net], net, net_shapes(design, lef, net), instances, lef, worst)
+        tap_currents(check, design, net, files[net], figures)
     if not supplies:
         check.report(False, "currents", "the DEF has no supply net")
     report_worst(check, lef, worst)

@@ -221,11 +221,12 @@ def read_def(path, nets=False):
             net = re.search(r"\+ NET (\S+)", item)
             ports = []
             for port in re.split(r"\+ PORT", item):
-                layer = re.search(r"\+ LAYER (\w+)[^(]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
                 at = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
-                if layer and at:
+                if not at:
+                    continue
+                x, y = float(at.group(2)) / units, float(at.group(3)) / units
+                for layer in re.finditer(r"\+ LAYER (\w+)[^(]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
                     box = tuple(float(value) / units for value in layer.groups()[1:])
-                    x, y = float(at.group(2)) / units, float(at.group(3)) / units
                     ports.append((layer.group(1), place(box, x, y, at.group(4), 0.0, 0.0)))
             design["pins"][words[1]] = {"net": net.group(1) if net else words[1],
                                         "use": use.group(1) if use else "SIGNAL", "ports": ports}
