@@ -420,15 +420,19 @@ test-check-clock-hierarchy:
 # SIGN-OFF
 # Every level from synthesis to GDS and its hand-off views, the sign-off
 # command on each (the channel first, into the folder that the top's levels
-# check reads), then our own checks. Every step runs even when an earlier one
-# fails, and the target fails if any did. A release passes
+# check reads), then our own checks. The strict antenna check, which runs on
+# one core for about 20 minutes, goes beside the top's sign-off run. Every step
+# runs even when an earlier one fails, and the target fails if any did. A release passes
 # SIGNOFF_FLAGS=--release.
 signoff:
 	status=0; \
 	$(MAKE) gds-channel views-channel picture-channel || status=1; \
 	signoff run signoff/rim_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) gds-top views-top flat-timing handoff || status=1; \
+	$(MAKE) gds-top views-top picture-top flat-timing handoff || status=1; \
+	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna=$$!; \
 	signoff run signoff/rim_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$antenna || status=1; \
+	grep -h '^ANTENNA' $(BUILD)/antenna_strict_top.log || status=1; \
 	$(MAKE) xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \

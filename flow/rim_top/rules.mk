@@ -186,3 +186,13 @@ test-antenna-strict:
 	@echo "the kit's deck passes the fixture and the strict copy rejects it on Metal2, as expected"
 
 .PHONY: antenna-strict-top test-antenna-strict
+
+# TOP PICTURE
+$(TOP)/layout.png: $(TOP)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(CHANNEL)/rim_channel.lef" PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/layout_picture.tcl > $(TOP)/layout_picture.log 2>&1
+	@test -s $@
+
+picture-top: $(TOP)/layout.png
+
+.PHONY: picture-top
