@@ -1,28 +1,32 @@
 name,figure,value
 rim_channel,bench_cycles_per_sample,2
-rim_channel,cell_area_um2,370350
+rim_channel,bench_steady_from_ns,22613.9
+rim_channel,bench_steady_to_ns,63572.1
+rim_channel,cell_area_um2,371569
 rim_channel,core_area_um2,1.70088e+06
 rim_channel,die_area_um2,2.03482e+06
 rim_channel,excepted_endpoints,0
 rim_channel,exceptions,4
-rim_channel,hold_slack_ns,0.041748
+rim_channel,hold_slack_ns,0.068157
 rim_channel,period_ns,8.695
-rim_channel,power_mw,11.9083
-rim_channel,setup_slack_ns,0.191434
+rim_channel,power_mw,24.6853
+rim_channel,setup_slack_ns,0.158762
 rim_channel,synth_cells,17041
 rim_channel,timed_endpoints,24383
-rim_channel,wire_length_um,1.25918e+06
+rim_channel,wire_length_um,1.25986e+06
 rim_top,bench_cycles_per_sample,2
-rim_top,cell_area_um2,229050
+rim_top,bench_steady_from_ns,22613.9
+rim_top,bench_steady_to_ns,63572.1
+rim_top,cell_area_um2,230774
 rim_top,core_area_um2,1.57734e+06
 rim_top,die_area_um2,1.50617e+07
 rim_top,excepted_endpoints,828
 rim_top,exceptions,8
-rim_top,hold_slack_ns,0.098822
+rim_top,hold_slack_ns,0.111877
 rim_top,max_delays_ns,68.695
 rim_top,period_ns,8.695
-rim_top,power_mw,52.9873
-rim_top,setup_slack_ns,1.39339
-rim_top,synth_cells,5248
+rim_top,power_mw,106.256
+rim_top,setup_slack_ns,1.61007
+rim_top,synth_cells,5284
 rim_top,timed_endpoints,20748
-rim_top,wire_length_um,1.09834e+06
+rim_top,wire_length_um,1.08087e+06
