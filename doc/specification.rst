@@ -507,9 +507,96 @@ the functional address and data paths carry no BIST multiplexer.
 Size
 ----
 
-``NUM_SLOPES`` sets the number of detector correlators, from 3 to 5. It is set
-once, after the first synthesis, to bring the placed channel nearest 18,000
-cells. The top's own logic is planned at 10,000 cells.
+``NUM_SLOPES`` sets the number of detector correlators, from 3 to 5. It was
+set once, after the first synthesis, to the value that brings the placed
+channel nearest the 18,000 cells first planned, which is 3 (run r01).
+
+The design needs the cells below at that setting. They were counted by
+scripts/cell_count.py on the layouts of run r08 (the closure layout, placed and
+routed) against each level's synthesized netlist. Synthesis gives 17,041 cells
+for the channel, 2,779 of them flops, and 5,284 for the top's own logic, 2,441
+of them flops. The synthesized logic row counts the synthesized cells that are
+still in the layout. Repair takes out 454 of the channel's (512 once routed)
+and 63 of the top's (172), mostly buffers and inverters. Fill cells, macros and
+partitions are not counted, and the kit has no tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - channel placed
+     - channel routed
+     - top placed
+     - top routed
+   * - synthesized logic
+     - 13,807
+     - 13,749
+     - 2,779
+     - 2,670
+   * - scan flops
+     - 2,779
+     - 2,779
+     - 2,441
+     - 2,441
+   * - tie cells
+     - 897
+     - 897
+     - 1
+     - 1
+   * - port buffers
+     - 0
+     - 107
+     - 172
+     - 172
+   * - timing repair buffers
+     - 3,571
+     - 3,448
+     - 1,334
+     - 2,181
+   * - slew, load and fanout repair buffers
+     - 163
+     - 379
+     - 150
+     - 244
+   * - logic remapped by timing repair
+     - 84
+     - 133
+     - 2
+     - 2
+   * - scan output gates
+     - 0
+     - 0
+     - 21
+     - 21
+   * - clock-tree buffers
+     - 0
+     - 833
+     - 0
+     - 1,258
+   * - hold buffers
+     - 4
+     - 276
+     - 0
+     - 171
+   * - antenna diodes
+     - 0
+     - 67
+     - 0
+     - 6
+   * - total
+     - 21,305
+     - 22,668
+     - 6,900
+     - 9,167
+
+The plan counted 18,000 placed cells of about 22 um2 for the channel. Synthesis
+gives fewer cells than that, but placement adds 4,264 more than it removes,
+mostly repair buffers and the 896 tie cells on the macros' tied inputs. The
+placed channel therefore has 18% more cells than planned, and the routed one
+26% more, in less area (0.354 mm2 placed against 0.396 mm2). The top's own
+logic needs 9,167 cells routed, under the 10,000 planned. Its timing repair
+grew by about 600 buffers once the channel's slow view took maximum RC. The
+locked ceilings are 36,000 cells for the channel and 20,000 for the top.
 
 Floorplan
 ---------
@@ -518,10 +605,14 @@ Partition
 ~~~~~~~~~
 
 The five macros take 0.752 mm2 (three of 685.49 by 219.77 um and two of 784.48
-by 191.34 um). With 18,000 cells at about 22 um2 (0.396 mm2) and a starting
-utilization of 53%, the core is (0.752 + 0.396) / 0.53 = 2.17 mm2, which we
-draw as 1.52 mm by 1.43 mm. The width follows from the bottom row, where
-``FS0`` and ``LB2`` together take 1.47 mm.
+by 191.34 um). At the start of placement the channel holds its 17,041
+synthesized cells, with the flops swapped for scan flops, in 0.315 mm2. A
+starting utilization of 53% then gives a core of (0.752 + 0.315) / 0.53 =
+2.01 mm2, which we draw as 1.52 mm by 1.33 mm (1520.16 by 1326.78 um, 52.89% at
+the start of placement, run r08). The width follows from the bottom row, where
+``FS0`` and ``LB2`` together take 1.47 mm. Placement and repair bring the
+channel to 0.354 mm2 of cells, 54.84% of the core (run r08). The plan's 18,000
+cells of 22 um2 would have drawn the core 0.10 mm taller.
 
 In the partition's own frame, ``LB0`` and ``LB1`` (R0) sit along the top edge
 from the left with their pins facing down, ``FS0`` and ``LB2`` (MX) along the
@@ -535,16 +626,16 @@ Top
 
 The outline is a 3:2 rectangle, long edge horizontal, with its lower-right
 quarter left out for the ADC. Three partitions and two 30 um channels, plus a
-60 um margin at each end, give a width of 3 x 1.52 + 0.06 + 0.12 = 4.74 mm,
-so the height is 3.16 mm. Two partition rows with a 30 um gap and the 60 um tap
-margin take 2.95 mm, which leaves about 0.21 mm as the bottom margin under
-``u_ch3``. The notch is 2.34 mm by 1.60 mm (25% of the rectangle), and carries
-placement and routing blockages on every layer.
+60 um margin at each end, give a width of 3 x 1.525 + 0.06 + 0.12 = 4.75 mm,
+so the height is 3.17 mm. Two partition rows of 1.334 mm with a 30 um gap and
+the 60 um tap margin take 2.76 mm, which leaves 0.41 mm as the bottom margin
+under ``u_ch3``. The notch is 2.21 mm by 1.70 mm (25.0% of the rectangle), and
+carries placement and routing blockages on every layer.
 
 * The upper arm holds ``u_ch0``, ``u_ch1`` and ``u_ch2`` from left to right.
   The short arm holds ``u_ch3`` at its lower end, farthest from the taps.
 * The hub, which holds all of the top's own logic, is the rest of the short
-  arm, about 0.79 mm wide between ``u_ch3`` and the notch's left inner edge.
+  arm, about 0.91 mm wide between ``u_ch3`` and the notch's left inner edge.
   The capture FIFO sits at its corner with the notch, the packer and register
   port near ``u_ch3``.
 * The strip along the notch's top edge, below ``u_ch1`` and ``u_ch2``, is about
