@@ -2,8 +2,9 @@ Power grid as built
 ===================
 
 This note describes the supply grid of ``rim_channel`` and ``rim_top`` as the
-flow draws it (flow/rim_channel/pdn.tcl, flow/rim_top/pdn.tcl) and the results
-at the peak workload. Figures name the run that made them (runs/).
+flow draws it (flow/rim_channel/pdn.tcl, flow/rim_top/pdn.tcl) and its results
+at the peak workload. Every figure comes from the closure run r08 unless
+another run is named (runs/).
 
 Channel
 -------
@@ -25,29 +26,64 @@ Channel
      - the partition's supply pins
 
 The TopMetal1 pattern of each net is mirror-symmetric about the partition's
-vertical centre line, so it looks the same under ``u_ch3`` (R0), ``u_ch0``
-(MX) and ``u_ch1`` and ``u_ch2`` (R180). The core is 3,167 sites wide
-(1520.16 um), which makes the partition plus one 30 um channel exactly 19
-strap pitches, so every copy lands on the top's straps.
+vertical centre line, so it looks the same under every orientation of the
+copies. The partition plus one 30 um channel is exactly 19 strap pitches, so
+every copy lands on the top's straps.
 
 Top
 ---
 
 TopMetal2 carries only power. Its 8.2 um straps run vertically at the same
 81.84 um pitch from the tap edge across both arms, 58 for VDD and 57 for VSS,
-each lying on a partition pin of its net and joined to it by TopVia2 arrays
-along their overlap. The header runs along the top edge inside the 60 um
-margin: VDD on TopMetal2 from 5 to 30 um below the edge, VSS on TopMetal1 from
-26 to 55 um. The VSS header is 29 um wide because TopMetal1 wider than 30 um
-needs slits (rule Slt.c.TM1, r06). Each rail has five 50 um taps on
-TopMetal2 on the top edge, at x = 360, 1080, 1859, 2792 and 4035 um, spaced to
-follow the current: the left column feeds ``u_ch0`` and ``u_ch3`` and carries
-twice the share of the right one. None lies on the notch side. The hub has its
-own followpins, 2.0 um Metal5 straps and TopMetal1 straps under the TopMetal2
-straps. The straps stop 2 um short of the notch.
+each on a partition pin of its net and joined to it by TopVia2 arrays. The
+header runs inside the 60 um top margin: VDD on TopMetal2 5 to 30 um below the
+edge, VSS on TopMetal1 26 to 55 um below it (29 um wide, since wider TopMetal1
+needs slits). Each rail has five 50 um taps on TopMetal2 on the top edge, drawn
+on straps at x = 372.36, 1108.92, 1845.48, 2827.56 and 4055.16 um (VDD) and
+331.44, 1068.00, 1886.40, 2786.64 and 4014.24 um (VSS). The left column feeds
+``u_ch0`` and ``u_ch3``, so two taps lie over it. None lies on the notch side.
+The hub has its own followpins, 2.0 um Metal5 straps and TopMetal1 straps, and
+every strap stops 2 um short of the notch.
 
-Results at the peak workload
-----------------------------
+Peak workload
+-------------
+
+The power check takes the ``workload`` run's steady state, four whole chirp
+periods (40.96 us) in which fill, forward filter, smoother and readout each
+repeat one pattern per chirp (tb/README.rst). At the peak every line buffer
+sees two writes and two reads per 20 ns sample and the forward stores one of
+each. From the slow Liberty access energies that is the count below. The timer
+reads less, for two reasons. Its power for an SRAM access is conditioned on
+``MEN`` with ``WEN`` or ``REN``, and it takes those pins as independent, so it
+counts only part of the accesses. The workload also writes back only its marked
+samples, 14% of those smoothed. We therefore add the difference to each macro
+(``[power.macro_mw]`` in signoff/rim_channel.toml), so power, drop and current
+density are judged at the peak count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - per channel
+     - line buffers (3)
+     - forward stores (2)
+     - channel
+   * - access count at the peak
+     - 6.42 mW
+     - 6.11 mW
+     -
+   * - timer, steady state
+     - 1.89 mW
+     - 5.12 mW
+     - 19.16 mW
+   * - signed off, macros at the count
+     - 6.42 mW
+     - 6.11 mW
+     - 24.69 mW
+
+The top draws 106.26 mW, of which the four channels are 98.74 mW.
+
+Results
+-------
 
 .. list-table::
    :header-rows: 1
@@ -56,47 +92,75 @@ Results at the peak workload
      - at the workload
      - at 1.25 times
      - limit
-     - run
-   * - channel power
-     - 11.91 mW
-     -
-     -
-     - r05
-   * - drop, partition pin to cell
-     - 0.39 mV (0.036%)
-     - 0.48 mV
+   * - drop in the channel, VDD and VSS
+     - 0.32 and 0.39 mV
+     - 0.40 and 0.49 mV
      - 0.4% (4.32 mV) at the workload
-     - r05
-   * - drop, tap to partition pin
-     - 2.36 mV (0.22%)
-     - 2.94 mV
+   * - drop in the top, VDD and VSS
+     - 3.31 and 4.88 mV
+     - 4.14 and 6.10 mV
      - 1.2% (12.96 mV) at the workload
-     - r06
-   * - total drop
-     -
-     - 3.43 mV (0.32%)
+   * - total drop, worst rail (VSS)
+     - 5.27 mV
+     - 6.58 mV (0.61%)
      - 2% (21.6 mV)
-     - r06
-   * - worst current density, wires
+   * - worst wire density, top (Metal1 stub in the hub)
      -
-     - 10.4% of the DC limit (Metal1 pin stub)
+     - 12.7% of the DC limit
      - 70%
-     - r06
-   * - worst current density, vias
+   * - TopMetal2 and TopMetal1, top
      -
-     - 5.1% (TopVia2), counting one cut per connection
+     - 8.7% and 3.7%
      - 70%
-     - r06
+   * - worst via density, top (TopVia2 under a VSS tap)
+     -
+     - 10.5%, one cut per connection
+     - 70%
+   * - worst wire and via density, channel
+     -
+     - 10.5% (Metal1), 6.6% (Via4)
+     - 70%
 
-The DC limits are the technology LEF's ``DCCURRENTDENSITY``, which the kit
-gives without a temperature and which we take as the 125 C figure. The
-current-density figures come from our own check (scripts/check_current_density.py)
-on the sign-off's current files; the check counts each via connection as one
-cut, so its via figures are upper bounds.
+The drop is worst on VSS in ``u_ch3``, at its pins farthest from the taps,
+and the channel's own drop is worst at its clock root. The current through
+each tap at the workload and at 1.25 times is:
 
-At the floorplan, an estimate at a default activity of 0.1 and an SRAM access
-on every port in every cycle gave 93.3 mW per channel and 18.7 mV at
-``u_ch3``, over the top's share (r03). The simulated workload draws an eighth
-of that, so the plan's strap widths were kept. A channel that drew more than
-about 65 mW would need wider TopMetal2 straps or more taps over the left
-column.
+.. list-table::
+   :header-rows: 1
+
+   * - tap x (um)
+     - VDD
+     - tap x (um)
+     - VSS
+   * - 372.36
+     - 20.9 mA (26.1 mA)
+     - 331.44
+     - 20.0 mA (25.0 mA)
+   * - 1108.92
+     - 21.8 mA (27.2 mA)
+     - 1068.00
+     - 22.9 mA (28.7 mA)
+   * - 1845.48
+     - 18.0 mA (22.4 mA)
+     - 1886.40
+     - 15.6 mA (19.4 mA)
+   * - 2827.56
+     - 18.1 mA (22.6 mA)
+     - 2786.64
+     - 19.1 mA (23.9 mA)
+   * - 4055.16
+     - 19.7 mA (24.6 mA)
+     - 4014.24
+     - 20.8 mA (26.0 mA)
+
+Each rail carries 98.4 mA, which is the run's power over 1.08 V. The DC limits
+are the technology LEF's ``DCCURRENTDENSITY``, which the kit gives without a
+temperature and which we take as the 125 C figure. Density, tap currents and
+the scaled drop come from scripts/check_current_density.py on the sign-off's
+current files; it counts each via connection as one cut, so its via figures
+are upper bounds.
+
+The floorplan estimate of r03 (93 mW a channel at a default activity) was over
+the top's share; the peak count is a quarter of it, and the plan's 8.2 um
+straps leave the drop at a third of the limit. A channel above about 65 mW
+would need wider TopMetal2 straps or more taps over the left column.

@@ -1,0 +1,512 @@
+Ayutthaya-RIM integration notes
+===============================
+
+``rim_top`` is the interference canceller of the radar SoC. It takes the four
+ADC lanes on ``clk_adc`` (50 MHz), cleans them in four copies of the hardened
+partition ``rim_channel`` on ``clk_core`` (115 MHz), streams the corrected
+chirps to the range FFT, and is set up through a register port on ``clk_reg``
+(25 MHz). It is one hard block of 4754.88 by 3167.64 um with its lower-right
+quarter left out for the ADC, routed up to TopMetal1, with supply taps on
+TopMetal2.
+
+The function, the ports and the register map are in the specification and the
+interface note (doc/specification.rst, doc/interface.rst). Every figure here
+names the run that made it (runs/). The layout is that of the closure run
+r08, which signed off both levels.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into a folder of its own,
+build/handoff/rim_top/ and build/handoff/rim_channel/. The top's netlist
+instantiates ``rim_channel`` four times, so a netlist-level flow (simulation,
+LVS, flat timing) needs both folders. The top's GDS already contains the four
+channel layouts and their SRAMs. The file names below are those of the top,
+and the channel's folder has the same files named after ``rim_channel``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``final.gds``
+     - the routed layout, with the kit's standard cells and SRAMs merged in and no metal fill
+   * - ``rim_top.lef``
+     - abstract with pins, antenna data and obstructions
+   * - ``rim_top_slow.lib``, ``rim_top_typ.lib``, ``rim_top_fast.lib``
+     - timing model of the ``func`` mode at each corner
+   * - ``final.v``
+     - Verilog of the routed layout, with the fill cells left out
+   * - ``rim_top_slow.spef``, ``rim_top_typ.spef``, ``rim_top_fast.spef``
+     - parasitics of the routed layout at each corner
+   * - ``func.sdc``, ``shift.sdc``, ``bist.sdc``
+     - stand-alone constraints of each mode
+   * - ``MANIFEST.txt``
+     - commit, source and checksum of every file, with its corner, RC corner and mode
+
+Each Liberty view and SPEF is made from its own corner's RC, in a session that
+holds that corner alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells and SRAMs
+     - interconnect
+     - used for
+   * - slow
+     - 1.08 V, 125 C
+     - maximum RC
+     - setup, power, drop
+   * - typical
+     - 1.20 V, 25 C
+     - nominal RC
+     - timing views only
+   * - fast
+     - 1.32 V, -40 C (SRAMs -55 C)
+     - minimum RC
+     - hold
+
+Maximum and minimum RC scale every capacitance of the nominal extraction by
+1.12 and 0.88, as the sign-off makes its own corners.
+
+The project's constraints count the port budgets from the clock's mean arrival
+at the port registers, through a helper of the sign-off tool. The hand-off SDC
+reads no other file and names no path. It writes each budget as a plain delay
+against the clock port, with the clock arrival added for an input and taken
+off for an output. The ``-max`` delays take the slow corner's arrival and the
+``-min`` delays the fast corner's, so setup is timed with these files at the
+slow corner and hold at the fast one. ``make handoff`` reads each of them in a
+fresh session on the hand-off's netlist and SPEF, where it must reproduce the
+project's worst slack within 0.02 ns.
+
+Outline and notch
+-----------------
+
+The die is a 3:2 rectangle, long edge horizontal, with its lower-right corner
+left out for the ADC. The upper arm, along the top edge, holds ``u_ch0`` to
+``u_ch2`` from left to right. The short arm below it, left of the notch, holds
+``u_ch3`` at its left end and the hub, with the top's own logic, between
+``u_ch3`` and the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - as drawn (um)
+     - run
+   * - die
+     - 4754.88 by 3167.64
+     - r08
+   * - notch, lower right
+     - 2210.88 by 1703.30, from x = 2544.00 and up to y = 1703.30 (25.0% of the rectangle)
+     - r08
+   * - partitions
+     - 1524.96 by 1334.34 each, 30 um apart
+     - r08
+   * - hub
+     - 909.12 by 1735.02
+     - r08
+   * - tap margin along the top edge
+     - 60
+     - r08
+   * - bottom margin under ``u_ch3``
+     - 408.96
+     - r08
+
+Nothing of ours lies in the notch. The DEF carries a blockage over the notch on
+every routing layer, Metal1 to TopMetal2, kept 2 um clear of its inner edges
+so that the ADC pins on those edges stay reachable. Our TopMetal2 straps above the
+notch stop 2 um above its top edge.
+
+The ADC's quiet supply lies on the notch side. No tap of ours is there, since
+all ten taps are on the top edge, the long edge away from the notch, and the
+supply header runs inside the top margin. The notch is open to the south and
+east, so the ADC's supply can be brought in without crossing our block.
+
+The LEF gives the block as its bounding rectangle, as LEF must, with
+obstructions on every layer over the outline alone: two rectangles, one below
+the upper arm left of the notch and one over the upper arm. The notch is open
+on every layer, so the ADC can be placed there and the ADC pins on the notch's
+edges can be reached.
+
+Ports
+-----
+
+Ports are grouped by interface along the edges that the specification asks
+for: ADC lanes on the notch's two inner edges, output stream and register port
+on the far short edge below ``u_ch3``, and the core clock, reset and test ports
+on the bottom edge of the hub. Every port, with its edge, layer and position,
+is listed in doc/integration_ports.rst, which scripts/port_table.py writes from
+build/rim_top/final.def, the layout of run r08. The edge is named by the way it
+faces, so the notch's left inner edge faces east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layer
+     - span (um)
+   * - ADC lanes 0 and 1
+     - ``clk_adc``, ``adc_valid``, ``adc_first``, ``adc_data[31:0]``
+     - notch, left inner edge (faces east)
+     - Metal3
+     - y = 1631.30 to 1699.30
+   * - ADC lanes 2 and 3
+     - ``rst_adc_n``, ``adc_data[63:32]``
+     - notch, top inner edge (faces south)
+     - Metal4
+     - x = 2548.00 to 2612.00
+   * - output stream
+     - ``out_data[63:0]``, ``out_valid``, ``out_last``, ``out_ready``
+     - west
+     - Metal3
+     - y = 266.28 to 404.88
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``, ``reg_ack``
+     - west
+     - Metal3
+     - y = 175.98 to 264.18
+   * - register clock and reset
+     - ``clk_reg``, ``rst_reg_n``
+     - west
+     - Metal3
+     - y = 406.98 and 173.88
+   * - core clock and reset
+     - ``clk_core``, ``rst_core_n``
+     - south
+     - Metal4
+     - x = 1773.12 and 1792.32
+   * - test and scan
+     - ``test_mode``, ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
+     - south
+     - Metal4
+     - x = 1626.72 to 2531.52
+   * - supply taps
+     - ``VDD``, ``VSS``, five each
+     - north, inside the top margin
+     - TopMetal2
+     - see the supply section
+
+Signal pins are 0.72 by 0.2 um and at least 2 um apart. After a layout change
+the list is written again with::
+
+    python3 scripts/port_table.py --def build/rim_top/final.def --out doc/integration_ports.rst
+
+Clocks and port budgets
+-----------------------
+
+The three clocks are mutually asynchronous, and every crossing between them is
+inside the block. Each clock port drives its own tree. The Liberty views time
+every port against its clock port with our tree included (their clock-tree path
+arcs give the insertion), so chip timing on them needs no correction.
+
+The budgets of the specification count from the mean arrival of the clock at
+our port registers. They assume that the SoC's register at the other end of a
+port is clocked at that same moment, so the SoC's tree has to match our
+insertion, or the difference comes out of the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - mean arrival at the port registers, slow / typical / fast (ns)
+     - port registers within the mean, slow (ns)
+     - run
+   * - ``clk_core``
+     - 8.695 ns
+     - 3.766 / 2.362 / 1.600
+     - 0.026
+     - r08
+   * - ``clk_adc``
+     - 20 ns
+     - 1.494 / 0.934 / 0.627
+     - 0.038
+     - r08
+   * - ``clk_reg``
+     - 40 ns
+     - 1.594 / 0.963 / 0.598
+     - 0.018
+     - r08
+
+Inside the block all 12,383 clock pins of ``clk_core`` registers and SRAMs,
+the four channels' included, lie within 0.161 ns of their mean arrival of
+3.881 ns at the slow corner (run r08, check_clock_hierarchy). In ``shift``
+every clock runs at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside's share, ``func`` and ``bist``
+     - outside's share, ``shift``
+   * - ``adc_data``, ``adc_valid``, ``adc_first`` (in)
+     - ``clk_adc``
+     - 8.0 ns
+     - 16.0 ns
+   * - ``out_data``, ``out_valid``, ``out_last`` (out), ``out_ready`` (in)
+     - ``clk_core``
+     - 4.3 ns
+     - 16.0 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` (in), ``reg_rdata``, ``reg_ack`` (out)
+     - ``clk_reg``
+     - 18.0 ns
+     - 16.0 ns
+   * - ``test_mode``, ``scan_en`` (in)
+     - ``clk_core``
+     - 3.478 ns
+     - 16.0 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 17
+     - ``clk_core``
+     - 3.478 ns
+     - 16.0 ns
+   * - ``scan_in``, ``scan_out`` of chains 18 and 19
+     - ``clk_adc``
+     - 8.0 ns
+     - 16.0 ns
+   * - ``scan_in``, ``scan_out`` of chain 20
+     - ``clk_reg``
+     - 16.0 ns
+     - 16.0 ns
+   * - ``rst_core_n``, ``rst_adc_n``, ``rst_reg_n`` (in)
+     - own clock
+     - asynchronous, the path from the pin bounded at one period of its clock, no hold check
+     - held high
+
+The test ports keep 40% of their clock's period in every mode, because
+``scan_in`` reaches the scan flops' data pins even while ``scan_en`` is low.
+
+An input's share is the outside's part of the path. Its data must be at our pin
+no later than the share after the clock reaches our port registers. At the slow
+corner an ADC word must therefore be at ``adc_data`` 1.494 + 8.0 = 9.49 ns after
+the ``clk_adc`` edge at our ``clk_adc`` pin (run r08). An output's share is left
+to the receiver. Our output settles by the period less the share after that
+arrival, which puts ``out_data`` at 3.766 + 8.695 - 4.3 = 8.16 ns after the
+``clk_core`` edge at our pin, slow corner (run r08). Every minimum delay is 0.
+An input must hold until the clock reaches our port registers (0.627 ns after
+the ``clk_adc`` edge at the fast corner, run r08), and our outputs do not
+change before that arrival.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. It also reaches the other side of every
+crossing through synchronizers of that side's clock, so all three clocks must
+run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - shortest low pulse
+     - clears
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 200 ns
+     - everything in the core domain, and ``out_valid`` is low until after the release
+   * - ``rst_adc_n``
+     - ``clk_adc``
+     - 200 ns
+     - the capture's write side and ``DROP_COUNT``
+   * - ``rst_reg_n``
+     - ``clk_reg``
+     - 200 ns
+     - the register port's front end, and ``reg_ack`` is low until the release
+
+The 200 ns are five ``clk_reg`` cycles, which covers two stages of the slowest
+receiving clock plus one cycle of uncertainty. No order is needed. Each reset
+may be asserted at any time, alone or with the others, and released in any
+order. At power-up we expect all three to be held low together for at least
+200 ns with the clocks running. After a core reset the first register access
+may start in the first ``clk_reg`` cycle after ``rst_reg_n`` and ``rst_core_n``
+are both released, and it is acknowledged once the core has left reset. ADC
+words are taken from the first ``clk_adc`` cycle in which the capture has seen
+both ``rst_adc_n`` and ``rst_core_n`` released, and the first chirp starts at
+the next ``adc_first``. What each reset alone does to the other domains is in
+the interface note.
+
+With ``test_mode`` high the resets bypass their synchronizers and act straight
+from their pins. They are held high during scan shift.
+
+Memory BIST
+-----------
+
+One March C- engine tests all 20 SRAM macros (five per channel) through their
+BIST ports, at 115 MHz, with ``test_mode`` and ``scan_en`` low. A pass runs
+through the register port:
+
+#. Write ``CTRL`` (0x00) with bit 1 (``BIST_START``) set. Bit 0 (``RUN``) is
+   written with it, so 0x0003 keeps the ADC stream running after the pass.
+#. Poll ``STATUS`` (0x03). ``BIST_BUSY`` (bit 3) is high while the pass runs,
+   which takes 5,150 core cycles or fewer (44.8 us). ``BIST_DONE`` (bit 4) is
+   set at its end.
+#. Read ``BIST_FAIL0`` (0x05) and ``BIST_FAIL1`` (0x06). Each channel has five
+   bits, in the order ``LB0``, ``LB1``, ``LB2``, ``FS0``, ``FS1``: channel 0 in
+   bits 4:0 of ``BIST_FAIL0``, channel 1 in bits 9:5, channel 2 in bits 14:10
+   and channel 3 in bits 4:0 of ``BIST_FAIL1``. ``BIST_ERROR`` (``STATUS`` bit
+   5) is high while any of them is set.
+#. Write 1 to ``STATUS`` bit 4 to clear ``BIST_DONE``. The fail flags are
+   cleared at the next start.
+
+A start during traffic discards every chirp in the channels, keeps only the
+word that the output offers at that moment, and ends the chirp that was leaving
+without ``out_last``. ADC words are taken and discarded during the pass, and
+the stream resumes at the next ``adc_first``.
+
+Scan
+----
+
+Every flip-flop is a scan flop. With ``test_mode`` and ``scan_en`` high the
+21 chains shift on their own domain's clock, each clock at 25 MHz. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is held low while
+``test_mode`` is low. Chains 4n to 4n+3 run through ``u_chn``, as chains 0 to 3
+of that channel copy. Lengths are those of build/rim_channel/scan_chains.txt
+and build/rim_top/scan_chains.txt (run r08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - runs through
+     - flops
+   * - 0, 1, 2, 3
+     - ``clk_core``
+     - ``u_ch0``
+     - 694, 695, 695, 695
+   * - 4, 5, 6, 7
+     - ``clk_core``
+     - ``u_ch1``
+     - 694, 695, 695, 695
+   * - 8, 9, 10, 11
+     - ``clk_core``
+     - ``u_ch2``
+     - 694, 695, 695, 695
+   * - 12, 13, 14, 15
+     - ``clk_core``
+     - ``u_ch3``
+     - 694, 695, 695, 695
+   * - 16, 17
+     - ``clk_core``
+     - hub
+     - 601, 602
+   * - 18, 19
+     - ``clk_adc``
+     - hub (capture FIFO)
+     - 585, 585
+   * - 20
+     - ``clk_reg``
+     - hub (register port)
+     - 68
+
+That makes 13,557 flops, and the longest chain takes 695 shift cycles, 27.8 us
+at 25 MHz. Chains were stitched by location, so the flop order follows the
+layout and is held in the netlist. No chain ends on a synchronizer's first
+stage. The scan shift check of run r08 shifted every chain of the routed
+netlists end to end and found exactly these lengths.
+
+Supply
+------
+
+Each rail has five 50 um taps on TopMetal2 along the top edge. A VDD tap spans
+5 to 30 um below the edge, on the VDD header, and a VSS tap 35 to 55 um below
+it, above the VSS header on TopMetal1. The currents below are those through
+each tap's shape in the current files of the top's sign-off in run r08, at the
+peak workload of 106.26 mW (four channels at 24.69 mW each, with every SRAM at
+its peak access count, and the hub; doc/grid.rst), scaled by 1.25
+(check_current_density).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - VDD centre x (um)
+     - VDD current at 1.25 x peak (mA)
+     - VSS centre x (um)
+     - VSS current at 1.25 x peak (mA)
+   * - 1
+     - 372.36
+     - 26.14
+     - 331.44
+     - 24.96
+   * - 2
+     - 1108.92
+     - 27.24
+     - 1068.00
+     - 28.66
+   * - 3
+     - 1845.48
+     - 22.44
+     - 1886.40
+     - 19.45
+   * - 4
+     - 2827.56
+     - 22.59
+     - 2786.64
+     - 23.86
+   * - 5
+     - 4055.16
+     - 24.57
+     - 4014.24
+     - 26.05
+   * - all
+     -
+     - 122.98
+     -
+     - 122.98
+
+Every drop figure holds the taps at the ideal supply (1.08 V and 0 V at the
+slow corner, no package). At the workload the sign-off measures 3.31 mV on VDD
+and 4.88 mV on VSS in the top, both worst at ``u_ch3``, and 0.39 mV inside the
+channel (run r08). At 1.25 times the workload the worse rail drops 6.10 mV in
+the top and 0.49 mV in the channel, 6.58 mV (0.61%) against the 2% limit of
+21.6 mV (run r08, check_current_density). The chip's own drop up to the taps
+adds to ours. If the chip holds the same 2% from its pads to our cells, its
+grid and package may drop up to 15.02 mV to each tap at 1.25 times the peak
+workload (run r08). The worst current density at that load is 8.7% of the DC
+limit on TopMetal2, 10.5% in the TopVia2 arrays under the taps and 12.7%
+anywhere (Metal1), against 70% (run r08).
+
+Antennas at the ports
+---------------------
+
+The LEF gives the chip's router what it needs to check the wire it adds to each
+port. All 122 input pins carry the gate area behind them, all 104 output pins
+the diffusion area that drives them, and 221 of the 226 the partial metal area
+of our own wire up to the pin. Four inputs also carry the diffusion area of a
+diode that our router's antenna repair placed on their nets. Inside each
+channel copy every input has a diode of its own beside its first gate, which
+the stub under the pin joins on the lowest layers, so the channel's gates are
+protected whatever layer the top's wire arrives on.
+
+The sign-off's antenna check and the router's check of the final DEF find no
+net over the limit at either level (run r08). Both count a diode that only a
+higher metal joins, so we also run a stricter copy of the kit's deck on the
+merged top GDS (``make antenna-strict-top``), which credits a diode on a layer
+only once that layer joins it. It finds no marker; the worst cumulative ratio
+is 199.4 against the limit of 200, on a net inside ``u_ch1`` (run r08). On the
+layout of run r07, before the channel's input diodes, the worst was 200.0
+(rounded, just under the limit) on a top net in the hub, and a channel input
+gate beside ``u_ch1``'s port window stood at 199.2 on Metal3.
+
+Left to the chip
+----------------
+
+* Metal fill and density. The GDS has no fill, and density was not checked,
+  because the sign-off does not ask for it and density is judged over windows
+  that cross the block's edges. The chip fills and checks the assembled die.
+* The drop from the pads to our taps, with the package, which all our figures
+  leave out.
+* The ADC in the notch and its quiet supply.
+* Clock trees that match our insertion at the ports, and the timing of every
+  port path on the Liberty views.
+* Resets of at least 200 ns with the clocks running, and ``test_mode`` and
+  ``scan_en`` held low in functional use and during BIST.
+* DRC and LVS of the merged chip, and antenna checks of the chip's wires to our
+  pins.
