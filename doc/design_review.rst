@@ -132,3 +132,55 @@ Second review
      - Writes go to shadow registers, a commit applies the whole set at the next chirp start, and each chirp keeps its smoother gain until its smoothing ends.
      - ``regs``
      - closed
+
+Closure
+-------
+
+After both levels were first signed off (r07), the closure items below were
+worked through against the signed-off layout. Each is closed by the run or
+check that it names; the figures are those of the closure run r08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 22 8
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The locked limits hold the outlines as goals (``die_area_um2`` at most 2,045,000 um2 for the channel and 15,140,000 um2 for the top), which no run had judged.
+     - None needed: the drawn outlines are 2,034,820 and 15,061,700 um2.
+     - sign-off ``goals`` at both levels, r08
+     - closed
+   * - C2
+     - Power averaged the whole ``workload`` run (11.91 mW a channel), reset, configuration, fill-up and drain included, and the timer counted fewer SRAM accesses than the peak has.
+     - The bench prints the steady window (four whole chirp periods), which both levels' power checks take; each SRAM is raised to its access count at the peak (doc/grid.rst).
+     - sign-off ``power`` and ``ir``, check_current_density, r08: 24.69 mW a channel, 106.26 mW in all, 6.58 mV at 1.25 times
+     - closed
+   * - C3
+     - The Liberty views, SPEF and flat timing came from nominal RC, while the sign-off times slow with maximum and fast with minimum RC.
+     - Each corner's SPEF scales the nominal extraction's capacitance by 1.12 or 0.88, as the sign-off does, and each view, the top's ECO and flat timing read their corner's.
+     - flat timing before +0.264 ns setup and +0.070 ns hold, after +0.047 and +0.065 ns (channel paths, r08)
+     - closed
+   * - C4
+     - CI ran no coverage, although the RTL is frozen.
+     - ``make ci`` runs ``coverage`` at both levels.
+     - CI of the closure commit, r08
+     - closed
+   * - C5
+     - Five mutants survived; the sequencer's ``CHIRP_CUT`` on a BIST flush needed a stimulus that no run gave.
+     - The ``bist`` run starts a pass with a ``CTRL`` write that also lowers ``RUN``, and ``reset_all`` reads across the second ``clk_reg`` cycle of a core reset; both mutants are caught. The others have no effect at the ports (tb/README.rst).
+     - sign-off ``mutants``: top 28 of 30 and 19 of 20, channel 27 of 30 and 19 of 20, r08
+     - closed, survivors listed
+   * - C6
+     - A top wire that joins a channel input on Metal3 or above meets a stub below the pin that joins only the gate, and the kit's deck credits the top's diode there.
+     - Every channel input has a diode of its own beside its first gate; a stricter copy of the kit's deck runs on the merged top GDS.
+     - ``make antenna-strict-top``: no marker before (r07, worst 200.0) or after (worst 199.4), r08
+     - closed
+   * - C7
+     - The specification planned 18,000 cells a channel and 10,000 for the top's logic.
+     - The specification gives the cells the design needs, split by what placement and the tree add.
+     - scripts/cell_count.py on r08: 22,668 and 9,167 routed
+     - closed
