@@ -141,9 +141,40 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - 0
      - as r05, r06
 
+   * - r08 run 1, both SIGNOFF PASS
+     - 6a55f9d
+     - rim_channel
+     - sign-off, steady-state power, RC corners
+     - +0.159
+     - 0
+     - +0.068
+     - 19 tracks after repair
+     - 0
+     - 371,569
+   * - r08 run 1, both SIGNOFF PASS
+     - 6a55f9d
+     - rim_top
+     - sign-off, steady-state power, RC corners
+     - +1.610 (flat +0.047)
+     - 0
+     - +0.112 (flat +0.065)
+     - none reported
+     - 0
+     - 230,774
+   * - r08 run 2, release 1.0
+     - 7eb2a5a
+     - both
+     - make signoff --release from a clean checkout
+     - as run 1
+     - 0
+     - as run 1
+     - as run 1
+     - 0
+     - as run 1
+
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.
 
 Records: ``r01_num_slopes.rst``, ``r02_placement.rst``, ``r03_ir_estimate.rst``,
 ``r04_top_routed.rst``, ``r05_signoff.rst``, ``r06_top_signoff.rst``,
-``r07_make_signoff.rst``.
+``r07_make_signoff.rst``, ``r08_closure.rst``.

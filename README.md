@@ -10,9 +10,11 @@ under `rim_top`.
 
 ![rim_top routed](doc/images/rim_top_routed.png)
 
-**Status: signed off.** The closure run r08 gave SIGNOFF PASS on `rim_channel`
-and `rim_top`, and every one of our own checks passed. Every figure below comes
-from r08 unless the table names another run (runs/). RTL freeze is declared
+**Status: signed off, release 1.0.** Release 1.0 is commit 7eb2a5a: one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it gave
+SIGNOFF PASS on `rim_channel` and `rim_top` at the release bars, and every one
+of our own checks passed (run r08, runs/r08_closure.rst). Every figure below
+comes from that run. RTL freeze is declared
 at commit d08f09c: after it, an RTL change needs a reason from a report, a
 review or a failing test.
 
