@@ -71,7 +71,7 @@ Maximum and minimum RC scale every capacitance of the nominal extraction by
 1.12 and 0.88, as the sign-off makes its own corners.
 
 The project's constraints count the port budgets from the clock's mean arrival
-at the port registers, through a helper of the sign-off tool. The hand-off SDC
+at the port registers, through a procedure of the sign-off tool. The hand-off SDC
 reads no other file and names no path. It writes each budget as a plain delay
 against the clock port, with the clock arrival added for an input and taken
 off for an output. The ``-max`` delays take the slow corner's arrival and the

@@ -170,7 +170,7 @@ if {$step eq "check"} {
     read_spef [file join $handoff ${level}_$corner.spef]
     read_sdc $sdc
     if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
-        handoff_fail "$level $mode $corner: the session holds the project's constraint helpers after $sdc"
+        handoff_fail "$level $mode $corner: the session holds the project's constraint procedures after $sdc"
     }
     foreach clock [all_clocks] {
         set_propagated_clock $clock
