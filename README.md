@@ -14,9 +14,8 @@ under `rim_top`.
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it gave
 SIGNOFF PASS on `rim_channel` and `rim_top` at the release bars, and every one
 of our own checks passed (run r08, runs/r08_closure.rst). Every figure below
-comes from that run. RTL freeze is declared
-at commit d08f09c: after it, an RTL change needs a reason from a report, a
-review or a failing test.
+comes from that run. RTL freeze is declared at commit d08f09c: after it, an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
