@@ -197,11 +197,13 @@ def route_points(text):
 
 def read_def(path, nets=False):
     """Outline, components, pins, vias and supply wiring of a DEF in microns; signal wiring when nets is set."""
-    design = {"units": 1000.0, "die": [], "components": {}, "pins": {}, "vias": {}, "special": {}, "nets": {}}
+    design = {"name": None, "units": 1000.0, "die": [], "components": {}, "pins": {}, "vias": {}, "special": {}, "nets": {}}
     for section, item in def_statements(path):
         if section == "HEADER":
             if item[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                 design["units"] = float(item[3])
+            elif item[0] == "DESIGN":
+                design["name"] = item[1]
             elif item[0] == "DIEAREA":
                 values = [float(value) / design["units"] for value in item[1:] if re.fullmatch(r"-?\d+", value)]
                 design["die"] = list(zip(values[0::2], values[1::2]))
@@ -219,6 +221,7 @@ def read_def(path, nets=False):
         elif section == "PINS":
             use = re.search(r"\+ USE (\w+)", item)
             net = re.search(r"\+ NET (\S+)", item)
+            direction = re.search(r"\+ DIRECTION (\w+)", item)
             ports = []
             for port in re.split(r"\+ PORT", item):
                 at = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
@@ -229,7 +232,8 @@ def read_def(path, nets=False):
                     box = tuple(float(value) / units for value in layer.groups()[1:])
                     ports.append((layer.group(1), place(box, x, y, at.group(4), 0.0, 0.0)))
             design["pins"][words[1]] = {"net": net.group(1) if net else words[1],
-                                        "use": use.group(1) if use else "SIGNAL", "ports": ports}
+                                        "use": use.group(1) if use else "SIGNAL",
+                                        "direction": direction.group(1) if direction else "INOUT", "ports": ports}
         elif section in ("SPECIALNETS", "NETS"):
             if section == "NETS" and not nets:
                 continue

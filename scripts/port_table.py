@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from layout_reader import def_statements
+from layout_reader import read_def
 
 GROUPS = [
     ("Clocks", r"^clk_"),
@@ -20,59 +20,23 @@ DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout", "FEEDTHRU": "fee
 
 
 def read_design(path):
-    units = None
-    die = []
-    design = None
-    pins = []
-    for section, text in def_statements(path):
-        if section == "HEADER":
-            if text[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                units = float(text[3])
-            elif text[0] == "DIEAREA":
-                die = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", " ".join(text))]
-            elif text[0] == "DESIGN":
-                design = text[1]
-        elif section == "PINS":
-            pins.append(text)
-    if units is None or not die:
-        raise SystemExit(f"{path}: no UNITS or DIEAREA")
-    if not pins:
+    design = read_def(path)
+    if not design["die"]:
+        raise SystemExit(f"{path}: no DIEAREA")
+    if not design["pins"]:
         raise SystemExit(f"{path}: no PINS section, or an empty one")
+    die = design["die"]
     if len(die) == 2:
         (x1, y1), (x2, y2) = die
         die = [(x1, y1), (x1, y2), (x2, y2), (x2, y1)]
-    return design, units, [(x / units, y / units) for x, y in die], [parse_pin(path, text, units) for text in pins]
-
-
-def parse_pin(path, text, units):
-    words = text.split()
-    name = words[1]
-    direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INOUT"
-    use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
-    shapes = []
-    for port in re.split(r"\+ PORT\b", text):
-        layers = re.findall(r"\+ LAYER (\S+) (?:\+ \w+ \S+ )*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
-        placement = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
-        if not layers:
-            continue
-        if not placement:
-            raise SystemExit(f"{path}: pin {name} has no placement")
-        x, y = int(placement.group(1)), int(placement.group(2))
-        turn = placement.group(3)
-        for layer, *box in layers:
-            x1, y1, x2, y2 = (int(value) for value in box)
-            corners = [orient(turn, x1, y1), orient(turn, x2, y2)]
-            xs = sorted(x + cx for cx, cy in corners)
-            ys = sorted(y + cy for cx, cy in corners)
-            shapes.append((layer, tuple(value / units for value in (xs[0], ys[0], xs[1], ys[1]))))
-    if not shapes:
-        raise SystemExit(f"{path}: pin {name} has no shape")
-    return {"name": name, "direction": DIRECTIONS.get(direction, direction.lower()), "use": use, "shapes": shapes}
-
-
-def orient(turn, x, y):
-    return {"N": (x, y), "S": (-x, -y), "E": (y, -x), "W": (-y, x),
-            "FN": (-x, y), "FS": (x, -y), "FE": (-y, -x), "FW": (y, x)}[turn]
+    pins = []
+    for name, pin in design["pins"].items():
+        # A port without a placement gives no shape.
+        if not pin["ports"]:
+            raise SystemExit(f"{path}: pin {name} has no placed shape")
+        pins.append({"name": name, "direction": DIRECTIONS.get(pin["direction"], pin["direction"].lower()),
+                     "use": pin["use"], "shapes": pin["ports"]})
+    return design["name"], die, pins
 
 
 # EDGES
@@ -129,7 +93,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    design, units, die, pins = read_design(args.def_file)
+    design, die, pins = read_design(args.def_file)
     die_edges = edges(die)
     grouped = {title: [] for title, _ in GROUPS}
     grouped[SUPPLY_GROUP] = []
