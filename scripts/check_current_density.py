@@ -117,11 +117,11 @@ def cut_between(lef, lower, upper):
     return order[low + 1]
 
 
-def check_net(check, path, net, shapes, instances, lef, worst):
+def check_net(check, path, segments, net, shapes, instances, lef, worst):
     links = 0
     rows = 0
     strays = []
-    for layer0, start, layer1, end, current in read_currents(path):
+    for layer0, start, layer1, end, current in segments:
         rows += 1
         peak_ma = 1000.0 * current * PEAK_MARGIN
         if layer0 != layer1:
@@ -171,7 +171,7 @@ def report_worst(check, lef, worst):
 
 
 # TAPS
-def tap_currents(check, design, net, path, figures):
+def tap_currents(check, design, net, segments, figures):
     """Current through each of the net's pins: the segments that leave the pin's shape."""
     taps = [(name, layer, box) for name, pin in design["pins"].items() if pin["net"] == net
             for layer, box in pin["ports"]]
@@ -186,7 +186,7 @@ def tap_currents(check, design, net, path, figures):
         return None
 
     currents = [0.0] * len(taps)
-    for layer0, start, layer1, end, current in read_currents(path):
+    for layer0, start, layer1, end, current in segments:
         first = tap_at(layer0, start)
         second = tap_at(layer1, end)
         if first == second:
@@ -279,8 +279,9 @@ def main():
         if net not in files:
             check.report(False, "currents", f"no current file for {net} in {args.run}/ir")
             continue
-        check_net(check, files[net], net, net_shapes(design, lef, net), instances, lef, worst)
-        tap_currents(check, design, net, files[net], figures)
+        segments = list(read_currents(files[net]))
+        check_net(check, files[net], segments, net, net_shapes(design, lef, net), instances, lef, worst)
+        tap_currents(check, design, net, segments, figures)
     if not supplies:
         check.report(False, "currents", "the DEF has no supply net")
     report_worst(check, lef, worst)
