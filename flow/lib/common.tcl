@@ -227,6 +227,15 @@ proc rim_write_spef {corner path} {
     file delete $path.nominal
 }
 
+# A session with the slow and fast corners reads each at its own RC, from the
+# extraction just made, as STEM_slow.spef and STEM_fast.spef.
+proc rim_read_rc_corners {stem} {
+    foreach corner {slow fast} {
+        rim_write_spef $corner ${stem}_$corner.spef
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+}
+
 # MULTI-CORNER SESSIONS
 # Repair after the tree sees the slow corner for setup and the fast one for hold.
 proc rim_corner_libs {corner} {

@@ -84,11 +84,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # The extraction comes after the database is written, since it drops the
     # router's patches.
     extract_parasitics -for_timing -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-    foreach corner {slow fast} {
-        set spef [file join $rim_out final_$corner.spef]
-        rim_write_spef $corner $spef
-        read_spef -corner $corner $spef
-    }
+    rim_read_rc_corners [file join $rim_out final]
     rim_read_mode func
     report_checks -path_delay max -group_path_count 5 -digits 3 > [file join $rim_out final_timing.rpt]
     report_checks -path_delay min -group_path_count 5 -digits 3 >> [file join $rim_out final_timing.rpt]

@@ -42,14 +42,9 @@ if {[llength $antenna_nets]} {
 }
 
 # EXTRACTED WIRES
-# Each corner reads the extraction at its own RC corner.
 proc rim_read_extraction {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    foreach corner {slow fast} {
-        set spef [file join $::rim_out eco_$corner.spef]
-        rim_write_spef $corner $spef
-        read_spef -corner $corner $spef
-    }
+    rim_read_rc_corners [file join $::rim_out eco]
 }
 rim_read_extraction
 
