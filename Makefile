@@ -422,8 +422,8 @@ test-check-clock-hierarchy:
 # command on each (the channel first, into the folder that the top's levels
 # check reads), then our own checks. The strict antenna check, which runs on
 # one core for about 20 minutes, goes beside the top's sign-off run. Every step
-# runs even when an earlier one fails, and the target fails if any did. A release passes
-# SIGNOFF_FLAGS=--release.
+# runs even when an earlier one fails, and the target fails if any did. A
+# release passes SIGNOFF_FLAGS=--release.
 signoff:
 	status=0; \
 	$(MAKE) gds-channel views-channel picture-channel || status=1; \
