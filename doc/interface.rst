@@ -211,8 +211,13 @@ are reset by ``rst_core_n`` only.
    * - 0x07
      - ``ID``
      - r
-     - 0x5200 + ``NUM_SLOPES``
-     - identification
+     - 0x5210 + ``NUM_SLOPES``
+     - bits 15:8 0x52; bits 7:4 the revision, 1; bits 3:0 ``NUM_SLOPES``
+   * - 0x08
+     - ``DISCARD_COUNT``
+     - r, w clears
+     - 0
+     - bits 7:0, chirps discarded since the last core reset or clearing write, saturating at 255
    * - 0x10 + 16c + r
      - channel c register r
      - rw
@@ -258,6 +263,35 @@ it; an event in the same cycle as the clearing write keeps it set.
      - ``BIST_ERROR``
      - live
      - any bit of ``BIST_FAIL0`` or ``BIST_FAIL1`` is set
+
+``DISCARD_COUNT`` counts the chirps that ``OVERRUN`` and ``CHIRP_CUT`` report,
+one for each discarded chirp, however many causes it has. It stops at 255. A
+write of any value clears it. The table gives the outcome where a discard and
+an access meet. A write takes effect in one core cycle between the rise of
+``reg_req`` and the rise of ``reg_ack``, and a read returns the value of one
+core cycle in that span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``DISCARD_COUNT`` afterwards
+   * - a discard, count below 255
+     - count + 1
+   * - a discard, count at 255
+     - 255
+   * - a write
+     - 0
+   * - a discard in the same core cycle as a write
+     - 1
+   * - a discard while a write is in progress
+     - counted if it comes in or after the cycle in which the write takes effect, else cleared with the rest
+   * - a discard during a read's access
+     - either the value before the discard or the value after it is returned
+   * - a core reset
+     - 0
+   * - chirps discarded by a BIST start
+     - unchanged, as they set neither status bit
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -553,3 +587,11 @@ so the channels stay in step.
 ``rdo_valid`` is a push without a handshake. After ``rdo_ready`` falls at the
 port, at most four more samples are delivered. The packer holds ``rdo_ready``
 high only while each lane FIFO has room for that many words.
+
+Changes by release
+------------------
+
+Release 1.1 adds ``DISCARD_COUNT`` at 0x08 and the revision in ``ID`` bits 7:4.
+In release 1.0 address 0x08 is reserved (it reads 0 and ignores writes), and
+``ID`` reads 0x5200 + ``NUM_SLOPES``, that is revision 0. Everything else on
+this page holds for both releases. Software tells them apart by ``ID`` bits 7:4.
