@@ -6,7 +6,7 @@ runs=(workload capacity short_chirps stalls frame_gap overflow regs bist corner 
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
-folder=build/bench
+folder=${BENCH_DIR:-build/bench}
 period=8.695
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -21,8 +21,11 @@ if [ -z "${bench[*]}" ]; then
 fi
 # The sign-off command supplies the clock gate's model itself; here it is ours.
 bench=(tb/cells/sg13g2_slgcp_1.sv "${bench[@]}")
-models=("$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-        "$sram"/RM_IHPSG13_1P_512x64_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+# The SRAM wrappers take the kit's core models and the fault package, as in
+# the sign-off's [[macro]] entries, with the package first.
+models=(tb/sram/sram_fault_pkg.sv
+        tb/sram/RM_IHPSG13_2P_512x32_c2_bm_bist.sv "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+        tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
 # BUILD
 mkdir -p "$folder"
