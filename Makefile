@@ -24,7 +24,7 @@ SRAM_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: all signoff ci ci-model ci-function ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
+.PHONY: all signoff ci ci-model ci-function ci-eco ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
         timing-channel early-channel check-channel ci-flow equiv-channel abstract-channel \
         synth-top floorplan-top pdn-top global-top place-top timing-top early-top check-top \
         test-check-floorplan clean-channel clean-top FORCE
@@ -35,9 +35,9 @@ all: place-channel place-top
 # The README's test command: the model's own tests, the sign-off command's
 # function checks at both levels (coverage too, now that the RTL is frozen),
 # the channel flow through placement with its checks, equivalence of that
-# flow's netlist, and the early sign-off runs.
+# flow's netlist, the early sign-off runs, and release 1.1's function checks.
 ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy \
-    test-antenna-strict
+    test-antenna-strict ci-eco
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -45,6 +45,11 @@ ci-model:
 ci-function:
 	signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
 	signoff run signoff/rim_channel.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_channel
+
+# Release 1.1 with its patch applied: the model's tests, the unit bench of the
+# global registers and the sign-off command's function checks.
+ci-eco: test-eco-model test-eco-units
+	signoff run signoff/rim_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_eco
 
 ci-early: early-channel early-top
 	signoff run signoff/rim_channel.toml --early $(CHANNEL)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early_channel
@@ -371,15 +376,16 @@ test-check-top:
 	done
 	@echo "check_top rejects the bad case as expected"
 
-# Current density and the scaled static drop of one level (LEVEL), from a whole
-# sign-off run of it. The top's drop adds the channel's own.
+# Current density and the scaled static drop of one level (LEVEL, laid out in
+# CURRENT_DEF), from a whole sign-off run of it. The top's drop adds the channel's own.
 SIGNOFF_RUN ?= $(BUILD)/signoff/$(LEVEL)_full
 CHANNEL_RUN ?= $(BUILD)/signoff/rim_channel_full
+CURRENT_DEF ?= $(BUILD)/$(LEVEL)/final.def
 
 check-current-density:
 	$(if $(filter rim_top rim_channel,$(LEVEL)),,$(error set LEVEL to rim_top or rim_channel))
 	$(PYTHON) scripts/check_current_density.py --level $(LEVEL) --run $(SIGNOFF_RUN) --channel-run $(CHANNEL_RUN) \
-	  --current-def $(BUILD)/$(LEVEL)/final.def \
+	  --current-def $(CURRENT_DEF) \
 	  $(foreach lef,$(if $(filter rim_top,$(LEVEL)),$(TOP_LEFS),$(CHANNEL_LEFS)),--lef $(lef))
 
 DENSITY_CASE := tests/cases/check_current_density
@@ -418,24 +424,34 @@ test-check-clock-hierarchy:
 	@echo "the clock check rejects the delayed copy as expected"
 
 # SIGN-OFF
-# Every level from synthesis to GDS and its hand-off views, the sign-off
-# command on each (the channel first, into the folder that the top's levels
-# check reads), then our own checks. The strict antenna check, which runs on
-# one core for about 20 minutes, goes beside the top's sign-off run. Every step
-# runs even when an earlier one fails, and the target fails if any did. A
-# release passes SIGNOFF_FLAGS=--release.
+# Every level from synthesis to GDS and its hand-off views, release 1.0 and
+# then the release 1.1 ECO on the 1.0 top, the sign-off command on each (the
+# channel first, into the folder that the tops' levels check reads), then our
+# own checks. The strict antenna checks, which run on one core for about 20
+# minutes each, go beside the tops' sign-off runs. Every step runs even when
+# an earlier one fails, and the target fails if any did. A release passes
+# SIGNOFF_FLAGS=--release.
 signoff:
 	status=0; \
 	$(MAKE) gds-channel views-channel picture-channel || status=1; \
 	signoff run signoff/rim_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) gds-top views-top picture-top flat-timing handoff || status=1; \
+	$(MAKE) gds-top views-top picture-top flat-timing || status=1; \
+	$(MAKE) route-eco gds-eco views-eco picture-eco flat-timing-eco || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna=$$!; \
+	$(MAKE) antenna-strict-eco > $(BUILD)/antenna_strict_eco.log 2>&1 & antenna_eco=$$!; \
 	signoff run signoff/rim_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rim_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$antenna || status=1; \
+	wait $$antenna_eco || status=1; \
 	grep -h '^ANTENNA' $(BUILD)/antenna_strict_top.log || status=1; \
+	grep -h '^ANTENNA' $(BUILD)/antenna_strict_eco.log || status=1; \
 	$(MAKE) xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy || status=1; \
+	$(MAKE) xcheck-eco scan-check-eco check-eco-floorplan check-clock-hierarchy-eco test-eco-units || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
+	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top_eco CHANNEL_RUN=$(BUILD)/signoff/rim_channel \
+	  CURRENT_DEF=$(ECO)/final.def || status=1; \
 	exit $$status
 
 # LATER STAGES
@@ -443,3 +459,4 @@ signoff:
 -include flow/rim_channel/rules.mk
 -include flow/rim_top/rules.mk
 -include flow/handoff.mk
+-include flow/rim_top_eco/rules.mk

@@ -9,7 +9,7 @@ HANDOFF_MODES := func shift bist
 HANDOFF_SCRIPTS := flow/handoff.mk scripts/handoff_sdc.tcl scripts/handoff_manifest.py $(SIGNOFF_SDC) $(FLOW_LIB)
 
 # The commit, marked when the files that feed the build differ from it.
-HANDOFF_SOURCES := Makefile designs rtl constraints flow scripts tools
+HANDOFF_SOURCES := Makefile designs rtl constraints flow scripts tools eco
 HANDOFF_COMMIT = $(or $(shell git rev-parse HEAD 2>/dev/null),unknown)$(if $(shell git --no-optional-locks status --porcelain -- $(HANDOFF_SOURCES)),+modified)
 
 handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/final.v \
@@ -35,7 +35,7 @@ define handoff_level
 	  grep -h '^HANDOFF' $$log | grep -v 'not compared' || true; \
 	done; done
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(1) --stage '$(2)' --commit '$(HANDOFF_COMMIT)' \
-	  --rc-scales flow/lib/common.tcl
+	  --release '$(3)' --rc-scales flow/lib/common.tcl
 endef
 
 HANDOFF_CHANNEL_INPUTS := $(call handoff_views,rim_channel) $(CHANNEL)/final.odb
@@ -46,7 +46,7 @@ $(HANDOFF)/work/rim_channel.stamp: FORCE
 	$(call stamp,$(HANDOFF_CHANNEL_INPUTS) $(HANDOFF_SCRIPTS) $(CHANNEL_SETUP) $(CHANNEL_SDC),$(HANDOFF_COMMIT) $(LAYOUT_VERSION))
 
 $(HANDOFF)/rim_channel/MANIFEST.txt: $(HANDOFF)/work/rim_channel.stamp
-	$(call handoff_level,rim_channel,detailed route)
+	$(call handoff_level,rim_channel,detailed route,release 1.0 and release 1.1)
 
 $(HANDOFF)/work/rim_top.stamp: FORCE
 	$(call handoff_require,$(HANDOFF_TOP_INPUTS),gds-top views-top)
@@ -54,9 +54,9 @@ $(HANDOFF)/work/rim_top.stamp: FORCE
 
 # The top's constraints are checked on the channel's hand-off models.
 $(HANDOFF)/rim_top/MANIFEST.txt: $(HANDOFF)/work/rim_top.stamp $(HANDOFF)/rim_channel/MANIFEST.txt
-	$(call handoff_level,rim_top,ECO)
+	$(call handoff_level,rim_top,ECO,release 1.0)
 
-handoff: $(HANDOFF)/rim_channel/MANIFEST.txt $(HANDOFF)/rim_top/MANIFEST.txt test-handoff
+handoff: $(HANDOFF)/rim_channel/MANIFEST.txt $(HANDOFF)/rim_top/MANIFEST.txt $(HANDOFF)/rim_top_1_1/MANIFEST.txt test-handoff
 
 # HAND-OFF CHECKS
 # The SDC check must reject constraints that read a file or name a path, and
@@ -90,7 +90,7 @@ test-handoff: $(HANDOFF)/rim_channel/MANIFEST.txt
 	@rm $(HANDOFF_CASES)/nominal/rim_channel_slow.spef
 	@printf '*SPEF "IEEE 1481-1998"\n*DESIGN "rim_channel"\n*C_UNIT 1 PF\n' > $(HANDOFF_CASES)/nominal/rim_channel_slow.spef
 	@for case in fill:'fill cell sg13g2_fill_2' missing:'rim_channel_typ.spef is missing' nominal:'rim_channel_slow.spef has the capacitance unit 1.0 PF'; do \
-	  if $(PYTHON) scripts/handoff_manifest.py --level rim_channel --folder $(HANDOFF_CASES)/$${case%%:*} --stage test --commit test \
+	  if $(PYTHON) scripts/handoff_manifest.py --level rim_channel --folder $(HANDOFF_CASES)/$${case%%:*} --stage test --commit test --release test \
 	      --rc-scales flow/lib/common.tcl > $(HANDOFF_CASES)/$${case%%:*}.log 2>&1; then echo "the manifest passed the $${case%%:*} case"; exit 1; fi; \
 	  grep -q "$${case#*:}" $(HANDOFF_CASES)/$${case%%:*}.log \
 	    || { echo "the manifest missed the $${case%%:*} fault"; cat $(HANDOFF_CASES)/$${case%%:*}.log; exit 1; }; \

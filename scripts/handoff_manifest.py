@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--stage", required=True, help="layout stage that made the database")
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--release", required=True, help="the release or releases that these views belong to")
     parser.add_argument("--rc-scales", required=True, help="flow settings that hold rim_rc_scale")
     args = parser.parse_args()
 
@@ -116,7 +117,7 @@ def main():
     rows += [row + (sha256(os.path.join(args.folder, row[0])),) for row in files]
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
     lines = [
-        f"{args.level} hand-off",
+        f"{args.level} hand-off, {args.release}",
         f"commit {args.commit}",
         "",
         "The corners are the kit's slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C,",
