@@ -265,7 +265,8 @@ it; an event in the same cycle as the clearing write keeps it set.
      - any bit of ``BIST_FAIL0`` or ``BIST_FAIL1`` is set
 
 ``DISCARD_COUNT`` counts the chirps that ``OVERRUN`` and ``CHIRP_CUT`` report,
-one for each discarded chirp, however many causes it has. It stops at 255. A
+one for each discarded chirp, however many causes it has. A chirp whose first
+word meets a full ring is discarded whole and counts once. The count stops at 255. A
 write of any value clears it. The table gives the outcome where a discard and
 an access meet. A write takes effect in one core cycle between the rise of
 ``reg_req`` and the rise of ``reg_ack``, and a read returns the value of one

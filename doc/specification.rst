@@ -371,7 +371,9 @@ access and returns an acknowledge level through a three-stage synchronizer into
 so they are taken without synchronizers once the request has crossed. Global
 registers live in the core domain. A channel access becomes a one-cycle
 ``cfg_valid`` to that channel (or to all four for the broadcast range), and read
-data is taken three cycles later from ``cfg_rdata``.
+data is taken three cycles later from ``cfg_rdata``. An access takes effect only
+in the sequencer's phase 0, in which it takes a word but decides nothing, so a
+register write never falls in the cycle of a chirp start or a discard.
 
 BIST controller
 ~~~~~~~~~~~~~~~
@@ -675,3 +677,45 @@ Current density is held by our own check on the sign-off's current files: every
 wire and via carries, at 1.25 times the workload, at most 70% of the technology
 LEF's DC limit, which the kit gives without a temperature and which we take as
 the 125 C figure.
+
+Releases
+--------
+
+Release 1.0 is the design described above. Release 1.1 adds ``DISCARD_COUNT``
+and the revision in ``ID`` (interface note, "Changes by release"). It changes
+only the top's own logic and is built as a functional ECO on the routed release
+1.0 top, so ``rim_channel``, the floorplan, the grid, the clock tree and every
+release 1.0 cell stay as they are.
+
+The RTL change is eco/release_1_1.patch, which make applies to a copy of rtl/,
+tb/ and model/ under build/rim_top_eco. In ``rim_global_regs`` the count is
+eight flops behind a clock gate whose enable is a discard (``overrun`` or
+``chirp_cut`` from the sequencer, which never rise together), a clearing write
+or the first cycle after reset, as the channel's register banks do. A discard
+in the cycle of a clearing write is counted after the clear, although the
+register port never brings the two together (see "Register port"). The global
+range grows from 0x00 to 0x07 to 0x00 to 0x0F, so ``access_address`` is four bits
+wide, and addresses 0x09 to 0x0F read 0 and ignore writes as before.
+
+The ECO runs in three steps:
+
+* The plan (scripts/eco_patch.py) simulates the resynthesized netlist and the
+  routed top's netlist on the same random values at registers, ports and
+  partition outputs. Registers keep their names through synthesis, scan and
+  layout. A register or clock gate whose next state differs, or that is new, is
+  changed. Its cone is copied from the new netlist, except where a routed net
+  already carries the same function, and the old cells that then drive nothing
+  are listed for removal.
+* The edit (flow/rim_top_eco/eco.tcl) makes the changes on the 1.0 database
+  with every 1.0 cell locked. New cells go to free sites near the cells that
+  they share nets with, each pin with a choice of equal nets takes the nearest
+  one, the clock gate and the reset-hold flop take the nearest leaf of the
+  ``clk_core`` tree with a sink to spare, and the nine new scan flops join chain
+  17 between two of its flops. Only the touched nets are routed again.
+* The repair times the result on extracted wires at both corners and runs the
+  1.0 repair commands and margins with the 1.0 cells held, then puts the 1.0
+  fill cells back wherever no new cell took their sites.
+
+The sign-off's ``equiv`` check proves the ECO's layout against the patched
+RTL's netlist, and its ``frozen`` check holds the ports, pins, outline and the
+placement of every 1.0 cell to the 1.0 layout. Run r09 gives the figures.
