@@ -12,13 +12,18 @@ TopMetal2.
 The function, the ports and the register map are in the specification and the
 interface note (doc/specification.rst, doc/interface.rst). Every figure here
 names the run that made it (runs/). The layout is that of the closure run
-r08, which signed off both levels.
+r08, which signed off both levels as release 1.0. Release 1.1 adds a register
+(``DISCARD_COUNT``) and a revision field in ``ID`` as a functional ECO of that
+top (run r09). Its channel is release 1.0's, and the sections below say where
+the top differs.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into a folder of its own,
-build/handoff/rim_top/ and build/handoff/rim_channel/. The top's netlist
+build/handoff/rim_top/ and build/handoff/rim_channel/, and those of the release
+1.1 top into build/handoff/rim_top_1_1/, with the same file names as release
+1.0's. The manifest names the release. The top's netlist
 instantiates ``rim_channel`` four times, so a netlist-level flow (simulation,
 LVS, flat timing) needs both folders. The top's GDS already contains the four
 channel layouts and their SRAMs. The file names below are those of the top,
@@ -136,7 +141,9 @@ Ports
 Ports are grouped by interface along the edges that the specification asks
 for: ADC lanes on the notch's two inner edges, output stream and register port
 on the far short edge below ``u_ch3``, and the core clock, reset and test ports
-on the bottom edge of the hub. Every port, with its edge, layer and position,
+on the bottom edge of the hub. Release 1.1 has the same ports, pin shapes and
+positions as release 1.0 (the sign-off's ``frozen`` check, run r09), so the
+port table serves both. Every port, with its edge, layer and position,
 is listed in doc/integration_ports.rst, which scripts/port_table.py writes from
 build/rim_top/final.def, the layout of run r08. The edge is named by the way it
 faces, so the notch's left inner edge faces east.
@@ -236,6 +243,12 @@ Inside the block all 12,383 clock pins of ``clk_core`` registers and SRAMs,
 the four channels' included, lie within 0.161 ns of their mean arrival of
 3.881 ns at the slow corner (run r08, check_clock_hierarchy). In ``shift``
 every clock runs at 25 MHz.
+
+Release 1.1 adds one clock gate and nine flops on ``clk_core`` in the hub. The
+gate and one flop hang on existing leaves of the tree, and the other eight
+flops on the new gate, so no clock, tree buffer or port changes. The clock
+arrivals at the port registers that the hand-off SDC files hold move by at most
+4 ps against release 1.0 (run r09), and the figures above serve both releases.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +380,10 @@ Every flip-flop is a scan flop. With ``test_mode`` and ``scan_en`` high the
 from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is held low while
 ``test_mode`` is low. Chains 4n to 4n+3 run through ``u_chn``, as chains 0 to 3
 of that channel copy. Lengths are those of build/rim_channel/scan_chains.txt
-and build/rim_top/scan_chains.txt (run r08).
+and build/rim_top/scan_chains.txt (run r08). Release 1.1 inserts its nine new
+flops into chain 17, between two of its flops, so that chain holds 611 flops
+there (build/rim_top_eco/scan_chains.txt, run r09) and the others are
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +411,7 @@ and build/rim_top/scan_chains.txt (run r08).
    * - 16, 17
      - ``clk_core``
      - hub
-     - 601, 602
+     - 601, 602 (release 1.1: 601, 611)
    * - 18, 19
      - ``clk_adc``
      - hub (capture FIFO)
@@ -405,11 +421,12 @@ and build/rim_top/scan_chains.txt (run r08).
      - hub (register port)
      - 68
 
-That makes 13,557 flops, and the longest chain takes 695 shift cycles, 27.8 us
-at 25 MHz. Chains were stitched by location, so the flop order follows the
+That makes 13,557 flops in release 1.0 and 13,566 in release 1.1, and the
+longest chain takes 695 shift cycles, 27.8 us at 25 MHz, in both. Chains were stitched by location, so the flop order follows the
 layout and is held in the netlist. No chain ends on a synchronizer's first
 stage. The scan shift check of run r08 shifted every chain of the routed
-netlists end to end and found exactly these lengths.
+netlists end to end and found exactly these lengths, and that of run r09 did
+the same on the release 1.1 netlist.
 
 Supply
 ------
