@@ -184,3 +184,55 @@ check that it names; the figures are those of the closure run r08.
      - The specification gives the cells the design needs, split by what placement and the tree add.
      - scripts/cell_count.py on r08: 22,668 and 9,167 routed
      - closed
+
+Release 1.1
+-----------
+
+The items below were found while release 1.1 was specified, built and run
+(run r09), by working cases through the new register and the ECO flow. None
+came from a separate review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 22 8
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - E1
+     - A discard in the cycle of a clearing write must leave ``DISCARD_COUNT`` at 1, but a write takes effect only in the sequencer's phase 0 and a discard only in its phase 1, so no port stimulus reaches the case.
+     - The RTL counts the discard after the clear; the specification states the phase rule; a unit bench drives ``rim_global_regs`` alone.
+     - ``make test-eco-units``, which also fails a copy in which the clear wins
+     - closed
+   * - E2
+     - A chirp whose first word meets a full ring is discarded before it starts, with ``OVERRUN``, and the interface spoke only of the chirp in progress.
+     - The interface note says that such a chirp counts once.
+     - ``stalls`` (one count for each missing chirp)
+     - closed
+   * - E3
+     - The count behind a clock gate keeps a random value in a simulation that starts with its reset already low, as the channel's register banks would.
+     - The gate also opens in the first cycle after reset, which loads 0. A discard in that cycle would be lost, but none can come, since the sequencer leaves the same reset with no chirp in progress.
+     - every bench run reads the count at its end; ``make test-eco-units``
+     - closed
+   * - E4
+     - The release 1.0 bench and case files write 0xFFFF to 0x08 as a reserved address, which clears the count in 1.1.
+     - The 1.1 bench models that write as a clear and reads the count around it.
+     - ``regs``, end-of-run writes of every run
+     - closed
+   * - E5
+     - No run made a macro fail, so the BIST's compare, the fail flags and their clearing were never exercised (a release 1.0 gap).
+     - The ``bist`` run ends with a stuck bit in one line buffer, one in one forward store and a clean pass.
+     - ``bist``; the collar's flag-clear mutant is caught
+     - closed
+   * - E6
+     - A new pin offered several equal nets could take one whose only other load the ECO removed, which left two 1.0 buffers driving nothing (trial run).
+     - The plan offers only equal nets that keep a 1.0 load; the two buffers are removed and listed in ``[frozen]``.
+     - sign-off ``frozen`` and ``placement``, r09
+     - closed
+   * - E7
+     - Extraction inside the session that had routed the new nets dropped the router's patches, and 26 nets had partial parasitics (trial run).
+     - The edit step writes its database before anything is extracted, and the repair step starts from it.
+     - sign-off ``parasitics``, r09
+     - closed
