@@ -549,7 +549,7 @@ foreach inst $new_flops {
 set channel [open [file join $rim_out scan_chains.txt] w]
 dict for {number line} $chains {
     if {$number == $chain_number} {
-        lset line 3 [expr {[lindex $line 3] + [llength $order]}]
+        regsub {^(chain \S+ \S+ )\d+} $line "\\1[expr {[lindex $line 3] + [llength $order]}]" line
     }
     puts $channel $line
 }
