@@ -19,6 +19,7 @@ set_routing_layers -signal $rim_min_layer-$rim_max_layer
 rim_set_adjustments
 set block [ord::get_db_block]
 set eco_prefix eco11
+set rim_eco_clock_buffer sg13g2_buf_4
 
 # QUERIES
 # Names in the database carry escapes before brackets; the plan's do not.
@@ -182,6 +183,24 @@ proc eco_create {entries} {
 eco_create $eco_cells
 eco_create $eco_clock_gates
 eco_create $eco_flops
+
+# GATED CLOCKS
+# As in the 1.0 tree, a clock gate drives its registers through a clock
+# buffer, never directly.
+foreach entry $eco_clock_gates {
+    set gate [dict get $new_insts [lindex $entry 0]]
+    set gated [[$gate findITerm GCLK] getNet]
+    set name "${eco_prefix}_clkbuf_[dict size $new_insts]"
+    set buffer [odb::dbInst_create $block [rim_find_master $rim_eco_clock_buffer] $name]
+    dict set new_insts $name $buffer
+    set leaf [eco_new_net "${name}_net"]
+    foreach iterm [eco_loads $gated] {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $leaf
+}
 
 # CHANGED REGISTERS
 set reconnected {}
@@ -617,17 +636,35 @@ close $channel
 set touched {}
 
 # TIMING REPAIR
-# The 1.0 settings on extracted wires at both corners, with the old cells
-# held, so that repair can only add cells or resize new ones.
+# The 1.0 settings on extracted wires at both corners, with the old cells and
+# the nets that no new cell touches held, so that repair can only add cells on
+# the ECO's own nets or resize new ones.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 rim_read_rc_corners [file join $rim_out eco]
 rim_figure eco_hold_slack_before_repair_ns [format %.3f [sta::worst_slack -min]]
 set held {}
+set open_nets {}
 foreach inst [$block getInsts] {
     if {![dict exists $new_insts [rim_plain_name $inst]]} {
         $inst setDoNotTouch 1
         lappend held $inst
+        continue
     }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set open_nets [$iterm getNet] 1
+        }
+    }
+}
+# The nets that no new cell touches are held too. The optimization mode leaves
+# scan_en and test_mode free, and paths from test_mode that no repair can meet
+# (to scan_out and to the capture's reset pins) would otherwise draw buffers
+# into release 1.0's nets.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $open_nets $net]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
 }
 set before {}
 foreach inst [$block getInsts] {
@@ -671,6 +708,9 @@ if {$repaired} {
 }
 foreach inst $held {
     $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 
 set channel [open [file join $rim_out added_cells.txt] w]
