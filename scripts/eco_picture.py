@@ -62,8 +62,9 @@ def main():
         marker.dither_pattern = 0
         markers.append(marker)
 
-    view.zoom_fit()
-    height = int(args.width * view.box().height() / view.box().width())
+    whole = view.active_cellview().cell.dbbox()
+    view.zoom_box(whole)
+    height = int(args.width * whole.height() / whole.width())
     view.save_image(args.out, args.width, height)
 
     # The close view frames the cells within 150 um of their median, which
