@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
-"""Writes the design file of a patched copy: its sources and bench from the copy."""
-
 import argparse
 import json
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Writes the design file of a patched copy.")
     parser.add_argument("source", help="design.json of the patched copy")
     parser.add_argument("--prefix", required=True, help="folder of the patched copy")
     parser.add_argument("--out", required=True)

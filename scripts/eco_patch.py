@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Plans a functional ECO of a routed netlist from a resynthesized one.
-
-Registers keep their names through synthesis, scan and layout, so both
-netlists are simulated on the same random values at registers, ports and
-partition outputs. A register, clock gate or partition input whose next
-state differs, or that exists only in the new netlist, is a changed sink.
-Its fan-in cone is copied from the new netlist, except where a net of the
-routed netlist already carries the same function. The old logic that no
-longer drives anything is removed. The plan is written as Tcl lists for the
-layout's ECO stage.
-"""
-
 import argparse
 import fnmatch
 import hashlib
@@ -521,7 +509,7 @@ class Plan:
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Plans a functional ECO of a routed netlist from a resynthesized one.")
     parser.add_argument("--new", required=True, help="resynthesized netlist")
     parser.add_argument("--old", required=True, help="netlist of the routed database")
     parser.add_argument("--top", required=True)
@@ -547,6 +535,10 @@ def main():
     old = Model(read_netlist(args.old, args.top), cells, args.clock)
 
     # CHANGED SINKS
+    # Registers keep their names through synthesis, scan and layout, so both
+    # netlists run on the same random values at registers, ports and partition
+    # outputs. A register, clock gate or partition input whose next state
+    # differs is changed, and one that only the new netlist has is added.
     changed = []
     added = []
     for key, net in sorted(new.sinks.items()):

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the ECO's top with the cells that the ECO added outlined."""
-
 import argparse
 import re
 import statistics
@@ -27,7 +25,7 @@ def placed_cells(def_path, names):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Draws the top with the cells that an ECO added.")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--added", required=True, help="list of the added instances")

@@ -76,40 +76,7 @@ proc eco_distance {iterm x y} {
     return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
-# The edit step ends with the new cells placed and their nets routed, and
-# writes that database before anything is extracted, which would drop the
-# router's patches.
-if {$step eq "edit"} {
-source [file join $rim_out patch.tcl]
-
-# START STATE
-eco_index
-set start_places {}
-set start_status {}
-set start_fill {}
-foreach inst [$block getInsts] {
-    if {[eco_is_fill $inst]} {
-        lappend start_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        continue
-    }
-    dict set start_places [$inst getName] [$inst getLocation]
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-}
-set channel [open [file join $rim_out start_fill.txt] w]
-puts $channel [join $start_fill \n]
-close $channel
-remove_fillers
-global_route -start_incremental
-
-# NEW CELLS
-# Each new cell starts unconnected to the clock tree and with the first
-# (source) net of every set of equal nets; both are chosen once it is placed.
-set touched {}
-set new_insts {}
-set new_nets {}
-set choices {}
-set clock_pins {}
-
+# NEW CELLS AND NETS
 proc eco_new_net {name} {
     if {![dict exists $::new_nets $name]} {
         set net [odb::dbNet_create $::block $name]
@@ -180,89 +147,9 @@ proc eco_create {entries} {
     }
 }
 
-eco_create $eco_cells
-eco_create $eco_clock_gates
-eco_create $eco_flops
-
-# GATED CLOCKS
-# As in the 1.0 tree, a clock gate drives its registers through a clock
-# buffer, never directly.
-foreach entry $eco_clock_gates {
-    set gate [dict get $new_insts [lindex $entry 0]]
-    set gated [[$gate findITerm GCLK] getNet]
-    set name "${eco_prefix}_clkbuf_[dict size $new_insts]"
-    set buffer [odb::dbInst_create $block [rim_find_master $rim_eco_clock_buffer] $name]
-    dict set new_insts $name $buffer
-    set leaf [eco_new_net "${name}_net"]
-    foreach iterm [eco_loads $gated] {
-        $iterm disconnect
-        $iterm connect $leaf
-    }
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm X] connect $leaf
-}
-
-# CHANGED REGISTERS
-set reconnected {}
-foreach entry $eco_reconnect {
-    lassign $entry name pin reference
-    set inst [eco_inst $name]
-    set iterm [$inst findITerm $pin]
-    dict set touched [[$iterm getNet] getName] 1
-    $iterm disconnect
-    eco_connect $inst $pin $reference
-    lappend reconnected $inst
-}
-
-# DEAD LOGIC
-# Each cell that the plan removes may drive only other such cells by now.
-set removed {}
-set doomed {}
-foreach name $eco_remove {
-    dict set doomed [eco_inst $name] 1
-}
-foreach name $eco_remove {
-    set inst [eco_inst $name]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$iterm getIoType] ne "OUTPUT"} continue
-        if {[llength [$net getBTerms]] > 0} {
-            error "eco: $name drives the port of [$net getName]"
-        }
-        foreach load [eco_loads $net] {
-            if {![dict exists $doomed [$load getInst]]} {
-                error "eco: $name still drives [[$load getInst] getName] on [$net getName]"
-            }
-        }
-    }
-}
-foreach name $eco_remove {
-    set inst [eco_inst $name]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets $net
-        }
-    }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-            odb::dbNet_destroy $net
-        } else {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-rim_figure eco_cells_removed [llength $removed]
-set channel [open [file join $rim_out removed_cells.txt] w]
-puts $channel [join $removed \n]
-close $channel
-
-# PLACEMENT TARGETS
-# A new cell goes to the mean of the cells that it shares a net with: fixed
-# pins of old cells once, and the other new cells as they settle.
+# PLACEMENT, CLOCK AND SCAN QUERIES
+# A new cell's anchors are the old cells that it shares a net with, and its
+# neighbours the new ones; a pin with a choice of many equal nets is left out.
 proc eco_anchor_points {inst} {
     set points {}
     set neighbours {}
@@ -284,110 +171,6 @@ proc eco_anchor_points {inst} {
     return [list $points $neighbours]
 }
 
-set core [$block getCoreArea]
-set all_points {}
-set anchors {}
-dict for {name inst} $new_insts {
-    set anchor [eco_anchor_points $inst]
-    dict set anchors $name $anchor
-    lappend all_points {*}[lindex $anchor 0]
-}
-if {[llength $all_points] == 0} {
-    error "eco: no new cell shares a net with an old one"
-}
-set sum_x 0
-set sum_y 0
-foreach point $all_points {
-    set sum_x [expr {$sum_x + [lindex $point 0]}]
-    set sum_y [expr {$sum_y + [lindex $point 1]}]
-}
-set centre [list [expr {$sum_x / [llength $all_points]}] [expr {$sum_y / [llength $all_points]}]]
-set targets {}
-dict for {name inst} $new_insts {
-    dict set targets $name $centre
-}
-for {set round 0} {$round < 30} {incr round} {
-    dict for {name inst} $new_insts {
-        lassign [dict get $anchors $name] points neighbours
-        foreach cell $neighbours {
-            lappend points [dict get $targets [rim_plain_name $cell]]
-        }
-        if {[llength $points] == 0} continue
-        set sum_x 0
-        set sum_y 0
-        foreach point $points {
-            set sum_x [expr {$sum_x + [lindex $point 0]}]
-            set sum_y [expr {$sum_y + [lindex $point 1]}]
-        }
-        dict set targets $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-    }
-}
-
-# LEGALIZATION
-# Old cells are locked, so only the new ones take sites; no old cell may move.
-foreach inst [$block getInsts] {
-    if {![dict exists $new_insts [rim_plain_name $inst]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-dict for {name inst} $new_insts {
-    lassign [dict get $targets $name] x y
-    set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
-    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} {
-        $inst setPlacementStatus [dict get $start_status $name]
-        if {[$inst getLocation] ne [dict get $start_places $name]} {
-            error "eco: $name moved in legalization"
-        }
-    }
-}
-set displacement 0
-dict for {name inst} $new_insts {
-    lassign [dict get $targets $name] x y
-    lassign [$inst getLocation] px py
-    set displacement [expr {max($displacement, abs($px - $x) + abs($py - $y))}]
-}
-rim_figure eco_max_displacement_um [format %.1f [rim_microns $displacement]]
-
-# EQUAL NETS
-# Among the nets that carry the same function (a register's output and its
-# buffered copies), each new pin takes the nearest one with room for a load.
-set max_fanout 8
-dict for {key candidates} $choices {
-    lassign $key name pin
-    set inst [dict get $new_insts $name]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance ""
-    foreach room {1 0} {
-        foreach candidate $candidates {
-            set net [eco_net $candidate]
-            if {$room && [llength [eco_loads $net]] >= $max_fanout} continue
-            foreach iterm [$net getITerms] {
-                if {[$iterm getInst] eq $inst} continue
-                set distance [eco_distance $iterm $x $y]
-                if {$best_distance eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
-                }
-            }
-        }
-        if {$best ne ""} break
-    }
-    set iterm [$inst findITerm $pin]
-    $iterm disconnect
-    $iterm connect $best
-}
-
-# CLOCK
-# Each new clock pin joins the nearest leaf of the existing tree of its clock
-# that has a sink to spare; leaves are the nets that reach registers and gates.
 proc eco_clock_leaves {port} {
     set leaves {}
     set pending [list [[$::block findBTerm $port] getNet]]
@@ -413,35 +196,6 @@ proc eco_clock_leaves {port} {
     return $leaves
 }
 
-set clock_leaves {}
-dict for {key port} $clock_pins {
-    lassign $key name pin
-    if {![dict exists $clock_leaves $port]} {
-        dict set clock_leaves $port [eco_clock_leaves $port]
-    }
-    set inst [dict get $new_insts $name]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance ""
-    foreach net [dict get $clock_leaves $port] {
-        if {[llength [eco_loads $net]] >= $rim_cts_cluster_size} continue
-        set distance [eco_distance [eco_driver $net] $x $y]
-        if {$best_distance eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "eco: no leaf of $port has room for $name"
-    }
-    [$inst findITerm $pin] connect $best
-    dict set touched [$best getName] 1
-    rim_figure "eco_clock_leaf" "$name [$best getName] [format %.1f [rim_microns $best_distance]] um"
-}
-
-# SCAN
-# The new flops join the core-domain chain (16 or 17) that passes nearest,
-# between two flops of it, in the order of a shortest path between them.
 proc eco_scan_source {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -458,272 +212,7 @@ proc eco_scan_source {iterm} {
     error "eco: scan path to [[$iterm getInst] getName] is too deep"
 }
 
-set chains {}
-set channel [open $rim_start_chains]
-foreach line [split [string trim [read $channel]] \n] {
-    if {[lindex $line 0] eq "chain"} {
-        dict set chains [lindex $line 1] $line
-    }
-}
-close $channel
-set successor {}
-foreach inst [$block getInsts] {
-    set scd [$inst findITerm SCD]
-    if {$scd eq "NULL" || $scd eq "" || [dict exists $new_insts [rim_plain_name $inst]]} continue
-    dict set successor [eco_scan_source $scd] $inst
-}
-set new_flops {}
-foreach entry $eco_flops {
-    lappend new_flops [dict get $new_insts [lindex $entry 0]]
-}
-set sum_x 0
-set sum_y 0
-foreach inst $new_flops {
-    lassign [$inst getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-}
-set flops_x [expr {$sum_x / [llength $new_flops]}]
-set flops_y [expr {$sum_y / [llength $new_flops]}]
-set best ""
-foreach number {16 17} {
-    set source [list port "scan_in\[$number\]"]
-    set length 0
-    while {[dict exists $successor $source]} {
-        set inst [dict get $successor $source]
-        incr length
-        if {$length > 1} {
-            lassign [$inst getLocation] x y
-            set distance [expr {abs($x - $flops_x) + abs($y - $flops_y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $number $inst]
-            }
-        }
-        set source [list flop $inst]
-    }
-    if {$length != [lindex [dict get $chains $number] 3]} {
-        error "eco: chain $number holds $length flops, the start records [lindex [dict get $chains $number] 3]"
-    }
-}
-lassign $best distance chain_number next_flop
-set order {}
-set remaining $new_flops
-lassign [$next_flop getLocation] x y
-while {[llength $remaining]} {
-    set nearest ""
-    foreach inst $remaining {
-        lassign [$inst getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $inst]
-        }
-    }
-    set inst [lindex $nearest 1]
-    set order [linsert $order 0 $inst]
-    set remaining [lsearch -all -inline -not -exact $remaining $inst]
-    lassign [$inst getLocation] x y
-}
-set next_scd [$next_flop findITerm SCD]
-set link [$next_scd getNet]
-$next_scd disconnect
-dict set touched [$link getName] 1
-foreach inst $order {
-    [$inst findITerm SCD] connect $link
-    set link [rim_q_net $block $inst]
-}
-$next_scd connect $link
-
-# Scan enable from the nearest net of its buffer tree with a load to spare.
-set enable_nets {}
-set pending [list [[$block findBTerm scan_en] getNet]]
-while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    lappend enable_nets $net
-    foreach iterm [eco_loads $net] {
-        set inst [$iterm getInst]
-        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![dict exists $new_insts [rim_plain_name $inst]]} {
-            lappend pending [[$inst findITerm X] getNet]
-        }
-    }
-}
-foreach inst $new_flops {
-    lassign [$inst getLocation] x y
-    set best ""
-    foreach net $enable_nets {
-        if {[llength [eco_loads $net]] >= $max_fanout} continue
-        foreach iterm [eco_loads $net] {
-            set distance [eco_distance $iterm $x $y]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $net]
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "eco: no scan enable net has room for [$inst getName]"
-    }
-    [$inst findITerm SCE] connect [lindex $best 1]
-}
-
-set channel [open [file join $rim_out scan_chains.txt] w]
-dict for {number line} $chains {
-    if {$number == $chain_number} {
-        regsub {^(chain \S+ \S+ )\d+} $line "\\1[expr {[lindex $line 3] + [llength $order]}]" line
-    }
-    puts $channel $line
-}
-close $channel
-rim_figure eco_scan_chain "$chain_number before [$next_flop getName], [llength $order] flops"
-
-# ROUTING OF THE TOUCHED NETS
-dict for {name inst} $new_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-global_connect
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-global_route -end_incremental
-rim_figure eco_nets_touched $rerouted
-rim_figure eco_cells_added [dict size $new_insts]
-detailed_route -bottom_routing_layer $rim_min_layer -top_routing_layer $rim_max_layer \
-    -output_drc [file join $rim_out eco_route_drc.rpt]
-# The cells new to the layout include the diodes that global routing put in.
-set channel [open [file join $rim_out eco_cells.txt] w]
-foreach inst [$block getInsts] {
-    if {![dict exists $start_status [$inst getName]]} {
-        puts $channel [rim_plain_name $inst]
-    }
-}
-close $channel
-rim_save edited
-exit
-}
-
-# START STATE OF THE REPAIR
-# Every cell that the edit did not add is a release 1.0 cell, held in place.
-eco_index
-set new_insts {}
-set channel [open [file join $rim_out eco_cells.txt]]
-foreach name [split [string trim [read $channel]] \n] {
-    dict set new_insts $name [eco_inst $name]
-}
-close $channel
-set start_places {}
-set start_status {}
-foreach inst [$block getInsts] {
-    if {[dict exists $new_insts [rim_plain_name $inst]]} continue
-    dict set start_places [$inst getName] [$inst getLocation]
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-}
-set start_fill {}
-set channel [open [file join $rim_out start_fill.txt]]
-foreach line [split [string trim [read $channel]] \n] {
-    lappend start_fill $line
-}
-close $channel
-set touched {}
-
-# TIMING REPAIR
-# The 1.0 settings on extracted wires at both corners, with the old cells and
-# the nets that no new cell touches held, so that repair can only add cells on
-# the ECO's own nets or resize new ones.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-rim_read_rc_corners [file join $rim_out eco]
-rim_figure eco_hold_slack_before_repair_ns [format %.3f [sta::worst_slack -min]]
-set held {}
-set open_nets {}
-foreach inst [$block getInsts] {
-    if {![dict exists $new_insts [rim_plain_name $inst]]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            dict set open_nets [$iterm getNet] 1
-        }
-    }
-}
-# The nets that no new cell touches are held too. The optimization mode leaves
-# scan_en and test_mode free, and paths from test_mode that no repair can meet
-# (to scan_out and to the capture's reset pins) would otherwise draw buffers
-# into release 1.0's nets.
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $open_nets $net]} continue
-    $net setDoNotTouch 1
-    lappend held_nets $net
-}
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $rim_hold_margin
-foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-set repaired 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} {
-        $inst setPlacementStatus [dict get $start_status $name]
-        if {[$inst getLocation] ne [dict get $start_places $name]} {
-            error "eco: $name moved in repair"
-        }
-    }
-    if {[dict exists $before $name] && [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} continue
-    incr repaired
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set touched [$net getName] 1
-    }
-}
-global_route -end_incremental
-rim_figure eco_cells_repaired $repaired
-if {$repaired} {
-    detailed_route -bottom_routing_layer $rim_min_layer -top_routing_layer $rim_max_layer \
-        -output_drc [file join $rim_out eco_repair_drc.rpt]
-}
-foreach inst $held {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-
-set channel [open [file join $rim_out added_cells.txt] w]
-foreach inst [$block getInsts] {
-    if {![dict exists $start_status [$inst getName]]} {
-        puts $channel [$inst getName]
-    }
-}
-close $channel
-
 # FILL
-# The start's fill cells come back wherever no new cell took their sites; the
-# gaps left around new cells get fill of their own.
 proc eco_overlaps {box others} {
     lassign $box x0 y0 x1 y1
     foreach other $others {
@@ -735,44 +224,559 @@ proc eco_overlaps {box others} {
     return 0
 }
 
-set new_boxes {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} continue
-    set box [$inst getBBox]
-    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-set displaced 0
-foreach fill $start_fill {
-    lassign $fill name master x y orient
-    set cell [rim_find_master $master]
-    set box [list $x $y [expr {$x + [$cell getWidth]}] [expr {$y + [$cell getHeight]}]]
-    if {[eco_overlaps $box $new_boxes]} {
-        incr displaced
-        continue
-    }
-    set inst [odb::dbInst_create $block $cell $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
-filler_placement -prefix ECO11_FILLER_ $rim_fill_cells
-global_connect
-check_placement -verbose
-rim_figure eco_fill_restored $restored
-rim_figure eco_fill_displaced $displaced
+# The edit step ends with the new cells placed and their nets routed, and
+# writes that database before anything is extracted, which would drop the
+# router's patches.
+if {$step eq "edit"} {
+    source [file join $rim_out patch.tcl]
 
-# CHECKS
-set check_report [file join $rim_out check_drc.rpt]
-drt::check_drc -output_file $check_report
-set channel [open $check_report]
-rim_figure final_check_drc_violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
-close $channel
-rim_figure final_antenna_violations [check_antennas -report_file [file join $rim_out antenna.rpt]]
-rim_report_placement final
-rim_save final
-write_def [file join $rim_out final.def]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-rim_read_rc_corners [file join $rim_out eco]
-rim_figure eco_hold_slack_ns [format %.3f [sta::worst_slack -min]]
+    # START STATE
+    eco_index
+    set start_places {}
+    set start_status {}
+    set start_fill {}
+    foreach inst [$block getInsts] {
+        if {[eco_is_fill $inst]} {
+            lappend start_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            continue
+        }
+        dict set start_places [$inst getName] [$inst getLocation]
+        dict set start_status [$inst getName] [$inst getPlacementStatus]
+    }
+    set channel [open [file join $rim_out start_fill.txt] w]
+    puts $channel [join $start_fill \n]
+    close $channel
+    remove_fillers
+    global_route -start_incremental
+
+    # NEW CELLS
+    # Each new cell starts unconnected to the clock tree and with the first
+    # (source) net of every set of equal nets; both are chosen once it is placed.
+    set touched {}
+    set new_insts {}
+    set new_nets {}
+    set choices {}
+    set clock_pins {}
+
+    eco_create $eco_cells
+    eco_create $eco_clock_gates
+    eco_create $eco_flops
+
+    # GATED CLOCKS
+    # As in the 1.0 tree, a clock gate drives its registers through a clock
+    # buffer, never directly.
+    foreach entry $eco_clock_gates {
+        set gate [dict get $new_insts [lindex $entry 0]]
+        set gated [[$gate findITerm GCLK] getNet]
+        set name "${eco_prefix}_clkbuf_[dict size $new_insts]"
+        set buffer [odb::dbInst_create $block [rim_find_master $rim_eco_clock_buffer] $name]
+        dict set new_insts $name $buffer
+        set leaf [eco_new_net "${name}_net"]
+        foreach iterm [eco_loads $gated] {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $leaf
+    }
+
+    # CHANGED REGISTERS
+    set reconnected {}
+    foreach entry $eco_reconnect {
+        lassign $entry name pin reference
+        set inst [eco_inst $name]
+        set iterm [$inst findITerm $pin]
+        dict set touched [[$iterm getNet] getName] 1
+        $iterm disconnect
+        eco_connect $inst $pin $reference
+        lappend reconnected $inst
+    }
+
+    # DEAD LOGIC
+    # Each cell that the plan removes may drive only other such cells by now.
+    set removed {}
+    set doomed {}
+    foreach name $eco_remove {
+        dict set doomed [eco_inst $name] 1
+    }
+    foreach name $eco_remove {
+        set inst [eco_inst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$iterm getIoType] ne "OUTPUT"} continue
+            if {[llength [$net getBTerms]] > 0} {
+                error "eco: $name drives the port of [$net getName]"
+            }
+            foreach load [eco_loads $net] {
+                if {![dict exists $doomed [$load getInst]]} {
+                    error "eco: $name still drives [[$load getInst] getName] on [$net getName]"
+                }
+            }
+        }
+    }
+    foreach name $eco_remove {
+        set inst [eco_inst $name]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets $net
+            }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            } else {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    rim_figure eco_cells_removed [llength $removed]
+    set channel [open [file join $rim_out removed_cells.txt] w]
+    puts $channel [join $removed \n]
+    close $channel
+
+    # PLACEMENT TARGETS
+    # A new cell goes to the mean of the cells that it shares a net with: fixed
+    # pins of old cells once, and the other new cells as they settle.
+    set core [$block getCoreArea]
+    set all_points {}
+    set anchors {}
+    dict for {name inst} $new_insts {
+        set anchor [eco_anchor_points $inst]
+        dict set anchors $name $anchor
+        lappend all_points {*}[lindex $anchor 0]
+    }
+    if {[llength $all_points] == 0} {
+        error "eco: no new cell shares a net with an old one"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $all_points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set centre [list [expr {$sum_x / [llength $all_points]}] [expr {$sum_y / [llength $all_points]}]]
+    set targets {}
+    dict for {name inst} $new_insts {
+        dict set targets $name $centre
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        dict for {name inst} $new_insts {
+            lassign [dict get $anchors $name] points neighbours
+            foreach cell $neighbours {
+                lappend points [dict get $targets [rim_plain_name $cell]]
+            }
+            if {[llength $points] == 0} continue
+            set sum_x 0
+            set sum_y 0
+            foreach point $points {
+                set sum_x [expr {$sum_x + [lindex $point 0]}]
+                set sum_y [expr {$sum_y + [lindex $point 1]}]
+            }
+            dict set targets $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+        }
+    }
+
+    # LEGALIZATION
+    # Old cells are locked, so only the new ones take sites; no old cell may move.
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_insts [rim_plain_name $inst]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    dict for {name inst} $new_insts {
+        lassign [dict get $targets $name] x y
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_status $name]} {
+            $inst setPlacementStatus [dict get $start_status $name]
+            if {[$inst getLocation] ne [dict get $start_places $name]} {
+                error "eco: $name moved in legalization"
+            }
+        }
+    }
+    set displacement 0
+    dict for {name inst} $new_insts {
+        lassign [dict get $targets $name] x y
+        lassign [$inst getLocation] px py
+        set displacement [expr {max($displacement, abs($px - $x) + abs($py - $y))}]
+    }
+    rim_figure eco_max_displacement_um [format %.1f [rim_microns $displacement]]
+
+    # EQUAL NETS
+    # Among the nets that carry the same function (a register's output and its
+    # buffered copies), each new pin takes the nearest one with room for a load.
+    set max_fanout 8
+    dict for {key candidates} $choices {
+        lassign $key name pin
+        set inst [dict get $new_insts $name]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance ""
+        foreach room {1 0} {
+            foreach candidate $candidates {
+                set net [eco_net $candidate]
+                if {$room && [llength [eco_loads $net]] >= $max_fanout} continue
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getInst] eq $inst} continue
+                    set distance [eco_distance $iterm $x $y]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $net
+                        set best_distance $distance
+                    }
+                }
+            }
+            if {$best ne ""} break
+        }
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $best
+    }
+
+    # CLOCK
+    # Each new clock pin joins the nearest leaf of the existing tree of its clock
+    # that has a sink to spare; leaves are the nets that reach registers and gates.
+    set clock_leaves {}
+    dict for {key port} $clock_pins {
+        lassign $key name pin
+        if {![dict exists $clock_leaves $port]} {
+            dict set clock_leaves $port [eco_clock_leaves $port]
+        }
+        set inst [dict get $new_insts $name]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance ""
+        foreach net [dict get $clock_leaves $port] {
+            if {[llength [eco_loads $net]] >= $rim_cts_cluster_size} continue
+            set distance [eco_distance [eco_driver $net] $x $y]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no leaf of $port has room for $name"
+        }
+        [$inst findITerm $pin] connect $best
+        dict set touched [$best getName] 1
+        rim_figure "eco_clock_leaf" "$name [$best getName] [format %.1f [rim_microns $best_distance]] um"
+    }
+
+    # SCAN
+    # The new flops join the core-domain chain (16 or 17) that passes nearest,
+    # between two flops of it, in the order of a shortest path between them.
+    set chains {}
+    set channel [open $rim_start_chains]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {[lindex $line 0] eq "chain"} {
+            dict set chains [lindex $line 1] $line
+        }
+    }
+    close $channel
+    set successor {}
+    foreach inst [$block getInsts] {
+        set scd [$inst findITerm SCD]
+        if {$scd eq "NULL" || $scd eq "" || [dict exists $new_insts [rim_plain_name $inst]]} continue
+        dict set successor [eco_scan_source $scd] $inst
+    }
+    set new_flops {}
+    foreach entry $eco_flops {
+        lappend new_flops [dict get $new_insts [lindex $entry 0]]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $new_flops {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set flops_x [expr {$sum_x / [llength $new_flops]}]
+    set flops_y [expr {$sum_y / [llength $new_flops]}]
+    set best ""
+    foreach number {16 17} {
+        set source [list port "scan_in\[$number\]"]
+        set length 0
+        while {[dict exists $successor $source]} {
+            set inst [dict get $successor $source]
+            incr length
+            if {$length > 1} {
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $flops_x) + abs($y - $flops_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $number $inst]
+                }
+            }
+            set source [list flop $inst]
+        }
+        if {$length != [lindex [dict get $chains $number] 3]} {
+            error "eco: chain $number holds $length flops, the start records [lindex [dict get $chains $number] 3]"
+        }
+    }
+    lassign $best distance chain_number next_flop
+    set order {}
+    set remaining $new_flops
+    lassign [$next_flop getLocation] x y
+    while {[llength $remaining]} {
+        set nearest ""
+        foreach inst $remaining {
+            lassign [$inst getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $inst]
+            }
+        }
+        set inst [lindex $nearest 1]
+        set order [linsert $order 0 $inst]
+        set remaining [lsearch -all -inline -not -exact $remaining $inst]
+        lassign [$inst getLocation] x y
+    }
+    set next_scd [$next_flop findITerm SCD]
+    set link [$next_scd getNet]
+    $next_scd disconnect
+    dict set touched [$link getName] 1
+    foreach inst $order {
+        [$inst findITerm SCD] connect $link
+        set link [rim_q_net $block $inst]
+    }
+    $next_scd connect $link
+
+    # Scan enable from the nearest net of its buffer tree with a load to spare.
+    set enable_nets {}
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        lappend enable_nets $net
+        foreach iterm [eco_loads $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![dict exists $new_insts [rim_plain_name $inst]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    foreach inst $new_flops {
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach net $enable_nets {
+            if {[llength [eco_loads $net]] >= $max_fanout} continue
+            foreach iterm [eco_loads $net] {
+                set distance [eco_distance $iterm $x $y]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $net]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no scan enable net has room for [$inst getName]"
+        }
+        [$inst findITerm SCE] connect [lindex $best 1]
+    }
+
+    set channel [open [file join $rim_out scan_chains.txt] w]
+    dict for {number line} $chains {
+        if {$number == $chain_number} {
+            regsub {^(chain \S+ \S+ )\d+} $line "\\1[expr {[lindex $line 3] + [llength $order]}]" line
+        }
+        puts $channel $line
+    }
+    close $channel
+    rim_figure eco_scan_chain "$chain_number before [$next_flop getName], [llength $order] flops"
+
+    # ROUTING OF THE TOUCHED NETS
+    dict for {name inst} $new_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    global_connect
+    set rerouted 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    global_route -end_incremental
+    rim_figure eco_nets_touched $rerouted
+    rim_figure eco_cells_added [dict size $new_insts]
+    detailed_route -bottom_routing_layer $rim_min_layer -top_routing_layer $rim_max_layer \
+        -output_drc [file join $rim_out eco_route_drc.rpt]
+    # The cells new to the layout include the diodes that global routing put in.
+    set channel [open [file join $rim_out eco_cells.txt] w]
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_status [$inst getName]]} {
+            puts $channel [rim_plain_name $inst]
+        }
+    }
+    close $channel
+    rim_save edited
+} else {
+    # START STATE OF THE REPAIR
+    # Every cell that the edit did not add is a release 1.0 cell, held in place.
+    eco_index
+    set new_insts {}
+    set channel [open [file join $rim_out eco_cells.txt]]
+    foreach name [split [string trim [read $channel]] \n] {
+        dict set new_insts $name [eco_inst $name]
+    }
+    close $channel
+    set start_places {}
+    set start_status {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_insts [rim_plain_name $inst]]} continue
+        dict set start_places [$inst getName] [$inst getLocation]
+        dict set start_status [$inst getName] [$inst getPlacementStatus]
+    }
+    set start_fill {}
+    set channel [open [file join $rim_out start_fill.txt]]
+    foreach line [split [string trim [read $channel]] \n] {
+        lappend start_fill $line
+    }
+    close $channel
+    set touched {}
+
+    # TIMING REPAIR
+    # The 1.0 settings on extracted wires at both corners, with the old cells and
+    # the nets that no new cell touches held, so that repair can only add cells on
+    # the ECO's own nets or resize new ones.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    rim_read_rc_corners [file join $rim_out eco]
+    rim_figure eco_hold_slack_before_repair_ns [format %.3f [sta::worst_slack -min]]
+    set held {}
+    set open_nets {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_insts [rim_plain_name $inst]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set open_nets [$iterm getNet] 1
+            }
+        }
+    }
+    # The nets that no new cell touches are held too. The optimization mode leaves
+    # scan_en and test_mode free, and paths from test_mode that no repair can meet
+    # (to scan_out and to the capture's reset pins) would otherwise draw buffers
+    # into release 1.0's nets.
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $open_nets $net]} continue
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+    }
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $rim_hold_margin
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    set repaired 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_status $name]} {
+            $inst setPlacementStatus [dict get $start_status $name]
+            if {[$inst getLocation] ne [dict get $start_places $name]} {
+                error "eco: $name moved in repair"
+            }
+        }
+        if {[dict exists $before $name] && [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} continue
+        incr repaired
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set touched [$net getName] 1
+        }
+    }
+    global_route -end_incremental
+    rim_figure eco_cells_repaired $repaired
+    if {$repaired} {
+        detailed_route -bottom_routing_layer $rim_min_layer -top_routing_layer $rim_max_layer \
+            -output_drc [file join $rim_out eco_repair_drc.rpt]
+    }
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+
+    set channel [open [file join $rim_out added_cells.txt] w]
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_status [$inst getName]]} {
+            puts $channel [$inst getName]
+        }
+    }
+    close $channel
+
+    # FILL
+    # The start's fill cells come back wherever no new cell took their sites; the
+    # gaps left around new cells get fill of their own.
+    set new_boxes {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set restored 0
+    set displaced 0
+    foreach fill $start_fill {
+        lassign $fill name master x y orient
+        set cell [rim_find_master $master]
+        set box [list $x $y [expr {$x + [$cell getWidth]}] [expr {$y + [$cell getHeight]}]]
+        if {[eco_overlaps $box $new_boxes]} {
+            incr displaced
+            continue
+        }
+        set inst [odb::dbInst_create $block $cell $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    filler_placement -prefix ECO11_FILLER_ $rim_fill_cells
+    global_connect
+    check_placement -verbose
+    rim_figure eco_fill_restored $restored
+    rim_figure eco_fill_displaced $displaced
+
+    # CHECKS
+    set check_report [file join $rim_out check_drc.rpt]
+    drt::check_drc -output_file $check_report
+    set channel [open $check_report]
+    rim_figure final_check_drc_violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+    close $channel
+    rim_figure final_antenna_violations [check_antennas -report_file [file join $rim_out antenna.rpt]]
+    rim_report_placement final
+    rim_save final
+    write_def [file join $rim_out final.def]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    rim_read_rc_corners [file join $rim_out eco]
+    rim_figure eco_hold_slack_ns [format %.3f [sta::worst_slack -min]]
+}
