@@ -212,6 +212,36 @@ proc eco_scan_source {iterm} {
     error "eco: scan path to [[$iterm getInst] getName] is too deep"
 }
 
+# Every net of a clock's tree below its port, as {net driver}, leaving out the
+# nets that reach a partition's clock pin.
+proc eco_clock_nets {port} {
+    set found {}
+    set pending [list [[$::block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set partition 0
+        foreach iterm [eco_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$inst isBlock]} {
+                set partition 1
+            } elseif {[regexp {^sg13g2_buf_} $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+        set driver [eco_driver $net]
+        if {!$partition && $driver ne ""} {
+            lappend found [list $net $driver]
+        }
+    }
+    return $found
+}
+
+proc eco_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # FILL
 proc eco_overlaps {box others} {
     lassign $box x0 y0 x1 y1
@@ -656,6 +686,64 @@ if {$step eq "edit"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     rim_read_rc_corners [file join $rim_out eco]
     rim_figure eco_hold_slack_before_repair_ns [format %.3f [sta::worst_slack -min]]
+    global_route -start_incremental
+
+    # CLOCK BALANCE
+    # A new clock gate adds its own insertion and that of its buffer, so on the
+    # nearest leaf its registers came 0.44 ns after the mean of the 1.0
+    # registers (trial run). As the tree builder did under the 1.0 gates, the
+    # gate moves to the nearby net of the existing tree, with a sink to spare,
+    # whose arrival brings its registers nearest that mean.
+    set clock_moved 0
+    set top_arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock == 1"] {
+        set inst [$block findInst [get_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [$inst isBlock] || [dict exists $new_insts [rim_plain_name $inst]]} continue
+        lappend top_arrivals [get_property $pin arrival_max_rise]
+    }
+    set top_mean [eco_mean $top_arrivals]
+    rim_figure eco_clock_mean_ns [format %.3f $top_mean]
+    dict for {name gate} $new_insts {
+        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+        set clock_pin [$gate findITerm CLK]
+        set gate_arrival [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+        set register_arrivals {}
+        foreach buffer_pin [eco_loads [[$gate findITerm GCLK] getNet]] {
+            foreach register_pin [eco_loads [[[$buffer_pin getInst] findITerm X] getNet]] {
+                lappend register_arrivals [get_property [get_pins "[[$register_pin getInst] getName]/[[$register_pin getMTerm] getName]"] arrival_max_rise]
+            }
+        }
+        set branch [expr {[eco_mean $register_arrivals] - $gate_arrival}]
+        lassign [$gate getLocation] x y
+        set best ""
+        foreach entry [eco_clock_nets clk_core] {
+            lassign $entry net driver
+            if {[llength [eco_loads $net]] >= $rim_cts_cluster_size && $net ne [$clock_pin getNet]} continue
+            set distance [rim_microns [eco_distance $driver $x $y]]
+            if {$distance > 150.0} continue
+            set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+            set score [expr {abs($arrival + $branch - $top_mean) + 0.0005 * $distance}]
+            if {$best eq "" || $score < [lindex $best 0]} {
+                set best [list $score $net $arrival $distance]
+            }
+        }
+        lassign $best score net arrival distance
+        set old_net [$clock_pin getNet]
+        if {$net ne $old_net} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            foreach moved [list $old_net $net] {
+                if {[$moved getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$moved getWire]
+                }
+                dict set touched [$moved getName] 1
+            }
+            set clock_moved 1
+        }
+        rim_figure eco_clock_gate_source [format "%s %s %.1f um, registers at %.3f ns, were %.3f ns" $name [$net getName] \
+            $distance [expr {$arrival + $branch}] [eco_mean $register_arrivals]]
+    }
+
     set held {}
     set open_nets {}
     foreach inst [$block getInsts] {
@@ -684,7 +772,6 @@ if {$step eq "edit"} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
     }
-    global_route -start_incremental
     repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin $rim_hold_margin
@@ -716,7 +803,7 @@ if {$step eq "edit"} {
     }
     global_route -end_incremental
     rim_figure eco_cells_repaired $repaired
-    if {$repaired} {
+    if {$repaired || $clock_moved} {
         detailed_route -bottom_routing_layer $rim_min_layer -top_routing_layer $rim_max_layer \
             -output_drc [file join $rim_out eco_repair_drc.rpt]
     }
