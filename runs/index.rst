@@ -171,10 +171,30 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - as run 1
      - 0
      - as run 1
+   * - r09 run 1, SIGNOFF PASS
+     - 2fa6316
+     - rim_top_eco
+     - functional ECO of the routed r08 top, sign-off with ``--record``
+     - +1.604 (flat +0.047)
+     - 0
+     - +0.110 (flat +0.065)
+     - incremental, none reported
+     - 0
+     - 232,234
+   * - r09 run 2, release 1.1
+     - 60910f4
+     - all three
+     - make signoff --release from a clean checkout
+     - +1.606 (flat +0.047)
+     - 0
+     - +0.112 (flat +0.065)
+     - as run 1
+     - 0
+     - as run 1
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.
 
 Records: ``r01_num_slopes.rst``, ``r02_placement.rst``, ``r03_ir_estimate.rst``,
 ``r04_top_routed.rst``, ``r05_signoff.rst``, ``r06_top_signoff.rst``,
-``r07_make_signoff.rst``, ``r08_closure.rst``.
+``r07_make_signoff.rst``, ``r08_closure.rst``, ``r09_release_1_1.rst``.
