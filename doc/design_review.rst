@@ -236,3 +236,8 @@ came from a separate review.
      - The edit step writes its database before anything is extracted, and the repair step starts from it.
      - sign-off ``parasitics``, r09
      - closed
+   * - E8
+     - The new clock gate and its buffer on the nearest leaf of the tree put the count's flops 0.526 ns after the mean clock arrival, over the 0.5 ns of our clock check (first whole release run).
+     - On extracted wires the repair step moves the gate to the nearby tree net whose arrival brings its registers nearest the mean of the 1.0 registers.
+     - check_clock_hierarchy on the ECO (top spread 0.142 ns), r09
+     - closed

@@ -6,6 +6,12 @@ flow draws it (flow/rim_channel/pdn.tcl, flow/rim_top/pdn.tcl) and its results
 at the peak workload. Every figure comes from the closure run r08 unless
 another run is named (runs/).
 
+Release 1.1 adds 158 cells in the hub as a functional ECO and leaves the grid,
+the taps and the channels as they are. Its power at the peak workload is
+106.27 mW against 106.26 mW, the worst drop at 1.25 times the workload is the
+same 6.58 mV (0.61%), and the worst current density is 12.8% on Metal1 (run
+r09), so the figures below hold for both releases.
+
 Channel
 -------
 

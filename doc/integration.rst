@@ -244,9 +244,11 @@ the four channels' included, lie within 0.161 ns of their mean arrival of
 3.881 ns at the slow corner (run r08, check_clock_hierarchy). In ``shift``
 every clock runs at 25 MHz.
 
-Release 1.1 adds one clock gate and nine flops on ``clk_core`` in the hub. The
-gate and one flop hang on existing leaves of the tree, and the other eight
-flops on the new gate, so no clock, tree buffer or port changes. The clock
+Release 1.1 adds one clock gate, one clock buffer and nine flops on
+``clk_core`` in the hub. The gate hangs on the existing tree net that brings
+its eight flops, behind the new buffer, to the mean arrival of the other
+registers, and the ninth flop on the nearest leaf, so no clock, tree buffer or
+port changes. The clock
 arrivals at the port registers that the hand-off SDC files hold move by at most
 4 ps against release 1.0 (run r09), and the figures above serve both releases.
 

@@ -708,13 +708,19 @@ The ECO runs in three steps:
   are listed for removal.
 * The edit (flow/rim_top_eco/eco.tcl) makes the changes on the 1.0 database
   with every 1.0 cell locked. New cells go to free sites near the cells that
-  they share nets with, each pin with a choice of equal nets takes the nearest
-  one, the clock gate and the reset-hold flop take the nearest leaf of the
-  ``clk_core`` tree with a sink to spare, and the nine new scan flops join chain
-  17 between two of its flops. Only the touched nets are routed again.
-* The repair times the result on extracted wires at both corners and runs the
-  1.0 repair commands and margins with the 1.0 cells held, then puts the 1.0
-  fill cells back wherever no new cell took their sites.
+  they share nets with, and each pin with a choice of equal nets takes the
+  nearest one. The clock gate and the reset-hold flop take the nearest leaf of
+  the ``clk_core`` tree with a sink to spare, the gate drives its eight flops
+  through a clock buffer as every 1.0 gate does, and the nine new scan flops
+  join chain 17 between two of its flops. Only the touched nets are routed
+  again.
+* The repair times the result on extracted wires at both corners. It moves the
+  clock gate to the nearby net of the tree whose arrival brings the gate's
+  registers nearest the mean arrival of the 1.0 registers, since the gate and
+  its buffer add their own insertion, as the tree builder did under the 1.0
+  gates. It then runs the 1.0 repair commands and margins with the 1.0 cells
+  and the untouched nets held, and puts the 1.0 fill cells back wherever no new
+  cell took their sites.
 
 The sign-off's ``equiv`` check proves the ECO's layout against the patched
 RTL's netlist, and its ``frozen`` check holds the ports, pins, outline and the
