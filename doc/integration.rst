@@ -247,10 +247,10 @@ every clock runs at 25 MHz.
 Release 1.1 adds one clock gate, one clock buffer and nine flops on
 ``clk_core`` in the hub. The gate hangs on the existing tree net that brings
 its eight flops, behind the new buffer, to the mean arrival of the other
-registers, and the ninth flop on the nearest leaf, so no clock, tree buffer or
-port changes. The clock
-arrivals at the port registers that the hand-off SDC files hold move by at most
-4 ps against release 1.0 (run r09), and the figures above serve both releases.
+registers, and the ninth flop on the nearest leaf. No clock, port or release
+1.0 tree buffer changes. The clock arrivals at the port registers that the
+hand-off SDC files hold move by at most 4 ps against release 1.0 (run r09), and
+the figures above serve both releases.
 
 .. list-table::
    :header-rows: 1

@@ -190,7 +190,7 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - +0.112 (flat +0.065)
      - as run 1
      - 0
-     - as run 1
+     - 232,218
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.
