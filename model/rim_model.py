@@ -233,6 +233,7 @@ DROP_COUNT = 0x04
 BIST_FAIL0 = 0x05
 BIST_FAIL1 = 0x06
 ID = 0x07
+DISCARD_COUNT = 0x08
 CHANNEL_BASE = 0x10
 BROADCAST_BASE = 0x50
 
@@ -268,6 +269,9 @@ STATUS_BIST_DONE = 1 << 4
 STATUS_BIST_ERROR = 1 << 5
 STATUS_STICKY = STATUS_CAPTURE_DROP | STATUS_OVERRUN | STATUS_CHIRP_CUT | STATUS_BIST_DONE
 
+REVISION = 2
+DISCARD_COUNT_MAX = 255
+
 
 class RegisterFile:
     """Register map as seen from the register port, without BIST or capture drops."""
@@ -278,6 +282,7 @@ class RegisterFile:
         self.chirp_length = CHIRP_LEN_MAX
         self.commit_pending = False
         self.status = 0
+        self.discard_count = 0
         self.shadow = [channel_register_resets(num_slopes) for _ in range(NUM_CHANNELS)]
         self.active = [list(values) for values in self.shadow]    # same reset values
 
@@ -304,6 +309,8 @@ class RegisterFile:
             self.commit_pending = True
         elif address == STATUS:
             self.status &= ~(data & STATUS_STICKY)
+        elif address == DISCARD_COUNT:
+            self.discard_count = 0
         else:
             channels, index = self.channel_target(address)
             if channels is None:
@@ -323,11 +330,32 @@ class RegisterFile:
         if address in (DROP_COUNT, BIST_FAIL0, BIST_FAIL1):
             return 0
         if address == ID:
-            return 0x5200 + self.num_slopes
+            return 0x5200 | REVISION << 4 | self.num_slopes
+        if address == DISCARD_COUNT:
+            return self.discard_count
         channels, index = self.channel_target(address)
         if channels is None:
             return 0
         return self.shadow[channels[0]][index]
+
+    def discard_chirp(self, overrun=False, cut=False):
+        # One chirp counts once, whichever causes it has.
+        if overrun:
+            self.status |= STATUS_OVERRUN
+        if cut:
+            self.status |= STATUS_CHIRP_CUT
+        if overrun or cut:
+            self.discard_count = min(self.discard_count + 1, DISCARD_COUNT_MAX)
+
+    def cycle(self, address=None, data=0, overrun=False, cut=False):
+        # A write and a discard in one core cycle: the write acts first, so the
+        # discard survives a clearing write and the count reads 1.
+        if address is not None:
+            self.write(address, data)
+        self.discard_chirp(overrun, cut)
+
+    def core_reset(self):
+        self.__init__(self.num_slopes)
 
     def chirp_start(self):
         if self.commit_pending:
@@ -388,6 +416,7 @@ class Stream:
         self.cut_chirps = []
         self.chirp_starts = []
         self.discarded_words = 0
+        self.discarded_chirps = 0
         self.dispatched = 0
 
     def write_register(self, address, data):
@@ -398,7 +427,7 @@ class Stream:
         if first:
             if self.current is not None:
                 self.cut_chirps.append(self.current)
-                self.registers.status |= STATUS_CHIRP_CUT
+                self.discard_current(cut=True)
             self.start_chirp(slot)
         elif self.current is None:
             self.discarded_words += 1
@@ -412,6 +441,21 @@ class Stream:
             self.current.finish()
             self.chirps.append(self.current)
             self.current = None
+
+    def discard_current(self, overrun=False, cut=False):
+        # Without a cause (a BIST start) the chirp goes uncounted.
+        if self.current is None:
+            return
+        self.current = None
+        if overrun or cut:
+            self.discarded_chirps += 1
+            self.registers.discard_chirp(overrun, cut)
+
+    def overrun(self):
+        self.discard_current(overrun=True)
+
+    def bist_start(self):
+        self.discard_current()
 
     def start_chirp(self, slot):
         settings = self.registers.chirp_start()

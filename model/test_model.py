@@ -5,8 +5,8 @@ import pytest
 
 import make_cases
 import rim_model as model
-from rim_model import (CHIRP_LEN, COMMIT, STATUS, STATUS_CHIRP_CUT, ChannelSettings,
-                       LowBandEnergy, RegisterFile, Stream)
+from rim_model import (CHIRP_LEN, COMMIT, DISCARD_COUNT, STATUS, STATUS_CHIRP_CUT,
+                       STATUS_OVERRUN, ChannelSettings, LowBandEnergy, RegisterFile, Stream)
 
 
 def settings(**changes):
@@ -238,7 +238,8 @@ def test_register_resets_and_id():
     registers = RegisterFile()
     assert registers.read(model.CTRL) == 1
     assert registers.read(CHIRP_LEN) == 512
-    assert registers.read(model.ID) == 0x5200 + model.NUM_SLOPES
+    assert registers.read(model.ID) == 0x5220 + model.NUM_SLOPES
+    assert registers.read(DISCARD_COUNT) == 0
     assert registers.read(model.channel_address(3, model.THRESHOLD)) == 0x2000
     assert registers.read(model.channel_address(1, model.slope_sin_index(2))) == 0xD81B
 
@@ -269,7 +270,7 @@ def test_broadcast_and_reserved():
                for c in range(4))
     registers.write(model.channel_address(0, model.THRESHOLD), 0x2222)
     assert registers.read(model.broadcast_address(model.THRESHOLD)) == 0x2222
-    reserved = [0x08, 0x0F, 0x60, 0xFF]
+    reserved = [0x09, 0x0F, 0x60, 0xFF]
     if model.channel_register_count() < 16:
         reserved.append(model.channel_address(1, 15))
     for address in reserved:
@@ -285,7 +286,7 @@ def test_broadcast_and_reserved():
 def test_slope_registers_follow_num_slopes():
     for count in (3, 4, 5):
         registers = RegisterFile(num_slopes=count)
-        assert registers.read(model.ID) == 0x5200 + count
+        assert registers.read(model.ID) == 0x5220 + count
         last = model.slope_sin_index(count - 1)
         assert registers.read(model.channel_address(0, last)) == model.SLOPE_RESETS[count - 1][1]
         if last + 1 < 16:
@@ -300,6 +301,82 @@ def test_status_write_one_to_clear():
     assert registers.read(STATUS) == model.STATUS_OVERRUN | model.STATUS_BIST_BUSY
     registers.write(STATUS, 0xFFFF)
     assert registers.read(STATUS) == model.STATUS_BIST_BUSY
+
+
+def test_id_holds_revision_two():
+    value = RegisterFile().read(model.ID)
+    assert value == 0x5223
+    assert value >> 8 == 0x52 and (value >> 4) & 0xF == 2 and value & 0xF == model.NUM_SLOPES
+
+
+def test_discard_counts_each_chirp_once():
+    registers = RegisterFile()
+    registers.discard_chirp(overrun=True)
+    assert registers.read(DISCARD_COUNT) == 1
+    assert registers.read(STATUS) == STATUS_OVERRUN
+    registers.discard_chirp(cut=True)
+    assert registers.read(DISCARD_COUNT) == 2
+    registers.discard_chirp(overrun=True, cut=True)
+    assert registers.read(DISCARD_COUNT) == 3
+    assert registers.read(STATUS) == STATUS_OVERRUN | STATUS_CHIRP_CUT
+    registers.discard_chirp()
+    assert registers.read(DISCARD_COUNT) == 3
+
+
+def test_discard_count_saturates_with_bits_15_to_8_clear():
+    registers = RegisterFile()
+    for n in range(1, 301):
+        registers.discard_chirp(cut=n % 2 == 0, overrun=n % 2 == 1)
+        assert registers.read(DISCARD_COUNT) == min(n, 255)
+    assert registers.read(DISCARD_COUNT) == 0x00FF
+
+
+def test_any_write_clears_discard_count():
+    registers = RegisterFile()
+    for data in (0x0000, 0x0001, 0x00FF, 0x1234, 0xFFFF):
+        for _ in range(7):
+            registers.discard_chirp(cut=True)
+        assert registers.read(DISCARD_COUNT) == 7
+        registers.write(DISCARD_COUNT, data)
+        assert registers.read(DISCARD_COUNT) == 0
+    registers.write(DISCARD_COUNT, 0xFFFF)
+    assert registers.read(DISCARD_COUNT) == 0
+
+
+def test_discard_with_clearing_write_in_one_cycle_leaves_one():
+    registers = RegisterFile()
+    for _ in range(300):
+        registers.cycle(cut=True)
+    assert registers.read(DISCARD_COUNT) == 255
+    registers.cycle(DISCARD_COUNT, 0xFFFF, overrun=True)
+    assert registers.read(DISCARD_COUNT) == 1
+    registers.cycle(DISCARD_COUNT, 0x0000)
+    assert registers.read(DISCARD_COUNT) == 0
+    registers.cycle(cut=True)
+    registers.cycle(DISCARD_COUNT, 0x0000, overrun=True, cut=True)
+    assert registers.read(DISCARD_COUNT) == 1
+
+
+def test_other_writes_and_reads_keep_discard_count():
+    registers = RegisterFile()
+    for _ in range(5):
+        registers.discard_chirp(cut=True)
+    for address in (model.CTRL, CHIRP_LEN, COMMIT, STATUS, model.DROP_COUNT, model.ID, 0x09,
+                    0x0F, model.channel_address(0, model.THRESHOLD),
+                    model.broadcast_address(model.THRESHOLD)):
+        registers.write(address, 0xFFFF)
+        assert registers.read(DISCARD_COUNT) == 5
+    assert registers.read(STATUS) == 0
+    assert registers.read(DISCARD_COUNT) == 5
+
+
+def test_core_reset_clears_discard_count():
+    registers = RegisterFile()
+    for _ in range(40):
+        registers.discard_chirp(overrun=True)
+    registers.core_reset()
+    assert registers.read(DISCARD_COUNT) == 0
+    assert registers.read(STATUS) == 0
 
 
 def test_commit_waits_for_chirp_start():
@@ -339,6 +416,33 @@ def test_early_first_cuts_and_counts_in_energy():
     assert stream.registers.status & STATUS_CHIRP_CUT
     assert stream.chirps[0].start_slot == 40
     assert stream.chirps[0].corners == [2] * 4
+
+
+def test_every_first_word_cuts_and_counts_one_chirp():
+    stream = Stream()
+    stream.run([(1, 1, n) for n in range(300)])
+    assert stream.discarded_chirps == 299 and len(stream.cut_chirps) == 299
+    assert stream.registers.read(DISCARD_COUNT) == 255
+    assert stream.current is not None and stream.chirps == []
+
+
+def test_stream_counts_overrun_but_not_bist_start():
+    stream = Stream()
+    stream.write_register(CHIRP_LEN, 64)
+    stream.run(word_slots([3] * 30))
+    stream.overrun()
+    assert stream.registers.read(STATUS) == STATUS_OVERRUN
+    stream.run(word_slots([3] * 20, first=False) + word_slots([3] * 30))
+    assert stream.discarded_words == 20
+    stream.bist_start()
+    stream.overrun()
+    stream.bist_start()
+    assert stream.discarded_chirps == 1 and stream.current is None
+    assert stream.registers.read(DISCARD_COUNT) == 1
+    stream.run(word_slots([3] * 10) + word_slots([3] * 64))
+    assert stream.discarded_chirps == 2 and len(stream.chirps) == 1
+    assert stream.registers.read(DISCARD_COUNT) == 2
+    assert stream.registers.read(STATUS) == STATUS_OVERRUN | STATUS_CHIRP_CUT
 
 
 def test_chirp_len_latched_at_start():

@@ -6,7 +6,7 @@ module rim_global_regs
   input  logic        core_reset_n,
   input  logic        access_valid,
   input  logic        access_write,
-  input  logic [2:0]  access_address,
+  input  logic [3:0]  access_address,
   input  logic [15:0] access_wdata,
   output logic [15:0] access_rdata,
   input  logic [7:0]  drop_count,
@@ -20,19 +20,22 @@ module rim_global_regs
   output logic        run,
   output logic [9:0]  chirp_length,
   output logic        bist_start,
-  output logic        cfg_commit
+  output logic        cfg_commit,
+  input  logic        test_mode
 );
 
-  localparam logic [2:0] CTRL = 3'd0;
-  localparam logic [2:0] CHIRP_LEN = 3'd1;
-  localparam logic [2:0] COMMIT = 3'd2;
-  localparam logic [2:0] STATUS = 3'd3;
-  localparam logic [2:0] DROP_COUNT = 3'd4;
-  localparam logic [2:0] BIST_FAIL0 = 3'd5;
-  localparam logic [2:0] BIST_FAIL1 = 3'd6;
-  localparam logic [2:0] ID = 3'd7;
+  localparam logic [3:0] CTRL = 4'd0;
+  localparam logic [3:0] CHIRP_LEN = 4'd1;
+  localparam logic [3:0] COMMIT = 4'd2;
+  localparam logic [3:0] STATUS = 4'd3;
+  localparam logic [3:0] DROP_COUNT = 4'd4;
+  localparam logic [3:0] BIST_FAIL0 = 4'd5;
+  localparam logic [3:0] BIST_FAIL1 = 4'd6;
+  localparam logic [3:0] ID = 4'd7;
+  localparam logic [3:0] DISCARD_COUNT = 4'd8;
 
-  localparam logic [15:0] ID_VALUE = 16'h5200 + 16'(NUM_SLOPES);
+  localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [15:0] ID_VALUE = {8'h52, REVISION, 4'(NUM_SLOPES)};
 
   logic write;
   logic commit_request;
@@ -109,18 +112,60 @@ module rim_global_regs
     end
   end
 
+  // DISCARD_COUNT
+  // The count sits behind a clock gate, which also opens in the first cycle
+  // after reset: a reset that a simulator starts low has no falling edge for
+  // the gated flops to see.
+  logic       discard;
+  logic       count_clear;
+  logic       count_hold;
+  logic       count_clock;
+  logic [7:0] discard_count;
+
+  assign discard = overrun || chirp_cut;
+  assign count_clear = write && access_address == DISCARD_COUNT;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      count_hold <= 1'b1;
+    end else begin
+      count_hold <= 1'b0;
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk         (clk_core),
+    .enable      (discard || count_clear || count_hold),
+    .test_enable (test_mode),
+    .gated_clk   (count_clock)
+  );
+
+  // A discard in the cycle of a clearing write is counted after the clear.
+  always_ff @(posedge count_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      discard_count <= '0;
+    end else if (count_hold) begin
+      discard_count <= '0;
+    end else if (count_clear) begin
+      discard_count <= {7'd0, discard};
+    end else if (discard_count != 8'hFF) begin
+      discard_count <= discard_count + 8'd1;
+    end
+  end
+
   // READ MUX
   always_comb begin
     case (access_address)
-      CTRL:       access_rdata = {15'd0, run};
-      CHIRP_LEN:  access_rdata = {6'd0, chirp_length};
-      COMMIT:     access_rdata = {15'd0, commit_pending};
-      STATUS:     access_rdata = {10'd0, bist_error, sticky[3], bist_busy, sticky[2:0]};
-      DROP_COUNT: access_rdata = {8'd0, drop_count};
-      BIST_FAIL0: access_rdata = {1'b0, bist_fail_flags[14:0]};
-      BIST_FAIL1: access_rdata = {11'd0, bist_fail_flags[19:15]};
-      ID:         access_rdata = ID_VALUE;
-      default:    access_rdata = '0;
+      CTRL:          access_rdata = {15'd0, run};
+      CHIRP_LEN:     access_rdata = {6'd0, chirp_length};
+      COMMIT:        access_rdata = {15'd0, commit_pending};
+      STATUS:        access_rdata = {10'd0, bist_error, sticky[3], bist_busy, sticky[2:0]};
+      DROP_COUNT:    access_rdata = {8'd0, drop_count};
+      BIST_FAIL0:    access_rdata = {1'b0, bist_fail_flags[14:0]};
+      BIST_FAIL1:    access_rdata = {11'd0, bist_fail_flags[19:15]};
+      ID:            access_rdata = ID_VALUE;
+      DISCARD_COUNT: access_rdata = {8'd0, discard_count};
+      default:       access_rdata = '0;
     endcase
   end
 

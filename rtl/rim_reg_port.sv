@@ -16,7 +16,7 @@ module rim_reg_port (
   input  logic        phase,
   output logic        access_valid,    // global register access, one cycle
   output logic        access_write,
-  output logic [2:0]  access_address,
+  output logic [3:0]  access_address,
   output logic [15:0] access_wdata,
   input  logic [15:0] access_rdata,
   output logic [3:0]  cfg_valid,
@@ -111,7 +111,7 @@ module rim_reg_port (
   // or a sample.
   assign execute = state == CONFIRM && reg_alive_core && wait_count == 2'd2 && !phase;
 
-  assign global_range = held_address[7:3] == 5'h00;
+  assign global_range = held_address[7:4] == 4'h0;
   assign channel_range = held_address[7:4] >= 4'h1 && held_address[7:4] <= 4'h4;
   assign broadcast_range = held_address[7:4] == 4'h5;
   assign channel = broadcast_range ? 2'd0 : 2'(held_address[7:4] - 4'h1);
@@ -129,7 +129,7 @@ module rim_reg_port (
 
   assign access_valid = execute && global_range;
   assign access_write = held_write;
-  assign access_address = held_address[2:0];
+  assign access_address = held_address[3:0];
   assign access_wdata = held_data;
 
   clock_gate u_held_gate (

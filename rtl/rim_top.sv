@@ -142,7 +142,7 @@ module rim_top (
   // REGISTER PORT
   logic        access_valid;
   logic        access_write;
-  logic [2:0]  access_address;
+  logic [3:0]  access_address;
   logic [15:0] access_wdata;
   logic [15:0] access_rdata;
   logic [3:0]  cfg_valid;
@@ -210,7 +210,8 @@ module rim_top (
     .run             (run),
     .chirp_length    (chirp_length),
     .bist_start      (bist_start),
-    .cfg_commit      (cfg_commit)
+    .cfg_commit      (cfg_commit),
+    .test_mode       (test_mode)
   );
 
   // BIST
