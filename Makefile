@@ -24,7 +24,7 @@ SRAM_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: all signoff ci ci-model ci-function ci-eco ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
+.PHONY: all signoff ci ci-model ci-function test-units ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
         timing-channel early-channel check-channel ci-flow equiv-channel abstract-channel \
         synth-top floorplan-top pdn-top global-top place-top timing-top early-top check-top \
         test-check-floorplan clean-channel clean-top FORCE
@@ -35,9 +35,9 @@ all: place-channel place-top
 # The README's test command: the model's own tests, the sign-off command's
 # function checks at both levels (coverage too, now that the RTL is frozen),
 # the channel flow through placement with its checks, equivalence of that
-# flow's netlist, the early sign-off runs, and release 1.1's function checks.
+# flow's netlist, the early sign-off runs and the global registers' unit bench.
 ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy \
-    test-antenna-strict ci-eco
+    test-antenna-strict test-units
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -46,10 +46,23 @@ ci-function:
 	signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
 	signoff run signoff/rim_channel.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_channel
 
-# Release 1.1 with its patch applied: the model's tests, the unit bench of the
-# global registers and the sign-off command's function checks.
-ci-eco: test-eco-model test-eco-units
-	signoff run signoff/rim_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_eco
+# UNIT BENCH
+# The global registers alone, where a discard can meet a clearing write in one
+# cycle, which the ports never bring about (writes take effect only in the
+# cycle in which the sequencer decides nothing). A copy in which the clear wins
+# over that discard must fail it.
+UNIT := $(BUILD)/unit
+UNIT_FILES := rtl/rim_pkg.sv rtl/clock_gate.sv
+unit_bench = $(SIMULATE_4STATE) tb/cells/sg13g2_slgcp_1.sv $(UNIT_FILES) $(1) tb/global_regs_tb.sv --top global_regs_tb
+
+test-units:
+	rm -rf $(UNIT) && mkdir -p $(UNIT)
+	$(call unit_bench,rtl/rim_global_regs.sv) > $(UNIT)/good.log 2>&1 || { tail -5 $(UNIT)/good.log; exit 1; }
+	@grep -h 'UNIT' $(UNIT)/good.log
+	sed 's/discard_count <= {7.d0, discard};/discard_count <= 8'"'"'d0;/' rtl/rim_global_regs.sv > $(UNIT)/rim_global_regs.sv
+	@! cmp -s rtl/rim_global_regs.sv $(UNIT)/rim_global_regs.sv || { echo "the bad copy of rim_global_regs.sv was not made"; exit 1; }
+	@if $(call unit_bench,$(UNIT)/rim_global_regs.sv) > $(UNIT)/bad.log 2>&1; then echo "the unit bench passed a clear that wins over a same-cycle discard"; exit 1; fi
+	@grep -q 'UNIT FAIL' $(UNIT)/bad.log && echo "the unit bench rejects the bad copy as expected"
 
 ci-early: early-channel early-top
 	signoff run signoff/rim_channel.toml --early $(CHANNEL)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early_channel
@@ -424,34 +437,25 @@ test-check-clock-hierarchy:
 	@echo "the clock check rejects the delayed copy as expected"
 
 # SIGN-OFF
-# Every level from synthesis to GDS and its hand-off views, release 1.0 and
-# then the release 1.1 ECO on the 1.0 top, the sign-off command on each (the
-# channel first, into the folder that the tops' levels check reads), then our
-# own checks. The strict antenna checks, which run on one core for about 20
-# minutes each, go beside the tops' sign-off runs. Every step runs even when
-# an earlier one fails, and the target fails if any did. A release passes
-# SIGNOFF_FLAGS=--release.
+# Both levels from synthesis to GDS and their hand-off views, the sign-off
+# command on each (the channel first, into the folder that the top's levels
+# check reads), then our own checks. The strict antenna check of the top,
+# which runs on one core for about 20 minutes, goes beside the top's sign-off
+# run. Every step runs even when an earlier one fails, and the target fails if
+# any did. A release passes SIGNOFF_FLAGS=--release.
 signoff:
 	status=0; \
 	$(MAKE) gds-channel views-channel picture-channel || status=1; \
 	signoff run signoff/rim_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) gds-top views-top picture-top flat-timing || status=1; \
-	$(MAKE) route-eco gds-eco views-eco picture-eco flat-timing-eco || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna=$$!; \
-	$(MAKE) antenna-strict-eco > $(BUILD)/antenna_strict_eco.log 2>&1 & antenna_eco=$$!; \
 	signoff run signoff/rim_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rim_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$antenna || status=1; \
-	wait $$antenna_eco || status=1; \
 	grep -h '^ANTENNA' $(BUILD)/antenna_strict_top.log || status=1; \
-	grep -h '^ANTENNA' $(BUILD)/antenna_strict_eco.log || status=1; \
-	$(MAKE) xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy || status=1; \
-	$(MAKE) xcheck-eco scan-check-eco check-eco-floorplan check-clock-hierarchy-eco test-eco-units || status=1; \
+	$(MAKE) xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy test-units || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
-	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top_eco CHANNEL_RUN=$(BUILD)/signoff/rim_channel \
-	  CURRENT_DEF=$(ECO)/final.def || status=1; \
 	exit $$status
 
 # LATER STAGES
@@ -459,4 +463,3 @@ signoff:
 -include flow/rim_channel/rules.mk
 -include flow/rim_top/rules.mk
 -include flow/handoff.mk
--include flow/rim_top_eco/rules.mk

@@ -9,7 +9,7 @@ HANDOFF_MODES := func shift bist
 HANDOFF_SCRIPTS := flow/handoff.mk scripts/handoff_sdc.tcl scripts/handoff_manifest.py $(SIGNOFF_SDC) $(FLOW_LIB)
 
 # The commit, marked when the files that feed the build differ from it.
-HANDOFF_SOURCES := Makefile designs rtl constraints flow scripts tools eco
+HANDOFF_SOURCES := Makefile designs rtl constraints flow scripts tools
 HANDOFF_COMMIT = $(or $(shell git rev-parse HEAD 2>/dev/null),unknown)$(if $(shell git --no-optional-locks status --porcelain -- $(HANDOFF_SOURCES)),+modified)
 
 handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/final.v \
@@ -46,7 +46,7 @@ $(HANDOFF)/work/rim_channel.stamp: FORCE
 	$(call stamp,$(HANDOFF_CHANNEL_INPUTS) $(HANDOFF_SCRIPTS) $(CHANNEL_SETUP) $(CHANNEL_SDC),$(HANDOFF_COMMIT) $(LAYOUT_VERSION))
 
 $(HANDOFF)/rim_channel/MANIFEST.txt: $(HANDOFF)/work/rim_channel.stamp
-	$(call handoff_level,rim_channel,detailed route,release 1.0 and release 1.1)
+	$(call handoff_level,rim_channel,antenna step,release 2.0)
 
 $(HANDOFF)/work/rim_top.stamp: FORCE
 	$(call handoff_require,$(HANDOFF_TOP_INPUTS),gds-top views-top)
@@ -54,9 +54,9 @@ $(HANDOFF)/work/rim_top.stamp: FORCE
 
 # The top's constraints are checked on the channel's hand-off models.
 $(HANDOFF)/rim_top/MANIFEST.txt: $(HANDOFF)/work/rim_top.stamp $(HANDOFF)/rim_channel/MANIFEST.txt
-	$(call handoff_level,rim_top,ECO,release 1.0)
+	$(call handoff_level,rim_top,antenna step,release 2.0)
 
-handoff: $(HANDOFF)/rim_channel/MANIFEST.txt $(HANDOFF)/rim_top/MANIFEST.txt $(HANDOFF)/rim_top_1_1/MANIFEST.txt test-handoff
+handoff: $(HANDOFF)/rim_channel/MANIFEST.txt $(HANDOFF)/rim_top/MANIFEST.txt test-handoff
 
 # HAND-OFF CHECKS
 # The SDC check must reject constraints that read a file or name a path, and
