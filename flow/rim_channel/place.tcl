@@ -28,6 +28,12 @@ if {$::env(PLACE_STEP) eq "global"} {
     rim_read_optimization_mode
     set_routing_layers -signal $rim_min_layer-$rim_max_layer
 
+    # SPARE CLUSTERS
+    # Spares come after global placement so that they take the gaps it left,
+    # and before the tree, so that it sees their free flops.
+    rim_add_spares $rim_macro_halo {} 0 [file join $rim_out spare_clusters.txt]
+    rim_report_placement spared
+
     # REPAIR AND LEGALIZATION
     estimate_parasitics -placement
     repair_design

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/lib/clock.tcl
 
 # DESIGN

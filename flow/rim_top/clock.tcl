@@ -47,7 +47,8 @@ global_connect
 set hub_sum 0.0
 set hub_count 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock == 1"] {
-    if {[get_name [get_property $pin clocks]] ne "clk_core"} continue
+    set clocks [get_property $pin clocks]
+    if {$clocks eq "" || [get_name $clocks] ne "clk_core"} continue
     set hub_sum [expr {$hub_sum + [get_property $pin arrival_max_rise]}]
     incr hub_count
 }

@@ -33,6 +33,12 @@ if {$::env(PLACE_STEP) eq "global"} {
     rim_read_optimization_mode
     set_routing_layers -signal $rim_min_layer-$rim_max_layer
 
+    # SPARE CLUSTERS
+    # Spares come after global placement so that they take the gaps it left,
+    # and before the tree, so that it sees their free flops.
+    rim_add_spares $rim_hub_margin $rim_spare_anchors $rim_spare_port_clusters [file join $rim_out spare_clusters.txt]
+    rim_report_placement spared
+
     # REPAIR AND LEGALIZATION
     # Every data port gets its own buffer, which sign-off asks for.
     estimate_parasitics -placement

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 
 # DESIGN
 set rim_top rim_top
@@ -67,6 +68,8 @@ set rim_scan_plan {
 }
 set rim_scan_max_length 900
 set rim_scan_band 40.0
+set rim_spare_anchors {^u_(reg_port|global_regs)\.}
+set rim_spare_port_clusters 12   ;# r09 added 140 gates, 9 flops and 5 buffers
 
 # ROUTING
 set rim_min_layer Metal2
