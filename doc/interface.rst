@@ -211,8 +211,8 @@ are reset by ``rst_core_n`` only.
    * - 0x07
      - ``ID``
      - r
-     - 0x5210 + ``NUM_SLOPES``
-     - bits 15:8 0x52; bits 7:4 the revision, 1; bits 3:0 ``NUM_SLOPES``
+     - 0x5220 + ``NUM_SLOPES``
+     - bits 15:8 0x52; bits 7:4 the revision, 2; bits 3:0 ``NUM_SLOPES``
    * - 0x08
      - ``DISCARD_COUNT``
      - r, w clears
@@ -592,7 +592,24 @@ high only while each lane FIFO has room for that many words.
 Changes by release
 ------------------
 
-Release 1.1 adds ``DISCARD_COUNT`` at 0x08 and the revision in ``ID`` bits 7:4.
-In release 1.0 address 0x08 is reserved (it reads 0 and ignores writes), and
-``ID`` reads 0x5200 + ``NUM_SLOPES``, that is revision 0. Everything else on
-this page holds for both releases. Software tells them apart by ``ID`` bits 7:4.
+Release 1.1 added ``DISCARD_COUNT`` at 0x08 and the revision in ``ID`` bits
+7:4. Release 2.0 has the registers and function of release 1.1 and raises the
+revision to 2. Software tells the releases apart by ``ID`` bits 7:4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - address 0x08
+   * - 1.0
+     - 0x5200 + ``NUM_SLOPES`` (revision 0)
+     - reserved, reads 0 and ignores writes
+   * - 1.1
+     - 0x5210 + ``NUM_SLOPES`` (revision 1)
+     - ``DISCARD_COUNT``
+   * - 2.0
+     - 0x5220 + ``NUM_SLOPES`` (revision 2)
+     - ``DISCARD_COUNT``
+
+Everything else on this page holds for all three releases.

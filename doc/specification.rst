@@ -681,47 +681,51 @@ the 125 C figure.
 Releases
 --------
 
-Release 1.0 is the design described above. Release 1.1 adds ``DISCARD_COUNT``
-and the revision in ``ID`` (interface note, "Changes by release"). It changes
-only the top's own logic and is built as a functional ECO on the routed release
-1.0 top, so ``rim_channel``, the floorplan, the grid, the clock tree and every
-release 1.0 cell stay as they are.
+Release 2.0 is the design described above. Its function is that of release
+1.1, which is now in the RTL, and ``ID`` reads revision 2 (interface note,
+"Changes by release"). Both levels are implemented again for new base layers,
+with spare-cell clusters and headroom on the antenna rule.
 
-The RTL change is eco/release_1_1.patch, which make applies to a copy of rtl/,
-tb/ and model/ under build/rim_top_eco. In ``rim_global_regs`` the count is
-eight flops behind a clock gate whose enable is a discard (``overrun`` or
-``chirp_cut`` from the sequencer, which never rise together), a clearing write
-or the first cycle after reset, as the channel's register banks do. A discard
-in the cycle of a clearing write is counted after the clear, although the
-register port never brings the two together (see "Register port"). The global
-range grows from 0x00 to 0x07 to 0x00 to 0x0F, so ``access_address`` is four bits
-wide, and addresses 0x09 to 0x0F read 0 and ignore writes as before.
+``DISCARD_COUNT`` lives in ``rim_global_regs`` as eight flops behind a clock
+gate whose enable is a discard (``overrun`` or ``chirp_cut`` from the sequencer,
+which never rise together), a clearing write or the first cycle after reset, as
+the channel's register banks do. A discard in the cycle of a clearing write is
+counted after the clear, although the register port never brings the two
+together (see "Register port"). The global range is 0x00 to 0x0F, so
+``access_address`` is four bits wide, and addresses 0x09 to 0x0F read 0 and
+ignore writes.
 
-The ECO runs in three steps:
+Release 1.0 has no ``DISCARD_COUNT``, its ``ID`` reads revision 0, and its
+global range ends at 0x07. Release 1.1 added the count and revision 1. It changed
+only the top's own logic and was built as a functional ECO on the routed
+release 1.0 top, so ``rim_channel``, the floorplan, the grid, the clock tree and
+every release 1.0 cell stayed as they were. Release 1.1 is commit 60910f4,
+where make applied the RTL change as a patch to a copy of the release 1.0
+source. The ECO ran in three steps:
 
-* The plan (scripts/eco_patch.py) simulates the resynthesized netlist and the
+* The plan (scripts/eco_patch.py) simulated the resynthesized netlist and the
   routed top's netlist on the same random values at registers, ports and
   partition outputs. Registers keep their names through synthesis, scan and
-  layout. A register or clock gate whose next state differs, or that is new, is
-  changed. Its cone is copied from the new netlist, except where a routed net
-  already carries the same function, and the old cells that then drive nothing
-  are listed for removal.
-* The edit (flow/rim_top_eco/eco.tcl) makes the changes on the 1.0 database
-  with every 1.0 cell locked. New cells go to free sites near the cells that
-  they share nets with, and each pin with a choice of equal nets takes the
-  nearest one. The clock gate and the reset-hold flop take the nearest leaf of
-  the ``clk_core`` tree with a sink to spare, the gate drives its eight flops
-  through a clock buffer as every 1.0 gate does, and the nine new scan flops
-  join chain 17 between two of its flops. Only the touched nets are routed
-  again.
-* The repair times the result on extracted wires at both corners. It moves the
-  clock gate to the nearby net of the tree whose arrival brings the gate's
+  layout. A register or clock gate whose next state differed, or that was new,
+  was changed. Its cone was copied from the new netlist, except where a routed
+  net already carried the same function, and the old cells that then drove
+  nothing were listed for removal.
+* The edit made the changes on the 1.0 database with every 1.0 cell locked
+  (its procedures are now in flow/lib/eco.tcl). New cells went to free sites
+  near the cells that they share nets with, and each pin with a choice of equal
+  nets took the nearest one. The clock gate and the reset-hold flop took the
+  nearest leaf of the ``clk_core`` tree with a sink to spare, the gate drove its
+  eight flops through a clock buffer as every 1.0 gate does, and the nine new
+  scan flops joined chain 17 between two of its flops. Only the touched nets
+  were routed again.
+* The repair timed the result on extracted wires at both corners. It moved the
+  clock gate to the nearby net of the tree whose arrival brought the gate's
   registers nearest the mean arrival of the 1.0 registers, since the gate and
   its buffer add their own insertion, as the tree builder did under the 1.0
-  gates. It then runs the 1.0 repair commands and margins with the 1.0 cells
-  and the untouched nets held, and puts the 1.0 fill cells back wherever no new
+  gates. It then ran the 1.0 repair commands and margins with the 1.0 cells
+  and the untouched nets held, and put the 1.0 fill cells back wherever no new
   cell took their sites.
 
-The sign-off's ``equiv`` check proves the ECO's layout against the patched
-RTL's netlist, and its ``frozen`` check holds the ports, pins, outline and the
+The sign-off's ``equiv`` check proved the ECO's layout against the patched
+RTL's netlist, and its ``frozen`` check held the ports, pins, outline and the
 placement of every 1.0 cell to the 1.0 layout. Run r09 gives the figures.
