@@ -37,7 +37,7 @@ all: place-channel place-top
 # the channel flow through placement with its checks, equivalence of that
 # flow's netlist, the early sign-off runs and the global registers' unit bench.
 ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy \
-    test-antenna-strict test-units
+    test-antenna-strict test-units test-spare-report test-check-scan-spares test-check-constrained-spares
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -463,3 +463,4 @@ signoff:
 -include flow/rim_channel/rules.mk
 -include flow/rim_top/rules.mk
 -include flow/handoff.mk
+include flow/spares.mk

@@ -10,6 +10,9 @@ PLAIN_FLOPS = re.compile(r"^sg13g2_(dfrbp|dfrbpq)_")
 SKIPPED_MASTERS = re.compile(r"^sg13g2_(fill|decap)")
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"^sg13g2_inv_")
+AND_GATES = re.compile(r"^sg13g2_and2_")
+TIES = re.compile(r"^sg13g2_tie(hi|lo)$")
+FLOP_OUTPUTS = ("Q", "Q_N")
 
 
 class Checker:
@@ -345,21 +348,58 @@ def check_grid_symmetry(check, design, units):
         check.fail("grid-symmetry", "no supply straps")
 
 
-def check_chains(check, design, settings, sync_prefixes):
+def pin_nets(design):
+    return {(instance, pin): net for net, data in design["nets"].items() for instance, pin in data["pins"]}
+
+
+def tied_flops(design, flops, pin_net):
+    """Flops whose outputs drive no other pin and whose clock pin is on a net that a tie cell drives."""
+    def tie_driven(net):
+        return net is not None and any(TIES.match(design["components"].get(instance, {}).get("master", ""))
+                                       for instance, pin in design["nets"][net]["pins"])
+
+    def drives(name):
+        return any(len(design["nets"][pin_net[(name, pin)]]["pins"]) > 1 for pin in FLOP_OUTPUTS if (name, pin) in pin_net)
+
+    return {name for name in flops if tie_driven(pin_net.get((name, "CLK"))) and not drives(name)}
+
+
+def check_chains(check, design, numbers, limit, sync_prefixes):
+    """Chain n runs from scan_in[n] to scan_out[n] for each of numbers, and all scan flops but tied spares lie on them."""
     flops = {name for name, component in design["components"].items() if SCAN_MASTERS.match(component["master"])}
     plain_flops = [name for name, component in design["components"].items() if PLAIN_FLOPS.match(component["master"])]
     if plain_flops:
         check.fail("chain-count", f"{len(plain_flops)} flops are not scan flops, such as {plain(plain_flops[0])}")
-    pin_net = {}
-    for net, data in design["nets"].items():
-        for instance, pin in data["pins"]:
-            pin_net[(instance, pin)] = net
+    pin_net = pin_nets(design)
     buffers = {name for name, component in design["components"].items() if BUFFERS.match(component["master"])}
 
     inverters = {name for name, component in design["components"].items() if INVERTERS.match(component["master"])}
 
-    # The nets that a flop output reaches through buffers and pairs of inverters,
-    # which timing repair puts on long nets.
+    # A spare flop stays off the chains only while it is tied off.
+    exempt = tied_flops(design, flops, pin_net)
+
+    # Whether a net carries test_mode, through buffers and pairs of inverters.
+    def from_test_mode(net):
+        inverted = 0
+        for _ in range(64):
+            if net is None:
+                return False
+            pins = design["nets"][net]["pins"]
+            if ("PIN", "test_mode") in pins:
+                return not inverted
+            drivers = [(instance, pin) for instance, pin in pins
+                       if instance in buffers and pin == "X" or instance in inverters and pin == "Y"]
+            if len(drivers) != 1:
+                return False
+            instance, pin = drivers[0]
+            inverted ^= pin == "Y"
+            net = pin_net.get((instance, "A"))
+        return False
+
+    and_gates = {name for name, component in design["components"].items() if AND_GATES.match(component["master"])}
+
+    # The nets that a flop output reaches through buffers, pairs of inverters
+    # and the AND with test_mode in front of a scan output.
     def reach(net):
         found = set()
         queue = [(net, 0)]
@@ -373,13 +413,15 @@ def check_chains(check, design, settings, sync_prefixes):
                     queue.append((pin_net.get((instance, "X")), inverted))
                 elif instance in inverters and pin == "A":
                     queue.append((pin_net.get((instance, "Y")), 1 - inverted))
+                elif instance in and_gates and pin in ("A", "B"):
+                    other = pin_net.get((instance, "B" if pin == "A" else "A"))
+                    if from_test_mode(other):
+                        queue.append((pin_net.get((instance, "X")), inverted))
         return [current for current, inverted in found if not inverted]
 
-    expected = int(number(settings, "rim_scan_chains"))
-    limit = int(number(settings, "rim_scan_max_length"))
     seen = set()
     chains = 0
-    for index in range(expected):
+    for index in numbers:
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
         length = 0
         last = None
@@ -406,11 +448,13 @@ def check_chains(check, design, settings, sync_prefixes):
             check.ok("chain-length", f"chain {index} holds {length} flops")
         if last and any(plain(last).startswith(prefix) for prefix in sync_prefixes):
             check.fail("chain-count", f"chain {index} ends on synchronizer flop {plain(last)}")
-    missing = flops - seen
+    missing = sorted(flops - seen - exempt)
     if missing:
-        check.fail("chain-count", f"{len(missing)} scan flops are on no chain, such as {plain(sorted(missing)[0])}")
-    if chains == expected and not missing and not plain_flops:
-        check.ok("chain-count", f"{chains} chains hold all {len(flops)} flops")
+        shown = ", ".join(plain(name) for name in missing[:10])
+        check.fail("chain-count", f"{len(missing)} scan flops are on no chain: {shown}{' ...' if len(missing) > 10 else ''}")
+    check.ok("chain-exempt", f"{len(exempt)} flops with open output and tied clock left off the chains")
+    if chains == len(numbers) and not missing and not plain_flops:
+        check.ok("chain-count", f"{chains} chains hold all {len(flops) - len(exempt)} other flops")
 
 
 def main():
@@ -443,7 +487,8 @@ def main():
     check_pins(check, design, boxes, settings, units)
     check_layers(check, design, settings)
     check_grid_symmetry(check, design, units)
-    check_chains(check, design, settings, sync_prefixes)
+    check_chains(check, design, range(int(number(settings, "rim_scan_chains"))),
+                 int(number(settings, "rim_scan_max_length")), sync_prefixes)
 
     print(f"{check.faults} faults")
     return 1 if check.faults else 0

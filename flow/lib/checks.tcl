@@ -33,15 +33,49 @@ proc rim_check_queries {mode} {
 
 # TIMING COVERAGE
 # Inputs that the specification calls asynchronous carry a set_max_delay bound
-# and no input delay, so only they may be missing from that list.
+# and no input delay, so only they may be missing from that list. A spare
+# register is left unclocked on purpose: its clock pin may lack a clock only
+# while that pin is on a net that a tie cell drives and every output of the
+# register is open.
 proc rim_check_constrained {mode} {
     set report [file join $::rim_out check_setup_$mode.rpt]
     check_setup -verbose > $report
     set channel [open $report]
     set lines [split [string trim [read $channel]] \n]
     close $channel
+    set tied_register {{pin_name} {
+        set block [ord::get_db_block]
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || $inst eq ""} {
+            return 0
+        }
+        set clock [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$clock eq "NULL" || $clock eq ""} {
+            return 0
+        }
+        set net [$clock getNet]
+        if {$net eq "NULL" || $net eq "" || [llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [regexp {^sg13g2_tie(hi|lo)$} [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set output [$iterm getNet]
+            if {$output ne "NULL" && $output ne "" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+                return 0
+            }
+        }
+        return $tied
+    }}
     set heading ""
     set faults {}
+    set exempt 0
     foreach line $lines {
         if {[string match "Warning:*" $line]} {
             set heading $line
@@ -55,7 +89,14 @@ proc rim_check_constrained {mode} {
             continue
         }
         if {[string match "*missing set_input_delay*" $heading] && $name in $::rim_async_inputs} continue
+        if {[string match "*unclocked register*" $heading] && [apply $tied_register $name]} {
+            incr exempt
+            continue
+        }
         lappend faults "$heading $name"
+    }
+    if {$exempt > 0} {
+        puts "CHECK NOTE $mode: $exempt unclocked register pins exempt, each on a tie net with its register's outputs open"
     }
     foreach fault [lrange $faults 0 19] {
         rim_fault "$mode: $fault"

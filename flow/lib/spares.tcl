@@ -205,25 +205,38 @@ proc rim_spare_places {halo anchor_pattern port_count} {
         }
         set port_x [expr {$sum_x / $anchors}]
         set port_y [expr {$sum_y / $anchors}]
-        set step 0
-        while {[llength [rim_spare_within $places $port_x $port_y]] < $port_count} {
-            set angle [expr {2.4 * $step}]
-            set radius [expr {40.0 + 9.0 * $step}]
-            set point [rim_spare_nearest $segments [expr {$port_x + $radius * cos($angle)}] [expr {$port_y + $radius * sin($angle)}]]
-            incr step
+        # A cluster counts at the port only when all of it lies within reach.
+        # Candidates lie on a lattice of cluster pitch around the port, nearest first.
+        set port_reach [expr {$::rim_spare_reach - $::rim_spare_cluster_width}]
+        set pitch_x [expr {$::rim_spare_cluster_width + 4.0}]
+        set pitch_y [expr {4.0 * $::rim_row_height}]
+        set candidates {}
+        for {set i -8} {$i <= 8} {incr i} {
+            for {set j -16} {$j <= 16} {incr j} {
+                set dx [expr {$i * $pitch_x}]
+                set dy [expr {$j * $pitch_y}]
+                lappend candidates [list [expr {hypot($dx, $dy)}] [expr {$port_x + $dx}] [expr {$port_y + $dy}]]
+            }
+        }
+        foreach candidate [lsort -real -index 0 $candidates] {
+            if {[llength [rim_spare_within $places $port_x $port_y $port_reach]] >= $port_count} break
+            lassign $candidate distance x y
+            set point [rim_spare_nearest $segments [expr {$x - 0.5 * $::rim_spare_cluster_width}] $y]
+            lassign [rim_spare_centre $point] cx cy
+            if {hypot($cx - $port_x, $cy - $port_y) > $port_reach} continue
             set crowded 0
             foreach place $places {
-                if {abs([lindex $place 0] - [lindex $point 0]) < $::rim_spare_cluster_width + 4.0
-                    && abs([lindex $place 1] - [lindex $point 1]) < 4.0 * $::rim_row_height} {
+                if {abs([lindex $place 0] - [lindex $point 0]) < $pitch_x
+                    && abs([lindex $place 1] - [lindex $point 1]) < $pitch_y} {
                     set crowded 1
                 }
             }
             if {!$crowded} {
                 lappend places [list {*}$point port]
             }
-            if {$step > 200} {
-                error "spares: no room for $port_count clusters near the register port"
-            }
+        }
+        if {[llength [rim_spare_within $places $port_x $port_y $port_reach]] < $port_count} {
+            error "spares: no room for $port_count clusters near the register port"
         }
         set ::rim_spare_port [list $port_x $port_y]
     }
@@ -231,11 +244,11 @@ proc rim_spare_places {halo anchor_pattern port_count} {
     return $places
 }
 
-proc rim_spare_within {places x y} {
+proc rim_spare_within {places x y reach} {
     set near {}
     foreach place $places {
         lassign [rim_spare_centre $place] cx cy
-        if {hypot($cx - $x, $cy - $y) <= $::rim_spare_reach} {
+        if {hypot($cx - $x, $cy - $y) <= $reach} {
             lappend near $place
         }
     }
@@ -313,7 +326,7 @@ proc rim_add_spares {halo anchor_pattern port_count report} {
     rim_figure spare_reach_worst_um [format %.1f $::rim_spare_worst_um]
     if {[info exists ::rim_spare_port]} {
         lassign $::rim_spare_port x y
-        rim_figure spare_port_clusters [llength [rim_spare_within $places $x $y]]
+        rim_figure spare_port_clusters [llength [rim_spare_within $places $x $y $::rim_spare_reach]]
         rim_figure spare_port_xy [format "%.1f %.1f" $x $y]
     }
 }
