@@ -437,22 +437,27 @@ test-check-clock-hierarchy:
 	@echo "the clock check rejects the delayed copy as expected"
 
 # SIGN-OFF
-# Both levels from synthesis to GDS and their hand-off views, the sign-off
-# command on each (the channel first, into the folder that the top's levels
-# check reads), then our own checks. The strict antenna check of the top,
-# which runs on one core for about 20 minutes, goes beside the top's sign-off
-# run. Every step runs even when an earlier one fails, and the target fails if
-# any did. A release passes SIGNOFF_FLAGS=--release.
+# Both levels from synthesis to GDS with their hand-off views, spare reports
+# and pictures, the sign-off command on each (the channel first, into the
+# folder that the top's levels check reads), then our own checks. The strict
+# antenna checks, which run on one core for 10 to 15 minutes each, go beside
+# the sign-off runs. Every step runs even when an earlier one fails, and the
+# target fails if any did. A release passes SIGNOFF_FLAGS=--release.
 signoff:
 	status=0; \
 	$(MAKE) gds-channel views-channel picture-channel || status=1; \
+	$(MAKE) antenna-strict-channel > $(BUILD)/antenna_strict_channel.log 2>&1 & antenna_channel=$$!; \
 	signoff run signoff/rim_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) gds-top views-top picture-top flat-timing || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna=$$!; \
+	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna_top=$$!; \
 	signoff run signoff/rim_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$antenna || status=1; \
-	grep -h '^ANTENNA' $(BUILD)/antenna_strict_top.log || status=1; \
+	wait $$antenna_channel || status=1; \
+	wait $$antenna_top || status=1; \
+	grep -h '^ANTENNA' $(BUILD)/antenna_strict_channel.log $(BUILD)/antenna_strict_top.log || status=1; \
+	for level in rim_channel rim_top; do \
+	  $(MAKE) spare-report check-scan-chains picture-spares LEVEL=$$level || status=1; \
+	done; \
 	$(MAKE) xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy test-units || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
@@ -462,5 +467,6 @@ signoff:
 # Clock tree, routing, GDS and hand-off views of each level.
 -include flow/rim_channel/rules.mk
 -include flow/rim_top/rules.mk
+-include flow/antenna.mk
 -include flow/handoff.mk
 include flow/spares.mk

@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--cells", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_file", help="the fixture's placement as DEF")
     arguments = parser.parse_args()
 
     layout = db.Layout()
@@ -80,6 +81,16 @@ def main():
     options = db.SaveLayoutOptions()
     options.select_cell(top.cell_index())
     layout.write(arguments.out, options)
+
+    # PLACEMENT
+    if arguments.def_file:
+        with open(arguments.def_file, "w") as placement:
+            placement.write("VERSION 5.8 ;\nDESIGN rim_top ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                            f"DIEAREA ( 0 0 ) ( {round((DIODE_X + 10) * 1000)} 4000 ) ;\n"
+                            "COMPONENTS 2 ;\n"
+                            "- gate sg13g2_inv_1 + PLACED ( 0 0 ) N ;\n"
+                            f"- diode sg13g2_antennanp + PLACED ( {round(DIODE_X * 1000)} 0 ) N ;\n"
+                            "END COMPONENTS\nEND DESIGN\n")
     return 0
 
 

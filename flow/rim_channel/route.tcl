@@ -59,12 +59,20 @@ if {$::env(ROUTE_STEP) eq "global"} {
     rim_figure grouted_hold_wns [format %.3f [sta::worst_slack -min]]
 
     rim_save grouted
-} else {
+} elseif {$::env(ROUTE_STEP) eq "detail"} {
     rim_open_corners grouted {slow fast}
     rim_read_optimization_mode
     set_routing_layers -signal $rim_min_layer-$rim_max_layer -clock $rim_min_layer-$rim_max_layer
 
     # DETAILED ROUTE
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $rim_max_layer \
+        -output_drc [file join $rim_out route_drc.rpt] -verbose 1
+
+    # ANTENNAS ON DETAILED WIRES
+    # The detailed wires come out longer than the guides, on which the repair
+    # above finds nothing at any margin. A second repair on the wires, with a
+    # margin of its own, leaves the headroom that the strict check asks for.
+    repair_antennas $rim_antenna_cell -ratio_margin $rim_antenna_route_margin
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer $rim_max_layer \
         -output_drc [file join $rim_out route_drc.rpt] -verbose 1
     rim_report_placement routed
@@ -75,20 +83,49 @@ if {$::env(ROUTE_STEP) eq "global"} {
     global_connect
     check_placement -verbose
 
-    rim_figure routed_antenna_nets [check_antennas -report_file [file join $rim_out antenna_final.rpt]]
-    rim_save final
-    rim_save_def final
-    write_verilog -remove_cells $rim_fill_cells [file join $rim_out final.v]
+    rim_figure routed_antenna_nets [check_antennas -report_file [file join $rim_out antenna_routed.rpt]]
+    rim_save pre_antenna
+    rim_save_def pre_antenna
 
     # EXTRACTED TIMING
     # The extraction comes after the database is written, since it drops the
     # router's patches.
     extract_parasitics -for_timing -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-    rim_read_rc_corners [file join $rim_out final]
+    rim_read_rc_corners [file join $rim_out pre_antenna]
     rim_read_mode func
-    report_checks -path_delay max -group_path_count 5 -digits 3 > [file join $rim_out final_timing.rpt]
-    report_checks -path_delay min -group_path_count 5 -digits 3 >> [file join $rim_out final_timing.rpt]
+    report_checks -path_delay max -group_path_count 5 -digits 3 > [file join $rim_out pre_antenna_timing.rpt]
+    report_checks -path_delay min -group_path_count 5 -digits 3 >> [file join $rim_out pre_antenna_timing.rpt]
     rim_figure routed_setup_wns [format %.3f [sta::worst_slack -max]]
     rim_figure routed_setup_tns [format %.3f [sta::total_negative_slack -max]]
     rim_figure routed_hold_wns [format %.3f [sta::worst_slack -min]]
+} elseif {$::env(ROUTE_STEP) eq "antenna"} {
+    source flow/lib/antenna.tcl
+    rim_open pre_antenna
+    set_routing_layers -signal $rim_min_layer-$rim_max_layer -clock $rim_min_layer-$rim_max_layer
+
+    # DIODES FROM THE STRICT CHECK
+    set pins [rim_read_antenna_plan [file join $rim_out antenna_plan.txt]]
+    if {[llength $pins] == 0} {
+        puts "ANTENNA no gate over the bar, so final is pre_antenna without an edit"
+        rim_figure antenna_diodes_added 0
+    } else {
+        remove_fillers
+        foreach {layer adjustment} $rim_layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        rim_insert_antenna_diodes $pins
+        detailed_route -bottom_routing_layer Metal1 -top_routing_layer $rim_max_layer \
+            -output_drc [file join $rim_out antenna_drc.rpt] -verbose 1
+        filler_placement $rim_fill_cells
+        global_connect
+        check_placement -verbose
+        rim_count_drc antenna_drc_violations [file join $rim_out antenna_drc.rpt]
+    }
+    rim_figure final_antenna_nets [check_antennas -report_file [file join $rim_out antenna_final.rpt]]
+
+    rim_save final
+    rim_save_def final
+    write_verilog -remove_cells $rim_fill_cells [file join $rim_out final.v]
+} else {
+    error "ROUTE_STEP must be global, detail or antenna"
 }

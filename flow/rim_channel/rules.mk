@@ -16,11 +16,13 @@ $(CHANNEL)/grouted.odb: $(CHANNEL)/grouted.stamp
 
 grouted-channel: $(CHANNEL)/grouted.odb
 
-$(CHANNEL)/final.stamp: $(CHANNEL)/grouted.odb FORCE
+# The detailed route writes pre_antenna.odb, which the antenna step in
+# flow/antenna.mk takes to final.odb.
+$(CHANNEL)/pre_antenna.stamp: $(CHANNEL)/grouted.odb FORCE
 	$(call stamp,$< flow/rim_channel/route.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC),$(LAYOUT_VERSION))
 
-$(CHANNEL)/final.odb $(CHANNEL)/final.def $(CHANNEL)/final.v &: $(CHANNEL)/final.stamp
-	ROUTE_STEP=detail $(LAYOUT) -log $(CHANNEL)/final.log flow/rim_channel/route.tcl > /dev/null
+$(CHANNEL)/pre_antenna.odb $(CHANNEL)/pre_antenna.def &: $(CHANNEL)/pre_antenna.stamp
+	ROUTE_STEP=detail $(LAYOUT) -log $(CHANNEL)/pre_antenna.log flow/rim_channel/route.tcl > /dev/null
 
 route-channel: $(CHANNEL)/final.odb
 
@@ -30,12 +32,16 @@ CHANNEL_GDS_INPUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
     $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
     $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-$(CHANNEL)/final.gds: $(CHANNEL)/final.def scripts/def_to_gds.py
-	$(PYTHON) scripts/def_to_gds.py --def $< --out $@.new \
+define channel_gds
+	$(PYTHON) scripts/def_to_gds.py --def $(1) --out $(2).new \
 	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(CHANNEL_GDS_INPUTS),--gds $(gds))
-	mv -f $@.new $@
+	mv -f $(2).new $(2)
+endef
+
+$(CHANNEL)/final.gds: $(CHANNEL)/final.def scripts/def_to_gds.py
+	$(call channel_gds,$<,$@)
 
 gds-channel: $(CHANNEL)/final.gds
 

@@ -90,4 +90,5 @@ set rim_max_layer Metal5
 set rim_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set rim_antenna_cell sg13g2_antennanp
 set rim_antenna_margin 10
+set rim_antenna_route_margin 15 ;# on detailed wires, under the strict check's 90%
 set rim_fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,5 +1,33 @@
 source flow/rim_top/setup.tcl
 
+# ANTENNA STEP
+# With ECO_STEP=antenna the repaired layout takes a diode on every input pin
+# of the plan that the strict antenna check gives, and becomes final.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "antenna"} {
+    source flow/lib/antenna.tcl
+    rim_open pre_antenna
+    set_routing_layers -signal $rim_min_layer-$rim_max_layer
+    set pins [rim_read_antenna_plan [file join $rim_out antenna_plan.txt]]
+    if {[llength $pins] == 0} {
+        puts "ANTENNA no gate over the bar, so final is pre_antenna without an edit"
+        rim_figure antenna_diodes_added 0
+    } else {
+        rim_set_adjustments
+        remove_fillers
+        rim_insert_antenna_diodes $pins
+        detailed_route -bottom_routing_layer $rim_min_layer -top_routing_layer $rim_max_layer \
+            -output_drc [file join $rim_out antenna_drc.rpt]
+        filler_placement $rim_fill_cells
+        global_connect
+        check_placement -verbose
+        rim_count_drc antenna_drc_violations [file join $rim_out antenna_drc.rpt]
+    }
+    rim_report_placement final
+    rim_save final
+    write_def [file join $rim_out final.def]
+    exit
+}
+
 # The routed design is repaired on extracted wires at both corners, with the
 # fill taken out for room and put back behind the repair.
 rim_open_top_corners routed
@@ -74,6 +102,15 @@ rim_figure eco_nets_rerouted $touched
 detailed_route -bottom_routing_layer $rim_min_layer -top_routing_layer $rim_max_layer \
     -output_drc [file join $rim_out eco_drc.rpt]
 
+# ANTENNAS ON DETAILED WIRES
+# As in the channel, a repair on the wires with its own margin keeps the hub's
+# gates under the strict check's bar. This router counts a partition pin's
+# gates on Metal5 only, so a net that ends on one can still need the antenna
+# step.
+repair_antennas $rim_antenna_cell -ratio_margin $rim_antenna_route_margin
+detailed_route -bottom_routing_layer $rim_min_layer -top_routing_layer $rim_max_layer \
+    -output_drc [file join $rim_out eco_drc.rpt]
+
 # FILL AND CHECKS
 filler_placement $rim_fill_cells
 global_connect
@@ -87,8 +124,7 @@ close $channel
 rim_figure final_antenna_violations [check_antennas -report_file [file join $rim_out antenna.rpt]]
 
 # The database is written ahead of extraction, which drops the router's patches.
-rim_report_placement final
-rim_save final
-write_def [file join $rim_out final.def]
+rim_save pre_antenna
+write_def [file join $rim_out pre_antenna.def]
 rim_read_extraction
 rim_figure eco_hold_slack_ns [format %.3f [sta::worst_slack -min]]

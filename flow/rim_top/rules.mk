@@ -1,7 +1,7 @@
 # CHANNEL HAND-OFF
 # The top reads the channel's results as they stand and never starts the
 # channel's own stages: a stamp holds their content, and a missing file stops it.
-CHANNEL_HANDOFF := $(CHANNEL)/placed.odb $(CHANNEL)/final.gds $(CHANNEL)/final.v \
+CHANNEL_HANDOFF := $(CHANNEL)/placed.odb $(CHANNEL)/final.gds $(CHANNEL)/final.def $(CHANNEL)/final.v \
                    $(CHANNEL)/rim_channel_slow.spef $(CHANNEL)/rim_channel_fast.spef
 
 $(TOP)/channel_handoff.stamp: FORCE
@@ -68,15 +68,14 @@ $(TOP)/antenna_routed.txt: $(TOP)/routed.def flow/rim_top/antenna_check.tcl
 	@grep '^ANTENNA' $(TOP)/antenna_routed.log
 
 # TOP ECO
-$(TOP)/final.stamp: $(TOP)/routed.odb $(TOP)/antenna_routed.txt FORCE
+# The repair on extracted wires writes pre_antenna.odb, which the antenna step
+# in flow/antenna.mk takes to final.odb.
+$(TOP)/pre_antenna.stamp: $(TOP)/routed.odb $(TOP)/antenna_routed.txt FORCE
 	$(call stamp,$< $(TOP)/antenna_routed.txt flow/rim_top/eco.tcl $(TOP_SETUP) $(TOP_SDC),$(LAYOUT_VERSION))
 
-$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.stamp
+$(TOP)/pre_antenna.odb $(TOP)/pre_antenna.def &: $(TOP)/pre_antenna.stamp
 	$(LAYOUT) -log $(TOP)/eco.log flow/rim_top/eco.tcl > /dev/null
 	@grep '^FIGURE' $(TOP)/eco.log
-	ANTENNA_DEF=$(TOP)/final.def ANTENNA_REPORT=$(TOP)/antenna_final.rpt ANTENNA_NETS=$(TOP)/antenna_final.txt ANTENNA_GATE=1 \
-	  $(ANTENNA_CHECK) > $(TOP)/antenna_final.log 2>&1 || { grep '^ANTENNA' $(TOP)/antenna_final.log; rm -f $(TOP)/final.odb; exit 1; }
-	@grep '^ANTENNA' $(TOP)/antenna_final.log
 
 route-top: $(TOP)/final.odb
 
@@ -102,12 +101,16 @@ views-top: $(TOP_VIEWS)
 # takes the routed channel's own GDS.
 TOP_GDS_INPUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(CHANNEL)/final.gds
 
-$(TOP)/final.gds: $(TOP)/final.def $(TOP)/channel_handoff.stamp scripts/def_to_gds.py
-	$(PYTHON) scripts/def_to_gds.py --def $< --out $@.new \
+define top_gds
+	$(PYTHON) scripts/def_to_gds.py --def $(1) --out $(2).new \
 	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(CHANNEL)/rim_channel.lef,--lef $(lef)) \
 	  $(foreach gds,$(TOP_GDS_INPUTS),--gds $(gds))
-	mv -f $@.new $@
+	mv -f $(2).new $(2)
+endef
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/channel_handoff.stamp scripts/def_to_gds.py
+	$(call top_gds,$<,$@)
 
 gds-top: $(TOP)/final.gds
 
@@ -131,61 +134,6 @@ $(TOP)/flat_timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_SDC)
 flat-timing: $(TOP)/flat_timing.txt
 
 .PHONY: flat-timing
-
-# STRICT ANTENNA CHECK
-# The kit's antenna deck credits a diode that only a higher metal joins, so a
-# top net on Metal3 that ends on a channel input passes it while the channel's
-# own stub below joins the input gate alone. A copy of the kit's deck, made at
-# run time in the build folder, counts a diode on a layer only once that layer
-# joins it, and is run on the merged GDS (ANTENNA_GDS) of the top. The copy
-# also logs the worst cumulative ratio over all gates at each metal layer.
-ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_GDS ?= $(TOP)/final.gds
-ANTENNA_OUT ?= $(TOP)/antenna_strict
-
-define strict_antenna_deck
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
-	    -e '/^ant_d_ratio = /r flow/rim_top/antenna_ratio.rb' $(ANTENNA_DECKS)/antenna.drc > $(1)
-	@test $$(grep -c '"d" => diode' $(1)) -eq 1 \
-	  && test $$(grep -c 'WORST RATIO' $(1)) -eq 1 \
-	  && test $$(grep -c 'area(d) > 0.16 ? 0 : area' $(1)) -eq 1 \
-	  && ! grep -q 'area(d) > 0.16 ? 1 : 0' $(1) \
-	  && test $$(grep -c "script_dir = '$(ANTENNA_DECKS)'" $(1)) -eq 1 \
-	  || { echo "the kit's antenna deck no longer takes the strict edits"; exit 1; }
-endef
-
-run_antenna_deck = rm -f $(3).deck.log && klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=rim_top -rd report=$(abspath $(3)).lyrdb \
-    -rd log=$(abspath $(3)).deck.log -rd threads=$(THREADS) > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
-
-antenna-strict-top:
-	@mkdir -p $(ANTENNA_OUT)
-	rm -f $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/summary.txt
-	$(call strict_antenna_deck,$(ANTENNA_OUT)/strict.drc)
-	$(call run_antenna_deck,$(ANTENNA_OUT)/strict.drc,$(ANTENNA_GDS),$(ANTENNA_OUT)/antenna)
-	$(PYTHON) scripts/antenna_summary.py $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/antenna.deck.log > $(ANTENNA_OUT)/summary.txt; \
-	  status=$$?; cat $(ANTENNA_OUT)/summary.txt; exit $$status
-
-# A gate on a long Metal2 wire whose diode joins it on Metal4 alone must pass
-# the kit's deck and fail the strict copy on Metal2.
-ANTENNA_CASE := $(BUILD)/antenna_case
-
-test-antenna-strict:
-	@mkdir -p $(ANTENNA_CASE)
-	$(PYTHON) scripts/antenna_fixture.py --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --lef $(CELL_LEF) \
-	  --out $(ANTENNA_CASE)/fixture.gds
-	$(call strict_antenna_deck,$(ANTENNA_CASE)/strict.drc)
-	$(call run_antenna_deck,$(ANTENNA_DECKS)/antenna.drc,$(ANTENNA_CASE)/fixture.gds,$(ANTENNA_CASE)/kit)
-	$(call run_antenna_deck,$(ANTENNA_CASE)/strict.drc,$(ANTENNA_CASE)/fixture.gds,$(ANTENNA_CASE)/strict)
-	@$(PYTHON) scripts/antenna_summary.py $(ANTENNA_CASE)/kit.lyrdb > $(ANTENNA_CASE)/kit.txt \
-	  || { echo "the kit's deck flags the fixture"; cat $(ANTENNA_CASE)/kit.txt; exit 1; }
-	@if $(PYTHON) scripts/antenna_summary.py $(ANTENNA_CASE)/strict.lyrdb --log $(ANTENNA_CASE)/strict.deck.log > $(ANTENNA_CASE)/strict.txt; then \
-	  echo "the strict antenna check passed a gate whose diode joins only on Metal4"; exit 1; fi
-	@grep -q '^ANTENNA Ant.b_Metal2 ' $(ANTENNA_CASE)/strict.txt \
-	  || { echo "the strict antenna check missed the Metal2 fault"; cat $(ANTENNA_CASE)/strict.txt; exit 1; }
-	@echo "the kit's deck passes the fixture and the strict copy rejects it on Metal2, as expected"
-
-.PHONY: antenna-strict-top test-antenna-strict
 
 # TOP PICTURE
 $(TOP)/layout.png: $(TOP)/final.def scripts/layout_picture.tcl

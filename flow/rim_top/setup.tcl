@@ -74,6 +74,8 @@ set rim_spare_port_clusters 12   ;# r09 added 140 gates, 9 flops and 5 buffers
 # ROUTING
 set rim_min_layer Metal2
 set rim_max_layer TopMetal1
+set rim_antenna_cell sg13g2_antennanp
+set rim_antenna_route_margin 15 ;# on detailed wires, under the strict check's 90%
 
 # CORNERS
 # Repair after the tree sees the slow corner for setup and the fast one for hold.
