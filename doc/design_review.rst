@@ -204,7 +204,7 @@ came from a separate review.
    * - E1
      - A discard in the cycle of a clearing write must leave ``DISCARD_COUNT`` at 1, but a write takes effect only in the sequencer's phase 0 and a discard only in its phase 1, so no port stimulus reaches the case.
      - The RTL counts the discard after the clear; the specification states the phase rule; a unit bench drives ``rim_global_regs`` alone.
-     - ``make test-eco-units``, which also fails a copy in which the clear wins
+     - ``make test-units``, which also fails a copy in which the clear wins
      - closed
    * - E2
      - A chirp whose first word meets a full ring is discarded before it starts, with ``OVERRUN``, and the interface spoke only of the chirp in progress.
@@ -214,7 +214,7 @@ came from a separate review.
    * - E3
      - The count behind a clock gate keeps a random value in a simulation that starts with its reset already low, as the channel's register banks would.
      - The gate also opens in the first cycle after reset, which loads 0. A discard in that cycle would be lost, but none can come, since the sequencer leaves the same reset with no chirp in progress.
-     - every bench run reads the count at its end; ``make test-eco-units``
+     - every bench run reads the count at its end; ``make test-units``
      - closed
    * - E4
      - The release 1.0 bench and case files write 0xFFFF to 0x08 as a reserved address, which clears the count in 1.1.
@@ -240,4 +240,46 @@ came from a separate review.
      - The new clock gate and its buffer on the nearest leaf of the tree put the count's flops 0.526 ns after the mean clock arrival, over the 0.5 ns of our clock check (first whole release run).
      - On extracted wires the repair step moves the gate to the nearby tree net whose arrival brings its registers nearest the mean of the 1.0 registers.
      - check_clock_hierarchy on the ECO (top spread 0.142 ns), r09
+     - closed
+
+Release 2.0
+-----------
+
+The spare cells and antenna headroom of release 2.0 were reviewed by a reader
+who had only the requirements and the plan. Each finding below is closed by
+the run or check that it names; the figures are those of run r10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 22 8
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1 (high)
+     - Release 1.1 needed one antenna diode, placed by global routing, and a metal-only change can add no cell. A spare buffer input reaches the ratio limit with about 180 um of Metal2 to Metal4, less than the 212 um of wire that a 150 um cluster reach allows.
+     - Every cluster holds an antenna diode, and the metal-only flow mends a net with a spare diode or by routing on higher layers.
+     - spare report (diodes by cluster and near the register port); release 2.1's strict antenna check
+     - open until release 2.1
+   * - S2 (high)
+     - Nine spare flops put into use under their spare names would be skipped by an exemption by name, and would sit on no chain while every check passed.
+     - A flop is exempt from the chains only while its output drives no net and its clock pin is on a tie net. A used spare must join a chain of its own domain.
+     - ``make test-check-scan-spares``, which fails a copy with one spare flop driving a net; ``check-scan-chains`` at both levels, r10
+     - closed
+   * - S3 (medium)
+     - A cluster's 39 tied inputs on one tie cell per polarity would put 13 or more loads on a tie net, over the library's fanout limit of 8, in every cluster.
+     - At most eight inputs per tie cell, five tie-low cells a cluster.
+     - sign-off ``electrical`` at both levels; spare report (worst tie fanout), r10
+     - closed
+   * - S4 (medium)
+     - Release 1.1 synthesized to 151 cells but added 158 in layout, with a clock buffer for slew, five repair buffers and a diode that a metal-only change cannot add.
+     - The mix is sized from r09's added cells by kind, and twelve clusters lie within reach of the register port (144 gates, 12 flops, 12 clock gates, 12 clock buffers, 12 buffers, 12 diodes against 140, 9, 1, 1, 5 and 1).
+     - spare report of the top, r10; release 2.1
+     - closed for the count, open for use until release 2.1
+   * - S5 (medium)
+     - The worst strict ratio of release 1.0 (199.4 on Metal4) is on a channel net, which the router's own check passes with its 10% margin.
+     - Gates that the strict check reads above 90% of the rule get a diode by a scripted step driven from that check's list, at both levels.
+     - strict antenna check of both levels at 90%, r10
      - closed

@@ -591,6 +591,10 @@ partitions are not counted, and the kit has no tap cells.
      - 6,900
      - 9,167
 
+The table is release 1.0's. Release 2.0 adds the spare cells, 851 in the
+channel and 1,288 at the top (see "Spare cells"), and the repair on detailed
+wires changes a few of the others (run r10).
+
 The plan counted 18,000 placed cells of about 22 um2 for the channel. Synthesis
 gives fewer cells than that, but placement adds 4,264 more than it removes,
 mostly repair buffers and the 896 tie cells on the macros' tied inputs. The
@@ -677,6 +681,52 @@ Current density is held by our own check on the sign-off's current files: every
 wire and via carries, at 1.25 times the workload, at most 70% of the technology
 LEF's DC limit, which the kit gives without a temperature and which we take as
 the 125 C figure.
+
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells for changes in the metal
+layers alone. A cluster holds one scan flop with reset, one clock gate with
+test enable, a clock buffer of the size that the tree puts under its clock
+gates (``sg13g2_buf_4``), a buffer, two inverters, two NAND2, two NOR2, a
+NAND3, an AOI21, an OAI21, an AOI22, a MUX2, an XOR2, an antenna diode and a
+tie-high cell. The mix follows the cells that release 1.1's change added in
+layout (run r09, runs/r09_added_cells.txt): 140 logic gates, nine flops, one
+clock gate, one clock buffer, five repair buffers, a tie cell and a diode.
+
+* Every output is open and every input is on a tie-low net of at most eight
+  loads (the library's fanout limit), the clock pins included.
+* Every standard-cell row point lies within 150 um of a cluster. Clusters
+  stand on tiles of at most 212 um, the side whose half diagonal is 150 um,
+  and more are added where a point is still out of reach.
+* Twelve clusters lie wholly within 150 um of the register port and the
+  global registers at the top, which covers release 1.1's change by kind.
+* Clusters are made after global placement, before legalization and the clock
+  tree. Gates and tie cells are dont_touch. Flops and clock gates are not,
+  because the tree builder stops on a dont_touch register.
+* A flop is left off the scan chains only while its outputs are open and its
+  clock pin is on a tie net, and the scan checks find spares by that test, not
+  by name. A spare flop put into use must join a chain of its own domain.
+
+Antenna headroom
+----------------
+
+A change in the metal layers can add no diode, and its incremental routing
+moves neighbouring wires, so from release 2.0 every gate keeps 10% headroom
+on the kit's antenna rules. The rules are Ant.a (poly, 200), Ant.b
+(cumulative metal, 200), Ant.c (contact, 20) and Ant.d (cumulative via, 20).
+We read them strictly: a diode counts only on the layers at and above the
+one where it joins the gate, so the diode rules Ant.e and Ant.f never apply.
+The worst ratio on every layer must stay at or below 180 for poly and metal
+and 18 for contact and via, in the channel's own GDS and in the top's GDS
+merged with the four channel copies.
+
+The router repairs antennas once on the global routes (10% margin) and again
+on the detailed wires (15% margin), which come out longer than their guides.
+A scripted step then puts an antenna diode beside every input pin whose gate
+the strict check still reads above 90%, working from that check's list of
+gates, and routes only the touched nets again. A gate inside a channel copy
+at the top gets its diode on the top's net at the channel pin.
 
 Releases
 --------

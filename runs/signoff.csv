@@ -2,47 +2,31 @@ name,figure,value
 rim_channel,bench_cycles_per_sample,2
 rim_channel,bench_steady_from_ns,22613.9
 rim_channel,bench_steady_to_ns,63572.1
-rim_channel,cell_area_um2,371569
+rim_channel,cell_area_um2,378382
 rim_channel,core_area_um2,1.70088e+06
 rim_channel,die_area_um2,2.03482e+06
 rim_channel,excepted_endpoints,0
 rim_channel,exceptions,4
-rim_channel,hold_slack_ns,0.068157
+rim_channel,hold_slack_ns,0.055745
 rim_channel,period_ns,8.695
-rim_channel,power_mw,24.6853
-rim_channel,setup_slack_ns,0.158762
+rim_channel,power_mw,24.6425
+rim_channel,setup_slack_ns,0.141624
 rim_channel,synth_cells,17041
 rim_channel,timed_endpoints,24383
-rim_channel,wire_length_um,1.25986e+06
+rim_channel,wire_length_um,1.25016e+06
 rim_top,bench_cycles_per_sample,2
 rim_top,bench_steady_from_ns,22613.9
 rim_top,bench_steady_to_ns,63572.1
-rim_top,cell_area_um2,230774
+rim_top,cell_area_um2,240608
 rim_top,core_area_um2,1.57734e+06
 rim_top,die_area_um2,1.50617e+07
 rim_top,excepted_endpoints,828
 rim_top,exceptions,8
-rim_top,hold_slack_ns,0.111877
+rim_top,hold_slack_ns,0.096401
 rim_top,max_delays_ns,68.695
 rim_top,period_ns,8.695
-rim_top,power_mw,106.256
-rim_top,setup_slack_ns,1.61007
-rim_top,synth_cells,5284
-rim_top,timed_endpoints,20748
-rim_top,wire_length_um,1.08087e+06
-rim_top_eco,bench_cycles_per_sample,2
-rim_top_eco,bench_steady_from_ns,22613.9
-rim_top_eco,bench_steady_to_ns,63572.1
-rim_top_eco,cell_area_um2,232234
-rim_top_eco,core_area_um2,1.57734e+06
-rim_top_eco,die_area_um2,1.50617e+07
-rim_top_eco,excepted_endpoints,828
-rim_top_eco,exceptions,8
-rim_top_eco,hold_slack_ns,0.109921
-rim_top_eco,max_delays_ns,68.695
-rim_top_eco,period_ns,8.695
-rim_top_eco,power_mw,106.266
-rim_top_eco,setup_slack_ns,1.60381
-rim_top_eco,synth_cells,5320
-rim_top_eco,timed_endpoints,20820
-rim_top_eco,wire_length_um,1.09352e+06
+rim_top,power_mw,105.987
+rim_top,setup_slack_ns,1.50418
+rim_top,synth_cells,5350
+rim_top,timed_endpoints,20820
+rim_top,wire_length_um,1.08676e+06
