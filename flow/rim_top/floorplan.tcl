@@ -110,23 +110,20 @@ rim_place_edge_pins $left_lanes $rim_pin_layer_horizontal [list $rim_pin_length 
 rim_place_edge_pins $top_lanes $rim_pin_layer_vertical [list $rim_pin_width $rim_pin_length] \
     [expr {$notch_x + 2 * $rim_pin_spacing}] [expr {$notch_top + $inset_vertical}] $rim_pin_spacing 0
 
-# The output stream and register port leave on the far short edge below u_ch3;
-# clocks, resets and test ports of the core come in on the bottom edge of the short arm.
-set far_edge {}
-set bottom_edge {}
+# The output stream and register port leave on the far short edge below u_ch3,
+# and clocks, resets and test ports of the core come in on the bottom edge of
+# the short arm. They keep release 1.0's places (flow/rim_top/pins.tcl), where
+# the pin placer had put them, so that new base layers move no pin.
+source flow/rim_top/pins.tcl
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[regexp {^(out_|reg_|clk_reg|rst_reg_n)} $name]} {
-        lappend far_edge $name
-    } elseif {[regexp {^(clk_core|rst_core_n|test_mode|scan_en|scan_in|scan_out)} $name]} {
-        lappend bottom_edge $name
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $left_lanes || $name in $top_lanes} continue
+    if {![dict exists $rim_release_pins $name]} {
+        error "pin $name has no place in flow/rim_top/pins.tcl"
     }
+    lassign [dict get $rim_release_pins $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
-set_io_pin_constraint -pin_names $far_edge -region "left:0-$lower_y"
-set_io_pin_constraint -pin_names $bottom_edge -region "bottom:$hub_left-$hub_right"
-place_pins -hor_layers $rim_pin_layer_horizontal -ver_layers $rim_pin_layer_vertical \
-    -min_distance $rim_pin_spacing -exclude top:* -exclude right:*
 
 # HUB CORE
 set hub [odb::Rect]
