@@ -439,7 +439,8 @@ test-check-clock-hierarchy:
 # SIGN-OFF
 # Both levels from synthesis to GDS with their hand-off views, spare reports
 # and pictures, the sign-off command on each (the channel first, into the
-# folder that the top's levels check reads), then our own checks. The strict
+# folder that the top's levels check reads, while the top is laid out), then
+# our own checks. The strict
 # antenna checks, which run on one core for 10 to 15 minutes each, go beside
 # the sign-off runs. Every step runs even when an earlier one fails, and the
 # target fails if any did. A release passes SIGNOFF_FLAGS=--release.
@@ -447,8 +448,9 @@ signoff:
 	status=0; \
 	$(MAKE) gds-channel views-channel picture-channel || status=1; \
 	$(MAKE) antenna-strict-channel > $(BUILD)/antenna_strict_channel.log 2>&1 & antenna_channel=$$!; \
+	$(MAKE) gds-top views-top picture-top flat-timing > $(BUILD)/top_layout.log 2>&1 & top_layout=$$!; \
 	signoff run signoff/rim_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) gds-top views-top picture-top flat-timing || status=1; \
+	wait $$top_layout || { status=1; tail -20 $(BUILD)/top_layout.log; }; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna_top=$$!; \
 	signoff run signoff/rim_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -17,16 +17,16 @@ rim_channel,wire_length_um,1.25016e+06
 rim_top,bench_cycles_per_sample,2
 rim_top,bench_steady_from_ns,22613.9
 rim_top,bench_steady_to_ns,63572.1
-rim_top,cell_area_um2,240608
+rim_top,cell_area_um2,235916
 rim_top,core_area_um2,1.57734e+06
 rim_top,die_area_um2,1.50617e+07
 rim_top,excepted_endpoints,828
 rim_top,exceptions,8
-rim_top,hold_slack_ns,0.096401
+rim_top,hold_slack_ns,0.093487
 rim_top,max_delays_ns,68.695
 rim_top,period_ns,8.695
 rim_top,power_mw,105.987
-rim_top,setup_slack_ns,1.50418
+rim_top,setup_slack_ns,1.76415
 rim_top,synth_cells,5350
 rim_top,timed_endpoints,20820
-rim_top,wire_length_um,1.08676e+06
+rim_top,wire_length_um,1.09264e+06
