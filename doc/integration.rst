@@ -11,19 +11,19 @@ TopMetal2.
 
 The function, the ports and the register map are in the specification and the
 interface note (doc/specification.rst, doc/interface.rst). Every figure here
-names the run that made it (runs/). The layout is that of the closure run
-r08, which signed off both levels as release 1.0. Release 1.1 adds a register
-(``DISCARD_COUNT``) and a revision field in ``ID`` as a functional ECO of that
-top (run r09). Its channel is release 1.0's, and the sections below say where
-the top differs.
+names the run that made it (runs/). The layout is that of run r10, which
+signed off both levels as release 2.0. Release 2.0 has release 1.1's function
+in its RTL (``DISCARD_COUNT``, ``ID`` revision 2), keeps release 1.0's
+outline, pins, floorplan, grid and clock plan, and adds spare cells and
+antenna headroom, so both levels have new base layers. Figures from r08 below
+are release 1.0's and hold for 2.0 where the section says so.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into a folder of its own,
-build/handoff/rim_top/ and build/handoff/rim_channel/, and those of the release
-1.1 top into build/handoff/rim_top_1_1/, with the same file names as release
-1.0's. The manifest names the release. The top's netlist
+build/handoff/rim_top/ and build/handoff/rim_channel/, with the same file
+names as in release 1.0 and 1.1, and the manifest names the release. The top's netlist
 instantiates ``rim_channel`` four times, so a netlist-level flow (simulation,
 LVS, flat timing) needs both folders. The top's GDS already contains the four
 channel layouts and their SRAMs. The file names below are those of the top,
@@ -141,9 +141,11 @@ Ports
 Ports are grouped by interface along the edges that the specification asks
 for: ADC lanes on the notch's two inner edges, output stream and register port
 on the far short edge below ``u_ch3``, and the core clock, reset and test ports
-on the bottom edge of the hub. Release 1.1 has the same ports, pin shapes and
-positions as release 1.0 (the sign-off's ``frozen`` check, run r09), so the
-port table serves both. Every port, with its edge, layer and position,
+on the bottom edge of the hub. Releases 1.1 and 2.0 have the same ports, pin
+shapes and positions as release 1.0 (release 1.1 by the sign-off's ``frozen``
+check in run r09, release 2.0 because its floorplan places every pin from
+release 1.0's table, flow/rim_top/pins.tcl), so the port table serves all
+three. Every port, with its edge, layer and position,
 is listed in doc/integration_ports.rst, which scripts/port_table.py writes from
 build/rim_top/final.def, the layout of run r08. The edge is named by the way it
 faces, so the notch's left inner edge faces east.
@@ -239,18 +241,15 @@ insertion, or the difference comes out of the budget.
      - 0.018
      - r08
 
-Inside the block all 12,383 clock pins of ``clk_core`` registers and SRAMs,
-the four channels' included, lie within 0.161 ns of their mean arrival of
-3.881 ns at the slow corner (run r08, check_clock_hierarchy). In ``shift``
+Inside the block all 12,392 clock pins of ``clk_core`` registers and SRAMs,
+the four channels' included, lie within 0.219 ns of their mean arrival of
+3.065 ns at the slow corner (run r10, check_clock_hierarchy). In ``shift``
 every clock runs at 25 MHz.
 
-Release 1.1 adds one clock gate, one clock buffer and nine flops on
-``clk_core`` in the hub. The gate hangs on the existing tree net that brings
-its eight flops, behind the new buffer, to the mean arrival of the other
-registers, and the ninth flop on the nearest leaf. No clock, port or release
-1.0 tree buffer changes. The clock arrivals at the port registers that the
-hand-off SDC files hold move by at most 4 ps against release 1.0 (run r09), and
-the figures above serve both releases.
+The table above is release 1.0's (run r08). Release 2.0's tree was built
+again on the same plan, with release 1.1's clock gate and nine flops in the
+hub, so its arrivals differ by a few tens of picoseconds. The hand-off SDC
+files of run r10 hold release 2.0's own arrivals at the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -382,10 +381,9 @@ Every flip-flop is a scan flop. With ``test_mode`` and ``scan_en`` high the
 from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is held low while
 ``test_mode`` is low. Chains 4n to 4n+3 run through ``u_chn``, as chains 0 to 3
 of that channel copy. Lengths are those of build/rim_channel/scan_chains.txt
-and build/rim_top/scan_chains.txt (run r08). Release 1.1 inserts its nine new
-flops into chain 17, between two of its flops, so that chain holds 611 flops
-there (build/rim_top_eco/scan_chains.txt, run r09) and the others are
-unchanged.
+and build/rim_top/scan_chains.txt (run r10). Release 2.0 stitches release
+1.1's nine new flops with the rest, so the hub's two ``clk_core`` chains hold
+606 flops each. Spare flops are on no chain (see "Spare cells").
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +411,7 @@ unchanged.
    * - 16, 17
      - ``clk_core``
      - hub
-     - 601, 602 (release 1.1: 601, 611)
+     - 606, 606 (release 1.0: 601, 602; release 1.1: 601, 611)
    * - 18, 19
      - ``clk_adc``
      - hub (capture FIFO)
@@ -423,12 +421,13 @@ unchanged.
      - hub (register port)
      - 68
 
-That makes 13,557 flops in release 1.0 and 13,566 in release 1.1, and the
-longest chain takes 695 shift cycles, 27.8 us at 25 MHz, in both. Chains were stitched by location, so the flop order follows the
-layout and is held in the netlist. No chain ends on a synchronizer's first
-stage. The scan shift check of run r08 shifted every chain of the routed
-netlists end to end and found exactly these lengths, and that of run r09 did
-the same on the release 1.1 netlist.
+That makes 13,566 flops in release 2.0, as in release 1.1 (13,557 in release
+1.0), and the longest chain takes 695 shift cycles, 27.8 us at 25 MHz. Chains
+were stitched by location, so the flop order follows the layout and is held
+in the netlist. No chain ends on a synchronizer's first stage. The scan shift
+check of run r10 shifted every chain of the routed netlists end to end and
+found exactly these lengths, and the chain check of both routed levels found
+every flop on a chain except the spares.
 
 Supply
 ------
@@ -481,16 +480,16 @@ its peak access count, and the hub; doc/grid.rst), scaled by 1.25
      - 122.98
 
 Every drop figure holds the taps at the ideal supply (1.08 V and 0 V at the
-slow corner, no package). At the workload the sign-off measures 3.31 mV on VDD
-and 4.88 mV on VSS in the top, both worst at ``u_ch3``, and 0.39 mV inside the
-channel (run r08). At 1.25 times the workload the worse rail drops 6.10 mV in
-the top and 0.49 mV in the channel, 6.58 mV (0.61%) against the 2% limit of
-21.6 mV (run r08, check_current_density). The chip's own drop up to the taps
-adds to ours. If the chip holds the same 2% from its pads to our cells, its
-grid and package may drop up to 15.02 mV to each tap at 1.25 times the peak
-workload (run r08). The worst current density at that load is 8.7% of the DC
-limit on TopMetal2, 10.5% in the TopVia2 arrays under the taps and 12.7%
-anywhere (Metal1), against 70% (run r08).
+slow corner, no package). At the workload the sign-off measures 3.30 mV on VDD and 4.87 mV on VSS, both worst at ``u_ch3``, in
+the top and 0.91 mV inside the channel (run r10). At 1.25 times the workload
+the worse rail drops 6.08 mV in the top and 1.14 mV in the channel, 7.22 mV (0.67%), against the 2% limit of 21.6 mV (run r10,
+check_current_density). The chip's own drop up to the taps adds to ours. If
+the chip holds the same 2% from its pads to our cells, its grid and package
+may drop up to 14.38 mV to each tap at 1.25 times the peak workload. The
+worst current density at that load is 10.5% of the DC limit in the TopVia2 arrays
+under the taps and 13.1% (a channel Metal1 rail) anywhere, against 70% (run r10). Release 1.0's
+figures (run r08) were 6.58 mV (0.61%) and 12.7%, and the spares add only
+leakage.
 
 Antennas at the ports
 ---------------------
@@ -505,14 +504,170 @@ the stub under the pin joins on the lowest layers, so the channel's gates are
 protected whatever layer the top's wire arrives on.
 
 The sign-off's antenna check and the router's check of the final DEF find no
-net over the limit at either level (run r08). Both count a diode that only a
+net over the limit at either level (run r10). Both count a diode that only a
 higher metal joins, so we also run a stricter copy of the kit's deck on the
-merged top GDS (``make antenna-strict-top``), which credits a diode on a layer
-only once that layer joins it. It finds no marker; the worst cumulative ratio
-is 199.4 against the limit of 200, on a net inside ``u_ch1`` (run r08). On the
-layout of run r07, before the channel's input diodes, the worst was 200.0
-(rounded, just under the limit) on a top net in the hub, and a channel input
-gate beside ``u_ch1``'s port window stood at 199.2 on Metal3.
+channel's GDS and on the merged top GDS (``make antenna-strict-channel`` and
+``antenna-strict-top``), which credits a diode on a layer only once that
+layer joins it, and hold every layer to 90% of its rule. The worst cumulative
+metal ratio is 169.3 against the limit of 200, at a hub gate beside the
+channels' port windows (169.1 in the channel alone), and
+the worst via ratio 2.1 against 20 (run r10). Release 1.0 stood at
+199.4. The headroom is kept for a later change in the metal layers, which can
+add no diode (specification, "Antenna headroom").
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change about the size of release 1.1
+can later be made in the metal layers alone. They stand in clusters of 23
+cells, every cell named ``spare_cNN_KIND_I`` and every tie net
+``spare_cNN_low_K``. Each cluster holds one cell of every kind that release
+1.1's change added in layout (run r09), a clock buffer and an antenna diode
+included, since a metal-only change can add neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - per cluster
+     - ``rim_channel`` (37 clusters)
+     - ``rim_top`` (56 clusters)
+   * - ``sg13g2_sdfrbpq_1``
+     - scan flop with reset
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_slgcp_1``
+     - clock gate with test enable
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_buf_4``
+     - clock buffer, as under the tree's clock gates
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_buf_1``
+     - buffer
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_inv_1``
+     - inverter
+     - 2
+     - 74
+     - 112
+   * - ``sg13g2_nand2_1``
+     - NAND2
+     - 2
+     - 74
+     - 112
+   * - ``sg13g2_nor2_1``
+     - NOR2
+     - 2
+     - 74
+     - 112
+   * - ``sg13g2_nand3_1``
+     - NAND3
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_a21oi_1``
+     - AOI21
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_o21ai_1``
+     - OAI21
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_a22oi_1``
+     - AOI22
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_mux2_1``
+     - MUX2
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_xor2_1``
+     - XOR2
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_antennanp``
+     - antenna diode
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_tiehi``
+     - tie-high, output open
+     - 1
+     - 37
+     - 56
+   * - ``sg13g2_tielo``
+     - tie-low, at most eight inputs each
+     - 5
+     - 185
+     - 280
+   * - all
+     -
+     - 23
+     - 851
+     - 1,288
+
+Every spare output is open. Every spare input is on a tie-low net of at most
+eight loads, the flop's and the clock gate's clock pins and the flop's
+``RESET_B`` too, so a spare flop is held in reset and a spare clock gate's
+output stays low. The gates and tie cells are dont_touch. The flop and the
+clock gate are not, because the tree builder stops on a dont_touch register,
+but nothing drives or loads them. Spare flops are on no scan chain, and our
+scan check leaves a flop off the chains only while its output is open and its
+clock pin is on a tie net. They carry no clock, so the timing views and the
+constraint checks see them only as leakage.
+
+The clusters lie on a grid of tiles of at most 212 um over each level's rows
+(the channel's outside the macros and their 15 um halos, and the hub at the
+top), with a cluster added wherever a row point was still farther than 150 um
+from one. At the top, clusters are added around the register port and the
+global registers until twelve lie wholly within 150 um of them. ``make
+spare-report LEVEL=...`` writes build/LEVEL/spare_report.txt from the routed
+DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rim_channel``
+     - ``rim_top``
+   * - clusters, cells
+     - 37, 851
+     - 56, 1,288
+   * - spare area
+     - 10,204 um2
+     - 15,444 um2
+   * - utilization at placement start, without and with spares
+     - 52.89%, 53.40%
+     - 11.70%, 12.68% (hub rows)
+   * - worst tie fanout
+     - 8
+     - 8
+   * - largest distance from a row to a cluster
+     - 137.3 um
+     - 137.7 um
+   * - within 150 um of the register port, against release 1.1's added cells
+     -
+     - 12 clusters: 144 logic gates, 12 flops, 12 clock gates, 12 clock buffers, 12 buffers, 12 diodes, against 140, 9, 1, 1, 5 and 1
+
+To put a spare into use, a later change removes the input from its tie net
+and wires it to the new function, in the metal layers only, and leaves the
+unused inputs tied. A spare flop that is used must be joined to a scan chain
+of its own clock domain and take its clock from the tree, through a spare
+clock buffer where the slew needs one. A net that the strict antenna check
+reads near the rule takes a spare diode or is routed on higher layers.
 
 Left to the chip
 ----------------

@@ -192,9 +192,31 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - 0
      - 232,218
 
+   * - r10 run 3 (release 2.0)
+     - 156210a
+     - rim_channel
+     - make signoff --release from a clean checkout, spares and antenna step
+     - +0.142
+     - 0
+     - +0.056
+     - 30 tracks after repair
+     - 0
+     - 378,382 (10,204 of spares)
+   * - r10 run 3 (release 2.0)
+     - 156210a
+     - rim_top
+     - as above
+     - +1.764 (flat +0.047)
+     - 0
+     - +0.093 (flat +0.049)
+     - none reported
+     - 0
+     - 235,916 (15,444 of spares)
+
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.
 
 Records: ``r01_num_slopes.rst``, ``r02_placement.rst``, ``r03_ir_estimate.rst``,
 ``r04_top_routed.rst``, ``r05_signoff.rst``, ``r06_top_signoff.rst``,
-``r07_make_signoff.rst``, ``r08_closure.rst``, ``r09_release_1_1.rst``.
+``r07_make_signoff.rst``, ``r08_closure.rst``, ``r09_release_1_1.rst``,
+``r10_release_2_0.rst``.
