@@ -8,6 +8,15 @@ define synth_log_check
 	@if grep -q 'SDC-002' $(1); then grep 'SDC-002' $(1); echo "synthesis could not read every constraint"; exit 1; fi
 endef
 
+# CELL MAPPING
+# gatesyn maps a small module onto a library less the cells listed in a file,
+# one name a line: the ECO's new cones onto the spare cells' types.
+# $(1) top module, $(2) Liberty, $(3) cells left out, $(4) netlist, $(5) sources
+define map_cells
+	gatesyn --top $(1) --lib $(2) $$(sed 's/^/--dont-use /' $(3)) -o $(4) $(5) > $(4).log 2>&1 || { tail -5 $(4).log; exit 1; }
+	grep -h 'FLOW-040' $(4).log
+endef
+
 # LAYOUT
 # laypnr takes the flow's OpenROAD scripts, on a pinned thread count.
 LAYOUT = laypnr -threads $(THREADS) -no_splash -no_init -exit
