@@ -472,3 +472,8 @@ signoff:
 -include flow/antenna.mk
 -include flow/handoff.mk
 include flow/spares.mk
+
+# RELEASE 2.1
+ECO := $(BUILD)/rim_top_eco
+-include flow/rim_top_eco/rules.mk
+-include flow/rim_top_eco/eco.mk

@@ -325,10 +325,13 @@ class Model:
             if direction == "output":
                 self.sinks[f"port:{port}"] = port
 
+    def boundary_signature(self, net, key):
+        return random_word(key)
+
     def simulate(self):
         signature = self.signature
         for net, key in self.boundary.items():
-            signature[net] = random_word(key)
+            signature[net] = self.boundary_signature(net, key)
         signature["1'b0"] = 0
         signature["1'b1"] = MASK
         functions = {}
