@@ -49,6 +49,7 @@ FLOP = "sg13g2_sdfrbpq_1"
 CLOCK_GATE = "sg13g2_slgcp_1"
 CLOCK_BUFFER = "sg13g2_buf_4"
 PREFIX = "eco21"
+FANOUT = 8
 
 
 # REGISTER NAMES
@@ -224,9 +225,7 @@ class Planner:
     def spares_for(self, master, count):
         """Free spares of one type, from the clusters nearest the register port outwards."""
         chosen = []
-        for rank, cluster in enumerate(self.cluster_rank):
-            if len(chosen) >= count and rank >= self.args.port_clusters:
-                break
+        for cluster in self.cluster_rank:
             chosen += sorted(name for name, (kind, owner) in self.spares.items() if kind == master and owner == cluster)
         if len(chosen) < count:
             sys.exit(f"eco_plan: the change needs {count} {master}, and {len(chosen)} spares of it are free")
@@ -246,12 +245,16 @@ class Planner:
         for bit in range(8):
             flop = f"flop:{bit}"
             self.items[flop] = FLOP
-            self.item_pins[flop] = {"D": f"count_next[{bit}]", "Q": f"count[{bit}]", "CLK": "gated_clock",
+            self.item_pins[flop] = {"D": f"count_next[{bit}]", "Q": f"count[{bit}]", "CLK": "driven_clock",
                                     "RESET_B": "@reset"}
         self.items["gate"] = CLOCK_GATE
         self.item_pins["gate"] = {"GATE": "count_enable", "CLK": "buffered_clock", "GCLK": "gated_clock", "SCE": "@test"}
         self.items["buffer"] = CLOCK_BUFFER
         self.item_pins["buffer"] = {"A": "@clock", "X": "buffered_clock"}
+        # A clock gate of the smallest size cannot drive eight flops spread
+        # over as many clusters within the clock slew limit.
+        self.items["driver"] = CLOCK_BUFFER
+        self.item_pins["driver"] = {"A": "gated_clock", "X": "driven_clock"}
         for net in list(self.cones.assigns):
             sys.exit(f"eco_plan: the cones hold an assignment {net}, which no spare can make")
         missing = [port for port in ports if not any(port in pins.values() for pins in self.item_pins.values())]
@@ -273,22 +276,31 @@ class Planner:
                     continue
                 self.nets.setdefault(net, []).append(item)
 
+    # A spare outside the clusters around the register port costs as much as
+    # this much more wire, so that those clusters are taken first.
+    def net_cost(self, net, where):
+        points = [self.places[where[item]] for item in self.nets[net]]
+        if net in self.attach:
+            return sum(min(distance(point, other) for other in self.attach[net]) for point in points)
+        return spread(points + self.fixed.get(net, []))
+
+    def item_cost(self, item, where):
+        return self.args.outside_cost if where[item] not in self.port_spares else 0.0
+
     def cost(self, where):
-        total = 0.0
-        for net, items in self.nets.items():
-            points = [self.places[where[item]] for item in items]
-            if net in self.attach:
-                total += sum(min(distance(point, other) for other in self.attach[net]) for point in points)
-                continue
-            points += self.fixed.get(net, [])
-            total += spread(points)
-        return total
+        return sum(self.item_cost(item, where) for item in where) + sum(self.net_cost(net, where) for net in self.nets)
 
     def assign(self):
         needed = {}
         for master in self.items.values():
             needed[master] = needed.get(master, 0) + 1
         self.pool = {master: self.spares_for(master, count) for master, count in needed.items()}
+        port_clusters = set(self.cluster_rank[:self.args.port_clusters])
+        self.port_spares = {name for name, (_, cluster) in self.spares.items() if cluster in port_clusters}
+        item_nets = {item: set() for item in self.items}
+        for net, items in self.nets.items():
+            for item in items:
+                item_nets[item].add(net)
         where = {}
         taken = set()
         for item, master in sorted(self.items.items()):
@@ -301,7 +313,8 @@ class Planner:
             choice = min(free, key=lambda name: (distance(self.places[name], goal), name))
             where[item] = choice
             taken.add(choice)
-        best = self.cost(where)
+
+        # Moves and swaps within a type while any of them shortens the wire.
         for _ in range(20):
             improved = False
             for item, master in sorted(self.items.items()):
@@ -309,19 +322,22 @@ class Planner:
                 for spare in self.pool[master]:
                     if spare == where[item]:
                         continue
-                    trial = dict(where)
                     other = holder.get(spare)
+                    moved = [item] if other is None else [item, other]
+                    nets = set().union(*(item_nets[name] for name in moved))
+                    before = sum(self.net_cost(net, where) for net in nets) + sum(self.item_cost(name, where) for name in moved)
+                    trial = dict(where)
                     if other is not None:
                         trial[other] = where[item]
                     trial[item] = spare
-                    value = self.cost(trial)
-                    if value < best - 1e-6:
-                        best = value
+                    after = sum(self.net_cost(net, trial) for net in nets) + sum(self.item_cost(name, trial) for name in moved)
+                    if after < before - 1e-6:
                         where = trial
                         holder = {spare: other for other, spare in where.items()}
                         improved = True
             if not improved:
                 break
+        best = self.cost(where)
         self.where = where
         self.total_cost = best
 
@@ -402,30 +418,53 @@ class Planner:
             for pin, net in pins.items():
                 if net in self.attach or net in self.splits:
                     users.setdefault(net, []).append(self.places[self.where[item]])
-        chosen = {net: self.choose(net, points) for net, points in users.items() if net not in self.splits}
+        chosen = {net: self.choose(net, points) for net, points in users.items()
+                  if net not in self.splits and not net.startswith("@")}
         for net in self.splits:
             chosen[net] = self.candidates[net][0]
-        kinds = {"@reset": "reset", "@test": "test_enable"}
 
+        # Reset, scan enable and test enable come from the copies of their
+        # buffer trees nearest each pin, each copy kept within the fanout limit.
         length, chain, sink, scan_net, source, order = self.stitching
-        scan_enable = self.netlist.instances[sink].pins["SCE"]
+        enable_signature = self.old.signature[self.netlist.instances[sink].pins["SCE"]]
+        spread_candidates = {
+            "@reset": (self.reset_candidates, "reset"),
+            "@test": (self.test_candidates, "test_enable"),
+            "@scan": (sorted(net for net, signature in self.old.signature.items()
+                             if signature == enable_signature and self.old.loads.get(net)), "scan_enable"),
+        }
+        added = {}
+
+        def nearest_with_room(name, point):
+            nets = [net for net in spread_candidates[name][0] if len(self.old.loads[net]) + added.get(net, 0) < FANOUT]
+            if not nets:
+                sys.exit(f"eco_plan: every net for {name} is at the fanout limit")
+            net = min(nets, key=lambda net: (min(distance(point, other) for other in self.net_points(net)), net))
+            added[net] = added.get(net, 0) + 1
+            self.spread_choices.setdefault(name, []).append(net)
+            return f"old {{{net}}} {spread_candidates[name][1]}"
+
+        self.spread_choices = {}
         entries = []
         for item in sorted(self.items, key=lambda item: self.where[item]):
             connections = []
+            place = self.places[self.where[item]]
             for pin, net in sorted(self.item_pins[item].items()):
                 if net == "@clock":
                     connections += [pin, "clock"]
+                elif net in spread_candidates:
+                    connections += [pin, nearest_with_room(net, place)]
                 elif net in chosen:
-                    kind = "split" if net in self.splits else kinds.get(net, "tap")
+                    kind = "split" if net in self.splits else "tap"
                     connections += [pin, f"old {{{chosen[net]}}} {kind}"]
                 else:
                     connections += [pin, f"new {names[net]}"]
             if item.startswith("flop:"):
                 bit = int(item.split(":")[1])
-                place = order.index(bit)
-                previous = scan_net if place == 0 else names[f"count[{order[place - 1]}]"]
-                connections += ["SCD", f"old {{{scan_net}}} split" if place == 0 else f"new {previous}"]
-                connections += ["SCE", f"old {{{scan_enable}}} scan_enable"]
+                rank = order.index(bit)
+                previous = scan_net if rank == 0 else names[f"count[{order[rank - 1]}]"]
+                connections += ["SCD", f"old {{{scan_net}}} split" if rank == 0 else f"new {previous}"]
+                connections += ["SCE", nearest_with_room("@scan", place)]
             entries.append((self.where[item], self.role(item), connections))
         moves = [(flop, "D", names[cone_output]) for flop, cone_output in self.splits.values()]
         moves.append((sink, "SCD", names[f"count[{order[-1]}]"]))
@@ -452,10 +491,11 @@ class Planner:
         first_cluster = set(self.cluster_rank[:self.args.port_clusters])
         report = self.report
         report.append("")
-        report.append(f"RESET {chosen['@reset']} (of {len(self.reset_candidates)} nets with the reference's reset)")
-        report.append(f"TEST ENABLE {chosen['@test']} (of {len(self.test_candidates)} nets with the reference's test enable)")
+        for name, label in (("@reset", "RESET"), ("@test", "TEST ENABLE"), ("@scan", "SCAN ENABLE")):
+            nets = self.spread_choices.get(name, [])
+            report.append(f"{label} {', '.join(sorted(set(nets)))} (of {len(spread_candidates[name][0])} nets that carry it)")
         report.append(f"SCAN chain {chain}: {len(order)} flops between {source or 'the scan input'} and {sink}, "
-                      f"{length:.1f} um of scan path, enable {scan_enable}")
+                      f"{length:.1f} um of scan path")
         for spare, reason in sorted(self.excluded.items()):
             report.append(f"EXCLUDED {spare}: {reason}")
         report.append("")
@@ -510,6 +550,8 @@ class Planner:
             return "clock gate of the new register"
         if item == "buffer":
             return "clock buffer under the new gate"
+        if item == "driver":
+            return "clock buffer behind the new gate"
         name = item.split(":", 1)[1]
         pins = self.item_pins[item]
         output = [net for pin, net in pins.items() if self.cells[self.items[item]].directions.get(pin) == "output"]
@@ -524,6 +566,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--anchors", default=r"^u_(reg_port|global_regs)\.", help="instances around which clusters are ranked")
     parser.add_argument("--port-clusters", type=int, default=12)
+    parser.add_argument("--outside-cost", type=float, default=50.0, help="um of wire that a spare outside them is worth")
     parser.add_argument("--chain-list", required=True, help="scan chain list of the start")
     parser.add_argument("--chains", default="16 17", help="core-domain chains that may take the new flops")
     parser.add_argument("--chain-out", required=True, help="scan chain list after the change")
