@@ -48,6 +48,7 @@ GATE = "u_global_regs.u_chirps_gate.u_icg"
 FLOP = "sg13g2_sdfrbpq_1"
 CLOCK_GATE = "sg13g2_slgcp_1"
 CLOCK_BUFFER = "sg13g2_buf_4"
+REPEATER = "sg13g2_buf_4"
 PREFIX = "eco21"
 FANOUT = 8
 
@@ -386,6 +387,52 @@ class Planner:
         self.chain_members = members
         return links
 
+    # REPEATERS
+    # A new net that spans more than --long-net microns gets a spare buffer
+    # beside its driver, since the spare gates are of the smallest sizes.
+    def buffer_long_nets(self):
+        self.repeated = []
+        clock_nets = {"buffered_clock", "gated_clock", "driven_clock"}
+        used = set(self.where.values())
+        for net in sorted(self.nets):
+            if net in self.attach or net in clock_nets or net.startswith("@"):
+                continue
+            items = self.nets[net]
+            drivers = [item for item in items
+                       if any(pin_net == net and self.cells[self.items[item]].directions.get(pin) == "output"
+                              for pin, pin_net in self.item_pins[item].items())]
+            if len(drivers) != 1:
+                continue
+            points = [self.places[self.where[item]] for item in items] + self.fixed.get(net, [])
+            if spread(points) <= self.args.long_net:
+                continue
+            driver = drivers[0]
+            start = self.places[self.where[driver]]
+            free = [name for name in self.spares_for(REPEATER, 1) if name not in used]
+            if not free:
+                sys.exit(f"eco_plan: no free {REPEATER} left to repeat {net}")
+            spare = min(free, key=lambda name: (distance(self.places[name], start), name))
+            used.add(spare)
+            far = f"{net}_far"
+            item = f"repeater:{net}"
+            self.items[item] = REPEATER
+            self.item_pins[item] = {"A": net, "X": far}
+            self.where[item] = spare
+            for other in items:
+                if other == driver:
+                    continue
+                for pin, pin_net in self.item_pins[other].items():
+                    if pin_net == net:
+                        self.item_pins[other][pin] = far
+            self.nets[far] = [other for other in items if other != driver] + [item]
+            self.nets[net] = [driver, item]
+            if net in self.fixed:
+                self.fixed[far] = self.fixed.pop(net)
+            for split_input, (flop, cone_output) in list(self.splits.items()):
+                if cone_output == net:
+                    self.splits[split_input] = (flop, far)
+            self.repeated.append((net, spread(points), spare))
+
     def stitch(self):
         flops = [self.places[self.where[f"flop:{bit}"]] for bit in range(8)]
         best = None
@@ -496,6 +543,8 @@ class Planner:
             report.append(f"{label} {', '.join(sorted(set(nets)))} (of {len(spread_candidates[name][0])} nets that carry it)")
         report.append(f"SCAN chain {chain}: {len(order)} flops between {source or 'the scan input'} and {sink}, "
                       f"{length:.1f} um of scan path")
+        for net, span, spare in self.repeated:
+            report.append(f"REPEATER {spare} on {net}, which spans {span:.0f} um")
         for spare, reason in sorted(self.excluded.items()):
             report.append(f"EXCLUDED {spare}: {reason}")
         report.append("")
@@ -552,6 +601,8 @@ class Planner:
             return "clock buffer under the new gate"
         if item == "driver":
             return "clock buffer behind the new gate"
+        if item.startswith("repeater:"):
+            return f"repeater of {item.split(':', 1)[1]}"
         name = item.split(":", 1)[1]
         pins = self.item_pins[item]
         output = [net for pin, net in pins.items() if self.cells[self.items[item]].directions.get(pin) == "output"]
@@ -566,6 +617,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--anchors", default=r"^u_(reg_port|global_regs)\.", help="instances around which clusters are ranked")
     parser.add_argument("--port-clusters", type=int, default=12)
+    parser.add_argument("--long-net", type=float, default=300.0, help="span in um above which a new net gets a repeater")
     parser.add_argument("--outside-cost", type=float, default=50.0, help="um of wire that a spare outside them is worth")
     parser.add_argument("--chain-list", required=True, help="scan chain list of the start")
     parser.add_argument("--chains", default="16 17", help="core-domain chains that may take the new flops")
@@ -581,6 +633,7 @@ def main():
     planner.read_spares()
     planner.build()
     planner.assign()
+    planner.buffer_long_nets()
     planner.stitch()
     planner.write()
     print("\n".join(line for line in planner.report if not line.startswith("  ")))
