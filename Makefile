@@ -24,7 +24,7 @@ SRAM_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: all signoff ci ci-model ci-function test-units ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
+.PHONY: all signoff ci ci-model ci-function ci-eco test-units ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
         timing-channel early-channel check-channel ci-flow equiv-channel abstract-channel \
         synth-top floorplan-top pdn-top global-top place-top timing-top early-top check-top \
         test-check-floorplan clean-channel clean-top FORCE
@@ -35,9 +35,10 @@ all: place-channel place-top
 # The README's test command: the model's own tests, the sign-off command's
 # function checks at both levels (coverage too, now that the RTL is frozen),
 # the channel flow through placement with its checks, equivalence of that
-# flow's netlist, the early sign-off runs and the global registers' unit bench.
+# flow's netlist, the early sign-off runs and the global registers' unit bench,
+# and the same function checks on the release 2.1 copy.
 ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy \
-    test-antenna-strict test-units test-spare-report test-check-scan-spares test-check-constrained-spares
+    test-antenna-strict test-units test-spare-report test-check-scan-spares test-check-constrained-spares ci-eco
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -53,16 +54,21 @@ ci-function:
 # over that discard must fail it.
 UNIT := $(BUILD)/unit
 UNIT_FILES := rtl/rim_pkg.sv rtl/clock_gate.sv
-unit_bench = $(SIMULATE_4STATE) tb/cells/sg13g2_slgcp_1.sv $(UNIT_FILES) $(1) tb/global_regs_tb.sv --top global_regs_tb
+unit_bench = $(SIMULATE_4STATE) $(1)tb/cells/sg13g2_slgcp_1.sv $(addprefix $(1),$(UNIT_FILES)) $(2) $(1)tb/global_regs_tb.sv --top global_regs_tb
+
+# $(1) source tree with a trailing slash, empty for the project's own; $(2) work folder
+define unit_test
+	rm -rf $(2) && mkdir -p $(2)
+	$(call unit_bench,$(1),$(1)rtl/rim_global_regs.sv) > $(2)/good.log 2>&1 || { tail -5 $(2)/good.log; exit 1; }
+	@grep -h 'UNIT' $(2)/good.log
+	sed 's/discard_count <= {7.d0, discard};/discard_count <= 8'"'"'d0;/' $(1)rtl/rim_global_regs.sv > $(2)/rim_global_regs.sv
+	@! cmp -s $(1)rtl/rim_global_regs.sv $(2)/rim_global_regs.sv || { echo "the bad copy of rim_global_regs.sv was not made"; exit 1; }
+	@if $(call unit_bench,$(1),$(2)/rim_global_regs.sv) > $(2)/bad.log 2>&1; then echo "the unit bench passed a clear that wins over a same-cycle discard"; exit 1; fi
+	@grep -q 'UNIT FAIL' $(2)/bad.log && echo "the unit bench rejects the bad copy as expected"
+endef
 
 test-units:
-	rm -rf $(UNIT) && mkdir -p $(UNIT)
-	$(call unit_bench,rtl/rim_global_regs.sv) > $(UNIT)/good.log 2>&1 || { tail -5 $(UNIT)/good.log; exit 1; }
-	@grep -h 'UNIT' $(UNIT)/good.log
-	sed 's/discard_count <= {7.d0, discard};/discard_count <= 8'"'"'d0;/' rtl/rim_global_regs.sv > $(UNIT)/rim_global_regs.sv
-	@! cmp -s rtl/rim_global_regs.sv $(UNIT)/rim_global_regs.sv || { echo "the bad copy of rim_global_regs.sv was not made"; exit 1; }
-	@if $(call unit_bench,$(UNIT)/rim_global_regs.sv) > $(UNIT)/bad.log 2>&1; then echo "the unit bench passed a clear that wins over a same-cycle discard"; exit 1; fi
-	@grep -q 'UNIT FAIL' $(UNIT)/bad.log && echo "the unit bench rejects the bad copy as expected"
+	$(call unit_test,,$(UNIT))
 
 ci-early: early-channel early-top
 	signoff run signoff/rim_channel.toml --early $(CHANNEL)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early_channel
@@ -227,15 +233,20 @@ CHANNEL_VIEWS := $(CHANNEL)/rim_channel.lef $(CHANNEL)/rim_channel_slow.lib
 $(TOP)/synth.stamp: $(CHANNEL_VIEWS) FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(STDCELL_SLOW) $(CHANNEL_VIEWS),$(RTL_FILES) $(SYNTH_VERSION))
 
-$(TOP)/synth.v: $(TOP)/synth.stamp
-	@mkdir -p $(TOP)
-	rm -rf $(TOP)/stages
-	DESIGN_TOP=rim_top RESULTS_DIR=$(TOP) RTL_FILES="$(RTL_FILES)" BLACKBOXES=rim_channel \
+# $(1) results folder, $(2) RTL files. Release 2.1's copy is synthesized by the same rule.
+define synthesize_top
+	@mkdir -p $(1)
+	rm -rf $(1)/stages
+	DESIGN_TOP=rim_top RESULTS_DIR=$(1) RTL_FILES="$(2)" BLACKBOXES=rim_channel \
 	LIB_FILES="$(STDCELL_SLOW) $(CHANNEL)/rim_channel_slow.lib" TECH_LEF=$(TECH_LEF) \
 	CELL_LEFS="$(CELL_LEF) $(CHANNEL)/rim_channel.lef" SDC_FILE=constraints/rim_top/func.sdc \
-	$(SYNTHESIZE) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
-	$(call synth_log_check,$(TOP)/synth.log)
-	@grep -E '^(cells|registers|area|worst slack|total negative)' $(TOP)/synth_results.rpt
+	$(SYNTHESIZE) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	$(call synth_log_check,$(1)/synth.log)
+	@grep -E '^(cells|registers|area|worst slack|total negative)' $(1)/synth_results.rpt
+endef
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synthesize_top,$(TOP),$(RTL_FILES))
 
 synth-top: $(TOP)/synth.v
 
@@ -438,12 +449,13 @@ test-check-clock-hierarchy:
 
 # SIGN-OFF
 # Both levels from synthesis to GDS with their hand-off views, spare reports
-# and pictures, the sign-off command on each (the channel first, into the
-# folder that the top's levels check reads, while the top is laid out), then
-# our own checks. The strict
-# antenna checks, which run on one core for 10 to 15 minutes each, go beside
-# the sign-off runs. Every step runs even when an earlier one fails, and the
-# target fails if any did. A release passes SIGNOFF_FLAGS=--release.
+# and pictures, then release 2.1's ECO on the routed top, the sign-off command
+# on all three (the channel first, into the folder that the top's levels check
+# reads), and our own checks. The top is laid out beside the channel's
+# sign-off run and the ECO beside the top's. The strict antenna checks, which
+# run on one core for 10 to 15 minutes each, go beside the sign-off runs.
+# Every step runs even when an earlier one fails, and the target fails if any
+# did. A release passes SIGNOFF_FLAGS=--release.
 signoff:
 	status=0; \
 	$(MAKE) gds-channel views-channel picture-channel || status=1; \
@@ -451,18 +463,29 @@ signoff:
 	$(MAKE) gds-top views-top picture-top flat-timing > $(BUILD)/top_layout.log 2>&1 & top_layout=$$!; \
 	signoff run signoff/rim_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top_layout || { status=1; tail -20 $(BUILD)/top_layout.log; }; \
-	$(MAKE) handoff || status=1; \
 	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna_top=$$!; \
+	$(MAKE) synth-eco route-eco gds-eco views-eco picture-eco flat-timing-eco > $(BUILD)/eco_layout.log 2>&1 & eco_layout=$$!; \
 	signoff run signoff/rim_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$eco_layout || { status=1; tail -20 $(BUILD)/eco_layout.log; }; \
+	$(MAKE) -k handoff || status=1; \
+	$(MAKE) antenna-strict-eco > $(BUILD)/antenna_strict_eco.log 2>&1 & antenna_eco=$$!; \
+	signoff run signoff/rim_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$antenna_channel || status=1; \
 	wait $$antenna_top || status=1; \
-	grep -h '^ANTENNA' $(BUILD)/antenna_strict_channel.log $(BUILD)/antenna_strict_top.log || status=1; \
-	for level in rim_channel rim_top; do \
-	  $(MAKE) spare-report check-scan-chains picture-spares LEVEL=$$level || status=1; \
+	wait $$antenna_eco || status=1; \
+	for log in antenna_strict_channel antenna_strict_top antenna_strict_eco; do \
+	  grep -h '^ANTENNA' $(BUILD)/$$log.log || status=1; \
 	done; \
-	$(MAKE) xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy test-units || status=1; \
+	for level in rim_channel rim_top; do \
+	  $(MAKE) -k spare-report check-scan-chains picture-spares LEVEL=$$level || status=1; \
+	done; \
+	$(MAKE) -k xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy test-units || status=1; \
+	$(MAKE) -k spare-report-eco check-scan-chains-eco xcheck-eco scan-check-eco check-top-floorplan-eco \
+	  check-clock-hierarchy-eco check-tapped-clock-eco test-check-tapped-clock-eco test-eco-units || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
+	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top_eco CHANNEL_RUN=$(BUILD)/signoff/rim_channel \
+	  CURRENT_DEF=$(ECO)/final.def || status=1; \
 	exit $$status
 
 # LATER STAGES
@@ -474,6 +497,6 @@ signoff:
 include flow/spares.mk
 
 # RELEASE 2.1
-ECO := $(BUILD)/rim_top_eco
+# Release 2.1's views, checks and hand-off, then the ECO's edit and route.
 -include flow/rim_top_eco/rules.mk
 -include flow/rim_top_eco/eco.mk

@@ -12,8 +12,9 @@ HANDOFF_SCRIPTS := flow/handoff.mk scripts/handoff_sdc.tcl scripts/handoff_manif
 HANDOFF_SOURCES := Makefile designs rtl constraints flow scripts tools
 HANDOFF_COMMIT = $(or $(shell git rev-parse HEAD 2>/dev/null),unknown)$(if $(shell git --no-optional-locks status --porcelain -- $(HANDOFF_SOURCES)),+modified)
 
-handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/final.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef)
+# $(1) level, $(2) its results folder
+handoff_views = $(2)/final.gds $(2)/$(1).lef $(2)/final.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef)
 
 define handoff_require
 	@for file in $(1); do \
@@ -23,30 +24,32 @@ endef
 
 # Every mode's SDC is written at the slow corner after the fast corner's clock
 # arrivals are measured, and then checked in fresh sessions at both corners.
+# $(1) level, $(2) stage, $(3) release, $(4) hand-off folder, $(5) results folder,
+# $(6) the scan chain list, for a hand-off that carries one
 define handoff_level
-	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
-	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
-	cp $(call handoff_views,$(1)) $(HANDOFF)/$(1)/
+	rm -rf $(HANDOFF)/$(4) $(HANDOFF)/work/$(4)
+	mkdir -p $(HANDOFF)/$(4) $(HANDOFF)/work/$(4)
+	cp $(call handoff_views,$(1),$(5)) $(6) $(HANDOFF)/$(4)/
 	for mode in $(HANDOFF_MODES); do for step in measure:fast write:slow check:slow check:fast; do \
-	  log=$(HANDOFF)/work/$(1)/$${mode}_$${step%:*}_$${step#*:}.log; \
-	  LEVEL=$(1) MODE=$$mode STEP=$${step%:*} CORNER=$${step#*:} HANDOFF_DATABASE=$(BUILD)/$(1)/final.odb \
-	  HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF)/work/$(1) CHANNEL_HANDOFF_DIR=$(HANDOFF)/rim_channel \
+	  log=$(HANDOFF)/work/$(4)/$${mode}_$${step%:*}_$${step#*:}.log; \
+	  LEVEL=$(1) MODE=$$mode STEP=$${step%:*} CORNER=$${step#*:} HANDOFF_DATABASE=$(5)/final.odb \
+	  HANDOFF_DIR=$(HANDOFF)/$(4) HANDOFF_WORK=$(HANDOFF)/work/$(4) CHANNEL_HANDOFF_DIR=$(HANDOFF)/rim_channel \
 	    $(LAYOUT) -log $$log scripts/handoff_sdc.tcl > /dev/null || { grep -h '^HANDOFF\|Error' $$log; exit 1; }; \
 	  grep -h '^HANDOFF' $$log | grep -v 'not compared' || true; \
 	done; done
-	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(1) --stage '$(2)' --commit '$(HANDOFF_COMMIT)' \
-	  --release '$(3)' --rc-scales flow/lib/common.tcl
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(4) --stage '$(2)' --commit '$(HANDOFF_COMMIT)' \
+	  --release '$(3)' --rc-scales flow/lib/common.tcl $(if $(6),--chains '$(6)')
 endef
 
-HANDOFF_CHANNEL_INPUTS := $(call handoff_views,rim_channel) $(CHANNEL)/final.odb
-HANDOFF_TOP_INPUTS := $(call handoff_views,rim_top) $(TOP)/final.odb
+HANDOFF_CHANNEL_INPUTS := $(call handoff_views,rim_channel,$(CHANNEL)) $(CHANNEL)/final.odb
+HANDOFF_TOP_INPUTS := $(call handoff_views,rim_top,$(TOP)) $(TOP)/final.odb
 
 $(HANDOFF)/work/rim_channel.stamp: FORCE
 	$(call handoff_require,$(HANDOFF_CHANNEL_INPUTS),gds-channel views-channel)
 	$(call stamp,$(HANDOFF_CHANNEL_INPUTS) $(HANDOFF_SCRIPTS) $(CHANNEL_SETUP) $(CHANNEL_SDC),$(HANDOFF_COMMIT) $(LAYOUT_VERSION))
 
 $(HANDOFF)/rim_channel/MANIFEST.txt: $(HANDOFF)/work/rim_channel.stamp
-	$(call handoff_level,rim_channel,antenna step,release 2.0)
+	$(call handoff_level,rim_channel,antenna step,release 2.0,rim_channel,$(CHANNEL))
 
 $(HANDOFF)/work/rim_top.stamp: FORCE
 	$(call handoff_require,$(HANDOFF_TOP_INPUTS),gds-top views-top)
@@ -54,7 +57,7 @@ $(HANDOFF)/work/rim_top.stamp: FORCE
 
 # The top's constraints are checked on the channel's hand-off models.
 $(HANDOFF)/rim_top/MANIFEST.txt: $(HANDOFF)/work/rim_top.stamp $(HANDOFF)/rim_channel/MANIFEST.txt
-	$(call handoff_level,rim_top,antenna step,release 2.0)
+	$(call handoff_level,rim_top,antenna step,release 2.0,rim_top,$(TOP))
 
 handoff: $(HANDOFF)/rim_channel/MANIFEST.txt $(HANDOFF)/rim_top/MANIFEST.txt test-handoff
 

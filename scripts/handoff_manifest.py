@@ -10,7 +10,7 @@ MODES = ("func", "shift", "bist")
 FILL = re.compile(r"\bsg13g2_fill_\w+")
 
 
-def expected_files(level, stage):
+def expected_files(level, stage, chains):
     """Each hand-off file with its kind, corner, RC corner, mode and source."""
     database = f"{stage} (final.odb)"
     files = [
@@ -25,6 +25,8 @@ def expected_files(level, stage):
     for mode in MODES:
         files.append((f"{mode}.sdc", "standalone SDC", "slow/fast", "max/min", mode,
                       f"{database}, constraints/{level}/{mode}.sdc"))
+    if chains:
+        files.append(("scan_chains.txt", "scan chain list", "-", "-", "shift", chains))
     return files
 
 
@@ -65,9 +67,10 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--release", required=True, help="the release or releases that these views belong to")
     parser.add_argument("--rc-scales", required=True, help="flow settings that hold rim_rc_scale")
+    parser.add_argument("--chains", help="source of the scan chain list, if the hand-off carries one")
     args = parser.parse_args()
 
-    files = expected_files(args.level, args.stage)
+    files = expected_files(args.level, args.stage, args.chains)
     names = [row[0] for row in files]
     faults = []
 

@@ -40,17 +40,22 @@ $(ECO)/edited.odb $(ECO)/touched_nets.txt &: $(ECO)/edited.stamp
 	@grep -h '^ECO\|^FIGURE' $(ECO)/edit.log
 
 # ROUTE
+ECO_ROUTE_INPUTS = $(ECO)/edited.odb $(ECO)/touched_nets.txt flow/rim_top_eco/eco.tcl $(TOP_SETUP)
+
 $(ECO)/route.stamp: $(ECO)/edited.odb FORCE
-	$(call stamp,$(ECO)/edited.odb $(ECO)/touched_nets.txt flow/rim_top_eco/eco.tcl $(TOP_SETUP),$(LAYOUT_VERSION))
+	$(call stamp,$(ECO_ROUTE_INPUTS),$(LAYOUT_VERSION))
 
 # A spare pin with no way in stops the route (DRT-0073). That spare joins the
 # blocked list, and the plan, edit and route are made again, a few times at most.
+# The stamp then holds the edit that was routed.
 ECO_ROUTE_ROUNDS := 1 2 3 4 5 6 7 8
 
 $(ECO)/final.odb $(ECO)/final.def &: $(ECO)/route.stamp
 	for round in $(ECO_ROUTE_ROUNDS); do \
 	  if ECO_STEP=route ECO_OUT=$(ECO) $(LAYOUT) -log $(ECO)/route.log flow/rim_top_eco/eco.tcl > /dev/null; then \
-	    grep -h '^FIGURE' $(ECO)/route.log; exit 0; fi; \
+	    grep -h '^FIGURE' $(ECO)/route.log; \
+	    { sha256sum $(sort $(ECO_ROUTE_INPUTS)); echo '$(LAYOUT_VERSION)'; } | sha256sum > $(ECO)/route.stamp; \
+	    touch $(ECO)/final.odb $(ECO)/final.def; exit 0; fi; \
 	  blocked=$$(sed -n 's/.*DRT-0073\] No access point for \(spare_c[0-9]*_[a-z0-9_]*\)\/\([A-Z0-9_]*\) .*/\1 \2/p' $(ECO)/route.log | head -1); \
 	  test -n "$$blocked" || { grep -h 'ERROR' $(ECO)/route.log; exit 1; }; \
 	  set -- $$blocked; \
