@@ -283,3 +283,46 @@ the run or check that it names; the figures are those of run r10.
      - Gates that the strict check reads above 90% of the rule get a diode by a scripted step driven from that check's list, at both levels.
      - strict antenna check of both levels at 90%, r10
      - closed
+
+Release 2.1
+-----------
+
+The plan of release 2.1, the metal-only ECO of the release 2.0 top, was
+reviewed by working cases through the new register and the spare-cell flow.
+Each row stays open until the run or check that it names exists and passes.
+The layout rows name run r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 22 8
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - T1 (high)
+     - ``OUT_CHIRPS`` reads 5 and ``rst_reg_n`` is pulsed alone in mid-traffic, so the count must stay 5. New flops that take the reset of a neighbouring flop may take the register handshake's, which both domains' resets clear, and read 0, or a front-end reset that is released on ``clk_reg``.
+     - Every used flop takes the reset net that the reference netlist gives the new register (the core reset after its synchronizer and test-mode control), found by function, not by place.
+     - the patched bench's reset cases (each reset alone in mid-traffic) on the RTL, and on the ECO netlist in the ECO sign-off's gate-level bench runs; crossings and recovery and removal in the ECO sign-off (``rim_top_eco``), r11
+     - open
+   * - T2 (high)
+     - The change sets ``ID`` bit 4 and adds a term to read-data bits 7:0, but a resynthesis refolds constants and renames cells. Against the routed netlist, a difference of two syntheses lists every tree, repair, hold and scan cell and every spare.
+     - The change is written by function (eco/release_2_1_cones.sv) and mapped onto the spare types alone, at connection points found in the routed netlist by simulated function (scripts/eco_plan.py). Used spares keep their names.
+     - ECO sign-off ``equiv`` and ``rtl`` against the synthesized patched copy, r11
+     - open
+   * - T3 (medium)
+     - A bound on the rerouted nets leaves out nets that the edit touches (tie nets that lose pins, the split read-data nets, the split scan link, and the tapped clock, reset and enable nets), and the router also moves neighbouring wires.
+     - The edit writes the touched-net list before the route, every other net's wires are held fixed while only the listed nets are routed, and the bound is the list's length.
+     - the ECO sign-off's ``frozen`` figures against the goal; r11 lists the touched nets by kind
+     - open
+   * - T4 (high)
+     - A tap on a net below the global registers' own clock gate clocks the count only while that bank is enabled, so a last word taken outside their write cycles is never counted. The tap also loads a tree net whose driver cannot be resized, which costs hold on its other sinks.
+     - The tap is an ungated ``clk_core`` tree net above the clock gates, through a spare clock buffer and the spare clock gate. The new flops' arrival is held within the register block's spread, and hold at the fast corner is read on every sink of the tapped net in all three modes.
+     - the patched bench's count of last words taken with no register access in progress; ECO sign-off slack and clocks; the own tapped-clock check (scripts/check_tapped_clock.tcl), r11
+     - open
+   * - T5 (medium)
+     - Release 2.0 met its 90% headroom partly through a diode step that adds cells, which release 2.1 cannot do, and the ECO's nets run up to about 200 um between clusters into minimum-size spare inputs.
+     - The route mends antennas by bridges to a higher layer alone, and the strict check runs on the merged ECO GDS and fails the build on any gate over 90%. Such a net would take a spare diode and join the touched list; none needed one.
+     - strict antenna check of the merged ECO GDS at 90%, r11
+     - open

@@ -211,13 +211,18 @@ are reset by ``rst_core_n`` only.
    * - 0x07
      - ``ID``
      - r
-     - 0x5220 + ``NUM_SLOPES``
-     - bits 15:8 0x52; bits 7:4 the revision, 2; bits 3:0 ``NUM_SLOPES``
+     - 0x5230 + ``NUM_SLOPES``
+     - bits 15:8 0x52; bits 7:4 the revision, 3; bits 3:0 ``NUM_SLOPES``
    * - 0x08
      - ``DISCARD_COUNT``
      - r, w clears
      - 0
      - bits 7:0, chirps discarded since the last core reset or clearing write, saturating at 255
+   * - 0x09
+     - ``OUT_CHIRPS``
+     - r, w clears
+     - 0
+     - bits 7:0, chirps sent since the last core reset or clearing write, saturating at 255
    * - 0x10 + 16c + r
      - channel c register r
      - rw
@@ -293,6 +298,37 @@ core cycle in that span.
      - 0
    * - chirps discarded by a BIST start
      - unchanged, as they set neither status bit
+
+``OUT_CHIRPS`` counts the chirps sent on the output stream, one for each core
+cycle in which ``out_valid``, ``out_ready`` and ``out_last`` are all high. The
+count stops at 255, and bits 15:8 read 0. A write of any value clears it.
+Accesses take effect and return values as for ``DISCARD_COUNT``, but a last
+word can be taken in any core cycle, so it can meet a clearing write at the
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``OUT_CHIRPS`` afterwards
+   * - a last word taken, count below 255
+     - count + 1
+   * - a last word taken, count at 255
+     - 255
+   * - a write
+     - 0
+   * - a last word taken in the core cycle in which a write takes effect
+     - 1
+   * - a last word taken while a write is in progress
+     - counted if it is taken in or after the cycle in which the write takes effect, else cleared with the rest
+   * - a last word taken during a read's access
+     - either the value before the word or the value after it is returned
+   * - a core reset
+     - 0
+   * - ``rst_reg_n`` alone
+     - unchanged
+   * - ``rst_adc_n`` alone
+     - unchanged
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -594,7 +630,10 @@ Changes by release
 
 Release 1.1 added ``DISCARD_COUNT`` at 0x08 and the revision in ``ID`` bits
 7:4. Release 2.0 has the registers and function of release 1.1 and raises the
-revision to 2. Software tells the releases apart by ``ID`` bits 7:4.
+revision to 2. Release 2.1 adds ``OUT_CHIRPS`` at 0x09 and raises the revision
+to 3. Software tells the releases apart by ``ID`` bits 7:4. With ``NUM_SLOPES``
+at 3, as built, ``ID`` reads 0x5203 in release 1.0, 0x5213 in 1.1, 0x5223 in
+2.0 and 0x5233 in 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -602,14 +641,22 @@ revision to 2. Software tells the releases apart by ``ID`` bits 7:4.
    * - release
      - ``ID``
      - address 0x08
+     - address 0x09
    * - 1.0
      - 0x5200 + ``NUM_SLOPES`` (revision 0)
+     - reserved, reads 0 and ignores writes
      - reserved, reads 0 and ignores writes
    * - 1.1
      - 0x5210 + ``NUM_SLOPES`` (revision 1)
      - ``DISCARD_COUNT``
+     - reserved, reads 0 and ignores writes
    * - 2.0
      - 0x5220 + ``NUM_SLOPES`` (revision 2)
      - ``DISCARD_COUNT``
+     - reserved, reads 0 and ignores writes
+   * - 2.1
+     - 0x5230 + ``NUM_SLOPES`` (revision 3)
+     - ``DISCARD_COUNT``
+     - ``OUT_CHIRPS``
 
-Everything else on this page holds for all three releases.
+Everything else on this page holds for all four releases.

@@ -742,8 +742,8 @@ which never rise together), a clearing write or the first cycle after reset, as
 the channel's register banks do. A discard in the cycle of a clearing write is
 counted after the clear, although the register port never brings the two
 together (see "Register port"). The global range is 0x00 to 0x0F, so
-``access_address`` is four bits wide, and addresses 0x09 to 0x0F read 0 and
-ignore writes.
+``access_address`` is four bits wide, and in release 2.0 addresses 0x09 to
+0x0F read 0 and ignore writes.
 
 Release 1.0 has no ``DISCARD_COUNT``, its ``ID`` reads revision 0, and its
 global range ends at 0x07. Release 1.1 added the count and revision 1. It changed
@@ -779,3 +779,55 @@ source. The ECO ran in three steps:
 The sign-off's ``equiv`` check proved the ECO's layout against the patched
 RTL's netlist, and its ``frozen`` check held the ports, pins, outline and the
 placement of every 1.0 cell to the 1.0 layout. Run r09 gives the figures.
+
+Release 2.1 adds ``OUT_CHIRPS`` at 0x09 and raises the ``ID`` revision to 3
+(interface note, "Changes by release"). It is a metal-only ECO of the routed
+release 2.0 top, made with the spare cells alone. No cell is added, removed,
+moved or resized, and ``rim_channel`` is release 2.0's. The 2.0 RTL, bench and
+model stay as they are, and make applies the change (eco/release_2_1.patch) to
+a copy of them.
+
+In the patched RTL the count is eight flops in ``rim_global_regs`` behind a
+clock gate of their own, as ``DISCARD_COUNT`` is. The gate opens for a last
+word taken while the count is below 255, for a clearing write and in the first
+cycle after reset. A last word taken in the cycle of a clearing write is
+counted after the clear, and unlike a discard it can meet the write at the
+ports. The read data of 0x09 takes the count, ``ID`` bit 4 gains a term, and
+addresses 0x0A to 0x0F still read 0 and ignore writes.
+
+The ECO (flow/rim_top_eco/) runs in three steps:
+
+* The plan (scripts/eco_plan.py) takes the change as written by function in
+  eco/release_2_1_cones.sv, mapped onto the spare cells' types alone. Each
+  input of the cones is a routed net found by simulated function, that is, a
+  net whose values equal the input's function of registers and ports on every
+  random pattern. A resynthesis refolds constants and renames cells, so the
+  change is never taken from a difference of two netlists. The plan picks
+  free spares near their connection points, the clusters around the register
+  port first, and used spares keep their names. A new net longer than 300 um
+  gets a spare buffer beside its driver. The new flops take the reset net that
+  the reference netlist (the patched copy, synthesized) gives the new
+  register, the core reset after its synchronizer and test-mode control, from
+  the copy of its buffer tree nearest each flop with room under the fanout
+  limit of 8, and they join a chain of the top's core domain.
+* The edit wires the used spares into the 2.0 database and writes the list
+  of touched nets before anything is routed: tie nets that lose pins, the
+  split read-data nets and scan link, and the tapped clock, reset and enable
+  nets. The clock comes from an ungated ``clk_core`` tree net above the clock
+  gates, through a spare clock buffer and the spare clock gate, so the count
+  is clocked whichever bank is enabled. A second spare clock buffer behind the
+  gate drives the eight flops, which the smallest gate cannot do within the
+  clock slew limit. Of the candidate nets, the one that puts the new flops
+  nearest the register block's mean arrival, inside its spread, is kept.
+* The route takes only the listed nets, with the wires of every other net
+  held fixed. The router's timing repeaters stay off, and antennas are mended
+  by bridges to a higher layer. A spare whose pin the router cannot reach
+  while the other wires are held stops the route, and the plan is made again
+  without it. The strict antenna check of the merged GDS must then find no
+  gate above 90% of a rule. A net above it would need a spare diode, a step
+  that release 2.1 did not need and that the flow does not take by itself.
+
+The ECO's sign-off (``rim_top_eco``) proves the layout against the
+synthesized patched copy, and its ``frozen`` figures bound the rerouted nets
+by the length of the touched-net list. Hold at the fast corner is read on
+every sink of the tapped clock net in all three modes.
