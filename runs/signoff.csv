@@ -30,3 +30,19 @@ rim_top,setup_slack_ns,1.76415
 rim_top,synth_cells,5350
 rim_top,timed_endpoints,20820
 rim_top,wire_length_um,1.09264e+06
+rim_top_eco,bench_cycles_per_sample,2
+rim_top_eco,bench_steady_from_ns,22613.9
+rim_top_eco,bench_steady_to_ns,63572.1
+rim_top_eco,cell_area_um2,235916
+rim_top_eco,core_area_um2,1.57734e+06
+rim_top_eco,die_area_um2,1.50617e+07
+rim_top_eco,excepted_endpoints,828
+rim_top_eco,exceptions,8
+rim_top_eco,hold_slack_ns,0.093487
+rim_top_eco,max_delays_ns,68.695
+rim_top_eco,period_ns,8.695
+rim_top_eco,power_mw,105.779
+rim_top_eco,setup_slack_ns,1.01858
+rim_top_eco,synth_cells,5409
+rim_top_eco,timed_endpoints,20887
+rim_top_eco,wire_length_um,1.09771e+06
