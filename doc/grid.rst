@@ -3,14 +3,17 @@ Power grid as built
 
 This note describes the supply grid of ``rim_channel`` and ``rim_top`` as the
 flow draws it (flow/rim_channel/pdn.tcl, flow/rim_top/pdn.tcl) and its results
-at the peak workload. Every figure comes from the closure run r08 unless
-another run is named (runs/).
+at the peak workload. Every figure is release 2.1's, from run r11, unless
+another run is named (runs/). The channel's figures come from the sign-off of
+release 2.0's channel, which release 2.1 keeps, and the top's from the
+sign-off of the release 2.1 top.
 
-Release 1.1 adds 158 cells in the hub as a functional ECO and leaves the grid,
-the taps and the channels as they are. Its power at the peak workload is
-106.27 mW against 106.26 mW, the worst drop at 1.25 times the workload is the
-same 6.58 mV (0.61%), and the worst current density is 12.8% on Metal1 (run
-r09), so the figures below hold for both releases.
+Every release has the grid that release 1.0 drew. Release 2.0 drew it again
+on new base layers, with spare cells in both levels. Release 2.1 reconnects
+spare cells of the routed release 2.0 top in signal wiring alone. None of its
+137 rerouted nets is a supply net, and the supply wiring in its DEF is the
+same as release 2.0's, so the grid, the taps and the channels are those of
+release 2.0.
 
 Channel
 -------
@@ -78,15 +81,15 @@ density are judged at the peak count.
      - 6.11 mW
      -
    * - timer, steady state
-     - 1.89 mW
+     - 1.88 mW
      - 5.12 mW
-     - 19.16 mW
+     - 19.12 mW
    * - signed off, macros at the count
      - 6.42 mW
      - 6.11 mW
-     - 24.69 mW
+     - 24.64 mW
 
-The top draws 106.26 mW, of which the four channels are 98.74 mW.
+The top draws 105.78 mW, of which the four channels are 98.57 mW.
 
 Results
 -------
@@ -99,20 +102,20 @@ Results
      - at 1.25 times
      - limit
    * - drop in the channel, VDD and VSS
-     - 0.32 and 0.39 mV
-     - 0.40 and 0.49 mV
+     - 0.56 and 0.91 mV
+     - 0.70 and 1.14 mV
      - 0.4% (4.32 mV) at the workload
    * - drop in the top, VDD and VSS
-     - 3.31 and 4.88 mV
-     - 4.14 and 6.10 mV
+     - 3.30 and 4.87 mV
+     - 4.12 and 6.08 mV
      - 1.2% (12.96 mV) at the workload
    * - total drop, worst rail (VSS)
-     - 5.27 mV
-     - 6.58 mV (0.61%)
+     - 5.78 mV
+     - 7.22 mV (0.67%)
      - 2% (21.6 mV)
    * - worst wire density, top (Metal1 stub in the hub)
      -
-     - 12.7% of the DC limit
+     - 9.8% of the DC limit
      - 70%
    * - TopMetal2 and TopMetal1, top
      -
@@ -124,12 +127,16 @@ Results
      - 70%
    * - worst wire and via density, channel
      -
-     - 10.5% (Metal1), 6.6% (Via4)
+     - 13.1% (Metal1), 6.6% (Via4)
      - 70%
 
 The drop is worst on VSS in ``u_ch3``, at its pins farthest from the taps,
-and the channel's own drop is worst at its clock root. The current through
-each tap at the workload and at 1.25 times is:
+and the channel's own drop is worst at its clock root. That drop is more than
+twice release 1.0's 0.39 mV (run r08), because release 2.0's tree builder put
+the root buffer 48 um from its release 1.0 place, farther from a strap (run
+r10). Release 1.0's total at 1.25 times the workload was 6.58 mV (0.61%),
+with 12.7% as its worst density (run r08). The current through each tap at
+the workload and at 1.25 times is:
 
 .. list-table::
    :header-rows: 1
@@ -141,25 +148,25 @@ each tap at the workload and at 1.25 times is:
    * - 372.36
      - 20.9 mA (26.1 mA)
      - 331.44
-     - 20.0 mA (25.0 mA)
+     - 19.9 mA (24.9 mA)
    * - 1108.92
-     - 21.8 mA (27.2 mA)
+     - 21.7 mA (27.2 mA)
      - 1068.00
-     - 22.9 mA (28.7 mA)
+     - 22.9 mA (28.6 mA)
    * - 1845.48
-     - 18.0 mA (22.4 mA)
+     - 17.8 mA (22.2 mA)
      - 1886.40
-     - 15.6 mA (19.4 mA)
+     - 15.4 mA (19.3 mA)
    * - 2827.56
-     - 18.1 mA (22.6 mA)
+     - 17.9 mA (22.4 mA)
      - 2786.64
-     - 19.1 mA (23.9 mA)
+     - 18.9 mA (23.6 mA)
    * - 4055.16
-     - 19.7 mA (24.6 mA)
+     - 19.6 mA (24.5 mA)
      - 4014.24
      - 20.8 mA (26.0 mA)
 
-Each rail carries 98.4 mA, which is the run's power over 1.08 V. The DC limits
+Each rail carries 97.9 mA, which is the run's power over 1.08 V. The DC limits
 are the technology LEF's ``DCCURRENTDENSITY``, which the kit gives without a
 temperature and which we take as the 125 C figure. Density, tap currents and
 the scaled drop come from scripts/check_current_density.py on the sign-off's

@@ -11,12 +11,154 @@ TopMetal2.
 
 The function, the ports and the register map are in the specification and the
 interface note (doc/specification.rst, doc/interface.rst). Every figure here
-names the run that made it (runs/). The layout is that of run r10, which
-signed off both levels as release 2.0. Release 2.0 has release 1.1's function
-in its RTL (``DISCARD_COUNT``, ``ID`` revision 2), keeps release 1.0's
-outline, pins, floorplan, grid and clock plan, and adds spare cells and
-antenna headroom, so both levels have new base layers. Figures from r08 below
-are release 1.0's and hold for 2.0 where the section says so.
+names the run that made it (runs/). Run r10 signed off both levels as
+release 2.0. Release 2.0 has release 1.1's function in its RTL
+(``DISCARD_COUNT``, ``ID`` revision 2), keeps release 1.0's outline, pins,
+floorplan, grid and clock plan, and adds spare cells and antenna headroom, so
+both levels have new base layers. Release 2.1 changes the routed release 2.0
+top in its metal layers alone and keeps release 2.0's channel. Its figures
+come from run r11. Figures from r08 below are release 1.0's and hold for the
+later releases where the section says so.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the register ``OUT_CHIRPS`` at 0x09, which counts the chirps
+sent on the output stream, and raises the revision in ``ID`` to 3, so ``ID``
+reads 0x5233 with ``NUM_SLOPES`` at 3 (doc/interface.rst). The rest of the
+function is release 2.0's.
+
+The change reconnects spare cells of the routed release 2.0 top in the metal
+layers. No cell was added, removed, moved or resized, and the four channels
+are release 2.0's. The ports, pin shapes and positions, outline, abstract,
+supply grid and base layers are those of release 2.0. The sign-off's
+``frozen`` check found no change in the base layers, pins, pin order, outline
+or ports against the release 2.0 top (run r11). A chip that places release
+2.0 can take release 2.1 without a change to its floorplan, supply or pin
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - ``ID``
+     - 0x5223
+     - 0x5233
+   * - address 0x09
+     - reserved, reads 0
+     - ``OUT_CHIRPS``
+   * - hand-off folder of the top
+     - build/handoff/rim_top/
+     - build/handoff/rim_top_2_1/
+   * - flops on chain 17
+     - 606
+     - 614
+   * - flops on all 21 chains
+     - 13,566
+     - 13,574
+   * - spare cells of the top in use
+     - 0 of 1,288
+     - 61 of 1,288
+
+The hand-off folder build/handoff/rim_top_2_1/ holds the same files as
+build/handoff/rim_top/ and, in addition, the scan chain list
+``scan_chains.txt``. Its ``rim_top.lef`` is the same file as release 2.0's.
+The channel's views stay in build/handoff/rim_channel/. The eight flops of
+``OUT_CHIRPS`` are spare flops, stitched into chain 17 between
+``u_reg_port.read_data[10]`` and ``u_reg_port.read_data[9]``, and the other
+20 chains are unchanged (see "Scan").
+
+The ECO used 61 spares in 12 clusters. Fifty-nine are in 11 of the 12
+clusters around the register port. The other two, a NAND3 and a buffer that
+repeats its 600 um output net, are in the grid cluster ``spare_c20``. By
+function they are 49 logic gates, the eight flops, one clock gate and three
+clock buffers (one under the new gate, one behind it and the repeater). The
+spares left are listed below from the ECO's plan (build/rim_top_eco/plan.rpt).
+A trial route found no access to the output pin of ``spare_c49_flop_0`` and
+``spare_c52_inv_1`` with the existing wires held, so the plan leaves these two
+out of the counts (build/rim_top_eco/blocked.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - used in release 2.1
+     - left in the 12 port clusters
+     - left elsewhere
+   * - ``sg13g2_sdfrbpq_1``
+     - 8
+     - 3
+     - 44
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 11
+     - 44
+   * - ``sg13g2_buf_4``
+     - 3
+     - 10
+     - 43
+   * - ``sg13g2_buf_1``
+     - 0
+     - 12
+     - 44
+   * - ``sg13g2_inv_1``
+     - 9
+     - 14
+     - 88
+   * - ``sg13g2_nand2_1``
+     - 7
+     - 17
+     - 88
+   * - ``sg13g2_nor2_1``
+     - 8
+     - 16
+     - 88
+   * - ``sg13g2_nand3_1``
+     - 4
+     - 9
+     - 43
+   * - ``sg13g2_a21oi_1``
+     - 3
+     - 9
+     - 44
+   * - ``sg13g2_o21ai_1``
+     - 10
+     - 2
+     - 44
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - 10
+     - 44
+   * - ``sg13g2_mux2_1``
+     - 6
+     - 6
+     - 44
+   * - ``sg13g2_xor2_1``
+     - 0
+     - 12
+     - 44
+   * - ``sg13g2_antennanp``
+     - 0
+     - 12
+     - 44
+   * - all
+     - 61
+     - 143
+     - 746
+
+The 56 tie-high and 280 tie-low cells all stay in place. With them and the two
+blocked spares, 1,227 spare cells are unused (build/rim_top_eco/spare_report.txt,
+run r11). Near the register port the spares are thinner than in release 2.0.
+The spare report finds 96 logic gates and four flops, the blocked one
+included, within 150 um of it, against the 140 gates and nine flops that
+release 1.1 added, so a later change of that size would have to draw on
+clusters farther away.
+
+The strict antenna check of the merged release 2.1 top reads the same worst
+ratios as release 2.0's, 169.3 of 200 on the metal layers and 2.1 of 20 on
+the vias (run r11).
 
 Hand-off views
 --------------
@@ -28,6 +170,8 @@ instantiates ``rim_channel`` four times, so a netlist-level flow (simulation,
 LVS, flat timing) needs both folders. The top's GDS already contains the four
 channel layouts and their SRAMs. The file names below are those of the top,
 and the channel's folder has the same files named after ``rim_channel``.
+Release 2.1's top is in build/handoff/rim_top_2_1/, with the same files and a
+scan chain list.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +192,8 @@ and the channel's folder has the same files named after ``rim_channel``.
      - stand-alone constraints of each mode
    * - ``MANIFEST.txt``
      - commit, source and checksum of every file, with its corner, RC corner and mode
+   * - ``scan_chains.txt``
+     - the hub's chains 16 to 20 with their clock, length and end flops (release 2.1's top only)
 
 Each Liberty view and SPEF is made from its own corner's RC, in a session that
 holds that corner alone.
@@ -119,6 +265,9 @@ left out for the ADC. The upper arm, along the top edge, holds ``u_ch0`` to
      - 408.96
      - r08
 
+Releases 2.0 and 2.1 keep this outline and floorplan, release 2.1 by the
+sign-off's ``frozen`` check (run r11).
+
 Nothing of ours lies in the notch. The DEF carries a blockage over the notch on
 every routing layer, Metal1 to TopMetal2, kept 2 um clear of its inner edges
 so that the ADC pins on those edges stay reachable. Our TopMetal2 straps above the
@@ -141,14 +290,17 @@ Ports
 Ports are grouped by interface along the edges that the specification asks
 for: ADC lanes on the notch's two inner edges, output stream and register port
 on the far short edge below ``u_ch3``, and the core clock, reset and test ports
-on the bottom edge of the hub. Releases 1.1 and 2.0 have the same ports, pin
-shapes and positions as release 1.0 (release 1.1 by the sign-off's ``frozen``
-check in run r09, release 2.0 because its floorplan places every pin from
-release 1.0's table, flow/rim_top/pins.tcl), so the port table serves all
-three. Every port, with its edge, layer and position,
-is listed in doc/integration_ports.rst, which scripts/port_table.py writes from
-build/rim_top/final.def, the layout of run r08. The edge is named by the way it
-faces, so the notch's left inner edge faces east.
+on the bottom edge of the hub. Releases 1.1, 2.0 and 2.1 have the same ports,
+pin shapes and positions as release 1.0 (release 1.1 by the sign-off's
+``frozen`` check in run r09, release 2.0 because its floorplan places every pin
+from release 1.0's table, flow/rim_top/pins.tcl, and release 2.1 by the
+``frozen`` check against release 2.0 in run r11), so the port table serves all
+four. Every port, with its edge, layer and position, is listed in
+doc/integration_ports.rst, which scripts/port_table.py writes from
+build/rim_top/final.def. It was written from the layout of run r08, and the
+release 2.1 layout (build/rim_top_eco/final.def, run r11) gives the same
+table. The edge is named by the way it faces, so the notch's left inner edge
+faces east.
 
 .. list-table::
    :header-rows: 1
@@ -213,43 +365,50 @@ every port against its clock port with our tree included (their clock-tree path
 arcs give the insertion), so chip timing on them needs no correction.
 
 The budgets of the specification count from the mean arrival of the clock at
-our port registers. They assume that the SoC's register at the other end of a
-port is clocked at that same moment, so the SoC's tree has to match our
-insertion, or the difference comes out of the budget.
+our registers, and every port register lies close to that mean. They assume
+that the SoC's register at the other end of a port is clocked at that same
+moment, so the SoC's tree has to match our insertion, or the difference comes
+out of the budget. The table gives release 2.1's figures from the sign-off of
+its top, which extracts its own parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - period
-     - mean arrival at the port registers, slow / typical / fast (ns)
+     - mean arrival at our registers, slow / typical / fast (ns)
      - port registers within the mean, slow (ns)
      - run
    * - ``clk_core``
      - 8.695 ns
-     - 3.766 / 2.362 / 1.600
-     - 0.026
-     - r08
+     - 2.979 / 1.866 / 1.240
+     - 0.049
+     - r11
    * - ``clk_adc``
      - 20 ns
-     - 1.494 / 0.934 / 0.627
-     - 0.038
-     - r08
+     - 1.224 / 0.749 / 0.488
+     - 0.017
+     - r11
    * - ``clk_reg``
      - 40 ns
-     - 1.594 / 0.963 / 0.598
-     - 0.018
-     - r08
+     - 1.407 / 0.854 / 0.540
+     - 0.025
+     - r11
 
-Inside the block all 12,392 clock pins of ``clk_core`` registers and SRAMs,
+Inside the block all 12,400 clock pins of ``clk_core`` registers and SRAMs,
 the four channels' included, lie within 0.219 ns of their mean arrival of
-3.065 ns at the slow corner (run r10, check_clock_hierarchy). In ``shift``
+3.066 ns at the slow corner (run r11, check_clock_hierarchy). In ``shift``
 every clock runs at 25 MHz.
 
-The table above is release 1.0's (run r08). Release 2.0's tree was built
-again on the same plan, with release 1.1's clock gate and nine flops in the
-hub, so its arrivals differ by a few tens of picoseconds. The hand-off SDC
-files of run r10 hold release 2.0's own arrivals at the port registers.
+The hand-off SDC files take the arrival of the register nearest the mean from
+our own extraction, early and late, and list it in their header. For
+``clk_core`` that is 2.854 and 3.154 ns at the slow corner and 1.145 and
+1.266 ns at the fast one (run r11). Release 2.0's hand-off arrivals
+(build/handoff/rim_top/, run r11) are within 2 ps of these, since the ECO's
+only change to the tree is the new register's clock gate and its two buffers
+on one leaf net. Release 1.0's tree arrived later, at 3.766, 1.494 and
+1.594 ns at the slow corner (run r08), so a chip whose trees were matched to
+release 1.0 must match them again.
 
 .. list-table::
    :header-rows: 1
@@ -293,16 +452,21 @@ files of run r10 hold release 2.0's own arrivals at the port registers.
 
 The test ports keep 40% of their clock's period in every mode, because
 ``scan_in`` reaches the scan flops' data pins even while ``scan_en`` is low.
+The shares are those of constraints/rim_top/ports.sdc and are the same in
+every release. Release 2.1's top meets them in ``func`` with 1.01 ns of setup
+slack on the input paths and 1.92 ns on the output paths at the slow corner,
+and 0.093 and 0.267 ns of hold slack at the fast corner. Its hand-off SDC
+files give the same slacks in a session of their own (run r11).
 
 An input's share is the outside's part of the path. Its data must be at our pin
 no later than the share after the clock reaches our port registers. At the slow
-corner an ADC word must therefore be at ``adc_data`` 1.494 + 8.0 = 9.49 ns after
-the ``clk_adc`` edge at our ``clk_adc`` pin (run r08). An output's share is left
+corner an ADC word must therefore be at ``adc_data`` 1.224 + 8.0 = 9.22 ns after
+the ``clk_adc`` edge at our ``clk_adc`` pin (run r11). An output's share is left
 to the receiver. Our output settles by the period less the share after that
-arrival, which puts ``out_data`` at 3.766 + 8.695 - 4.3 = 8.16 ns after the
-``clk_core`` edge at our pin, slow corner (run r08). Every minimum delay is 0.
-An input must hold until the clock reaches our port registers (0.627 ns after
-the ``clk_adc`` edge at the fast corner, run r08), and our outputs do not
+arrival, which puts ``out_data`` at 2.979 + 8.695 - 4.3 = 7.37 ns after the
+``clk_core`` edge at our pin, slow corner (run r11). Every minimum delay is 0.
+An input must hold until the clock reaches our port registers (0.488 ns after
+the ``clk_adc`` edge at the fast corner, run r11), and our outputs do not
 change before that arrival.
 
 Resets
@@ -380,10 +544,13 @@ Every flip-flop is a scan flop. With ``test_mode`` and ``scan_en`` high the
 21 chains shift on their own domain's clock, each clock at 25 MHz. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is held low while
 ``test_mode`` is low. Chains 4n to 4n+3 run through ``u_chn``, as chains 0 to 3
-of that channel copy. Lengths are those of build/rim_channel/scan_chains.txt
-and build/rim_top/scan_chains.txt (run r10). Release 2.0 stitches release
-1.1's nine new flops with the rest, so the hub's two ``clk_core`` chains hold
-606 flops each. Spare flops are on no chain (see "Spare cells").
+of that channel copy. The table gives release 2.1's lengths, from
+build/rim_channel/scan_chains.txt and build/rim_top_eco/scan_chains.txt (run
+r11), and release 2.1's hand-off carries the hub's list as ``scan_chains.txt``.
+Release 2.0 stitched release 1.1's nine new flops with the rest, so the hub's
+two ``clk_core`` chains held 606 flops each (run r10). Release 2.1 puts the
+eight ``OUT_CHIRPS`` flops on chain 17. Spare flops that are not in use are on
+no chain (see "Spare cells").
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +578,7 @@ and build/rim_top/scan_chains.txt (run r10). Release 2.0 stitches release
    * - 16, 17
      - ``clk_core``
      - hub
-     - 606, 606 (release 1.0: 601, 602; release 1.1: 601, 611)
+     - 606, 614 (release 1.0: 601, 602; release 1.1: 601, 611; release 2.0: 606, 606)
    * - 18, 19
      - ``clk_adc``
      - hub (capture FIFO)
@@ -421,13 +588,14 @@ and build/rim_top/scan_chains.txt (run r10). Release 2.0 stitches release
      - hub (register port)
      - 68
 
-That makes 13,566 flops in release 2.0, as in release 1.1 (13,557 in release
-1.0), and the longest chain takes 695 shift cycles, 27.8 us at 25 MHz. Chains
-were stitched by location, so the flop order follows the layout and is held
-in the netlist. No chain ends on a synchronizer's first stage. The scan shift
-check of run r10 shifted every chain of the routed netlists end to end and
-found exactly these lengths, and the chain check of both routed levels found
-every flop on a chain except the spares.
+That makes 13,574 flops in release 2.1 (13,566 in releases 1.1 and 2.0,
+13,557 in release 1.0), and the longest chain still takes 695 shift cycles,
+27.8 us at 25 MHz. Chains were stitched by location, so the flop order follows
+the layout and is held in the netlist. No chain ends on a synchronizer's first
+stage. The scan shift check of run r11 shifted every chain of the release 2.1
+netlists end to end and found exactly these lengths, and the chain check of
+the release 2.1 top found every flop on a chain except the 48 unused spare
+flops.
 
 Supply
 ------
@@ -435,10 +603,10 @@ Supply
 Each rail has five 50 um taps on TopMetal2 along the top edge. A VDD tap spans
 5 to 30 um below the edge, on the VDD header, and a VSS tap 35 to 55 um below
 it, above the VSS header on TopMetal1. The currents below are those through
-each tap's shape in the current files of the top's sign-off in run r08, at the
-peak workload of 106.26 mW (four channels at 24.69 mW each, with every SRAM at
-its peak access count, and the hub; doc/grid.rst), scaled by 1.25
-(check_current_density).
+each tap's shape in the current files of the release 2.1 top's sign-off in
+run r11, at the peak workload of 105.78 mW (four channels at 24.64 mW each,
+with every SRAM at its peak access count, and the hub; doc/grid.rst), scaled
+by 1.25 (check_current_density).
 
 .. list-table::
    :header-rows: 1
@@ -450,46 +618,48 @@ its peak access count, and the hub; doc/grid.rst), scaled by 1.25
      - VSS current at 1.25 x peak (mA)
    * - 1
      - 372.36
-     - 26.14
+     - 26.09
      - 331.44
-     - 24.96
+     - 24.91
    * - 2
      - 1108.92
-     - 27.24
+     - 27.19
      - 1068.00
-     - 28.66
+     - 28.61
    * - 3
      - 1845.48
-     - 22.44
+     - 22.23
      - 1886.40
-     - 19.45
+     - 19.28
    * - 4
      - 2827.56
-     - 22.59
+     - 22.40
      - 2786.64
-     - 23.86
+     - 23.64
    * - 5
      - 4055.16
-     - 24.57
+     - 24.52
      - 4014.24
-     - 26.05
+     - 25.99
    * - all
      -
-     - 122.98
+     - 122.43
      -
-     - 122.98
+     - 122.43
 
 Every drop figure holds the taps at the ideal supply (1.08 V and 0 V at the
-slow corner, no package). At the workload the sign-off measures 3.30 mV on VDD and 4.87 mV on VSS, both worst at ``u_ch3``, in
-the top and 0.91 mV inside the channel (run r10). At 1.25 times the workload
-the worse rail drops 6.08 mV in the top and 1.14 mV in the channel, 7.22 mV (0.67%), against the 2% limit of 21.6 mV (run r10,
-check_current_density). The chip's own drop up to the taps adds to ours. If
-the chip holds the same 2% from its pads to our cells, its grid and package
-may drop up to 14.38 mV to each tap at 1.25 times the peak workload. The
-worst current density at that load is 10.5% of the DC limit in the TopVia2 arrays
-under the taps and 13.1% (a channel Metal1 rail) anywhere, against 70% (run r10). Release 1.0's
-figures (run r08) were 6.58 mV (0.61%) and 12.7%, and the spares add only
-leakage.
+slow corner, no package). At the workload the sign-off measures 3.30 mV on VDD
+and 4.87 mV on VSS in the top, both worst at ``u_ch3``, and 0.91 mV inside the
+channel (run r11). At 1.25 times the workload the worse rail drops 6.08 mV in
+the top and 1.14 mV in the channel, 7.22 mV (0.67%), against the 2% limit of
+21.6 mV (run r11, check_current_density). The chip's own drop up to the taps
+adds to ours. If the chip holds the same 2% from its pads to our cells, its
+grid and package may drop up to 14.38 mV to each tap at 1.25 times the peak
+workload. The worst current density at that load is 10.5% of the DC limit in
+the TopVia2 arrays under the taps and 13.1% (Metal1 in a channel) anywhere,
+against 70% (run r11). These are release 2.0's figures too (run r10), since
+release 2.1 leaves the grid and the channels as they were. Release 1.0's
+(run r08) were 6.58 mV (0.61%) and 12.7%.
 
 Antennas at the ports
 ---------------------
@@ -504,16 +674,16 @@ the stub under the pin joins on the lowest layers, so the channel's gates are
 protected whatever layer the top's wire arrives on.
 
 The sign-off's antenna check and the router's check of the final DEF find no
-net over the limit at either level (run r10). Both count a diode that only a
-higher metal joins, so we also run a stricter copy of the kit's deck on the
-channel's GDS and on the merged top GDS (``make antenna-strict-channel`` and
-``antenna-strict-top``), which credits a diode on a layer only once that
-layer joins it, and hold every layer to 90% of its rule. The worst cumulative
-metal ratio is 169.3 against the limit of 200, at a hub gate beside the
-channels' port windows (169.1 in the channel alone), and
-the worst via ratio 2.1 against 20 (run r10). Release 1.0 stood at
-199.4. The headroom is kept for a later change in the metal layers, which can
-add no diode (specification, "Antenna headroom").
+net over the limit at either level (run r10, and run r11 for release 2.1's
+top). Both count a diode that only a higher metal joins, so we also run a
+stricter copy of the kit's deck on the channel's GDS and on the merged top GDS
+(``make antenna-strict-channel`` and ``antenna-strict-top``), which credits a
+diode on a layer only once that layer joins it, and hold every layer to 90% of
+its rule. The worst cumulative metal ratio is 169.3 against the limit of 200,
+at a hub gate beside the channels' port windows (169.1 in the channel alone),
+and the worst via ratio 2.1 against 20 (run r10). Release 1.0 stood at 199.4.
+The headroom is kept for a later change in the metal layers, which can add no
+diode (specification, "Antenna headroom").
 
 Spare cells
 -----------
@@ -523,7 +693,10 @@ can later be made in the metal layers alone. They stand in clusters of 23
 cells, every cell named ``spare_cNN_KIND_I`` and every tie net
 ``spare_cNN_low_K``. Each cluster holds one cell of every kind that release
 1.1's change added in layout (run r09), a clock buffer and an antenna diode
-included, since a metal-only change can add neither.
+included, since a metal-only change can add neither. The tables and text of
+this section describe the spares as release 2.0 placed them (run r10), which
+are the base layers of release 2.1 too. Release 2.1 put 61 of the top's spares
+into use, and the spares it left are listed under "Release 2.1".
 
 .. list-table::
    :header-rows: 1
