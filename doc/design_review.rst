@@ -261,8 +261,8 @@ the run or check that it names; the figures are those of run r10.
    * - S1 (high)
      - Release 1.1 needed one antenna diode, placed by global routing, and a metal-only change can add no cell. A spare buffer input reaches the ratio limit with about 180 um of Metal2 to Metal4, less than the 212 um of wire that a 150 um cluster reach allows.
      - Every cluster holds an antenna diode, and the metal-only flow mends a net with a spare diode or by routing on higher layers.
-     - spare report (diodes by cluster and near the register port); release 2.1's strict antenna check
-     - open until release 2.1
+     - spare report (diodes by cluster and near the register port); release 2.1's strict antenna check of the merged ECO GDS, r11
+     - closed by release 2.1, r11
    * - S2 (high)
      - Nine spare flops put into use under their spare names would be skipped by an exemption by name, and would sit on no chain while every check passed.
      - A flop is exempt from the chains only while its output drives no net and its clock pin is on a tie net. A used spare must join a chain of its own domain.
@@ -276,8 +276,8 @@ the run or check that it names; the figures are those of run r10.
    * - S4 (medium)
      - Release 1.1 synthesized to 151 cells but added 158 in layout, with a clock buffer for slew, five repair buffers and a diode that a metal-only change cannot add.
      - The mix is sized from r09's added cells by kind, and twelve clusters lie within reach of the register port (144 gates, 12 flops, 12 clock gates, 12 clock buffers, 12 buffers, 12 diodes against 140, 9, 1, 1, 5 and 1).
-     - spare report of the top, r10; release 2.1
-     - closed for the count, open for use until release 2.1
+     - spare report of the top, r10; the release 2.1 ECO, r11
+     - closed by use in release 2.1, r11
    * - S5 (medium)
      - The worst strict ratio of release 1.0 (199.4 on Metal4) is on a channel net, which the router's own check passes with its 10% margin.
      - Gates that the strict check reads above 90% of the rule get a diode by a scripted step driven from that check's list, at both levels.
@@ -289,8 +289,7 @@ Release 2.1
 
 The plan of release 2.1, the metal-only ECO of the release 2.0 top, was
 reviewed by working cases through the new register and the spare-cell flow.
-Each row stays open until the run or check that it names exists and passes.
-The layout rows name run r11.
+The figures are those of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -305,24 +304,30 @@ The layout rows name run r11.
      - ``OUT_CHIRPS`` reads 5 and ``rst_reg_n`` is pulsed alone in mid-traffic, so the count must stay 5. New flops that take the reset of a neighbouring flop may take the register handshake's, which both domains' resets clear, and read 0, or a front-end reset that is released on ``clk_reg``.
      - Every used flop takes the reset net that the reference netlist gives the new register (the core reset after its synchronizer and test-mode control), found by function, not by place.
      - the patched bench's reset cases (each reset alone in mid-traffic) on the RTL, and on the ECO netlist in the ECO sign-off's gate-level bench runs; crossings and recovery and removal in the ECO sign-off (``rim_top_eco``), r11
-     - open
+     - closed
    * - T2 (high)
      - The change sets ``ID`` bit 4 and adds a term to read-data bits 7:0, but a resynthesis refolds constants and renames cells. Against the routed netlist, a difference of two syntheses lists every tree, repair, hold and scan cell and every spare.
      - The change is written by function (eco/release_2_1_cones.sv) and mapped onto the spare types alone, at connection points found in the routed netlist by simulated function (scripts/eco_plan.py). Used spares keep their names.
      - ECO sign-off ``equiv`` and ``rtl`` against the synthesized patched copy, r11
-     - open
+     - closed
    * - T3 (medium)
      - A bound on the rerouted nets leaves out nets that the edit touches (tie nets that lose pins, the split read-data nets, the split scan link, and the tapped clock, reset and enable nets), and the router also moves neighbouring wires.
      - The edit writes the touched-net list before the route, every other net's wires are held fixed while only the listed nets are routed, and the bound is the list's length.
      - the ECO sign-off's ``frozen`` figures against the goal; r11 lists the touched nets by kind
-     - open
+     - closed
    * - T4 (high)
      - A tap on a net below the global registers' own clock gate clocks the count only while that bank is enabled, so a last word taken outside their write cycles is never counted. The tap also loads a tree net whose driver cannot be resized, which costs hold on its other sinks.
      - The tap is an ungated ``clk_core`` tree net above the clock gates, through a spare clock buffer and the spare clock gate. The new flops' arrival is held within the register block's spread, and hold at the fast corner is read on every sink of the tapped net in all three modes.
      - the patched bench's count of last words taken with no register access in progress; ECO sign-off slack and clocks; the own tapped-clock check (scripts/check_tapped_clock.tcl), r11
-     - open
+     - closed
    * - T5 (medium)
      - Release 2.0 met its 90% headroom partly through a diode step that adds cells, which release 2.1 cannot do, and the ECO's nets run up to about 200 um between clusters into minimum-size spare inputs.
      - The route mends antennas by bridges to a higher layer alone, and the strict check runs on the merged ECO GDS and fails the build on any gate over 90%. Such a net would take a spare diode and join the touched list; none needed one.
      - strict antenna check of the merged ECO GDS at 90%, r11
-     - open
+     - closed
+
+Release 2.1 closes S1 and S4 of the release 2.0 table. Its change fitted in
+61 spare cells of 12 clusters (8 flops, 1 clock gate, 3 clock buffers, 10
+OAI21, 9 inverters, 8 NOR2, 7 NAND2, 6 MUX2, 4 NAND3, 3 AOI21 and 2 AOI22)
+with no cell added, and the strict antenna check of the merged ECO GDS read
+every gate at or below 90% of its rule with no spare diode (run r11).

@@ -213,10 +213,21 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - 0
      - 235,916 (15,444 of spares)
 
+   * - r11 run 2 (release 2.1)
+     - c27fbe9
+     - rim_top_eco
+     - make signoff --release from a clean checkout, metal-only ECO of the 2.0 top on 61 spares
+     - +1.019 (flat +0.047)
+     - 0
+     - +0.093 (flat +0.049)
+     - none reported
+     - 0
+     - 235,916 (no cell added, 137 nets rerouted)
+
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.
 
 Records: ``r01_num_slopes.rst``, ``r02_placement.rst``, ``r03_ir_estimate.rst``,
 ``r04_top_routed.rst``, ``r05_signoff.rst``, ``r06_top_signoff.rst``,
 ``r07_make_signoff.rst``, ``r08_closure.rst``, ``r09_release_1_1.rst``,
-``r10_release_2_0.rst``.
+``r10_release_2_0.rst``, ``r11_release_2_1.rst``.
