@@ -61,10 +61,18 @@ define unit_test
 	rm -rf $(2) && mkdir -p $(2)
 	$(call unit_bench,$(1),$(1)rtl/rim_global_regs.sv) > $(2)/good.log 2>&1 || { tail -5 $(2)/good.log; exit 1; }
 	@grep -h 'UNIT' $(2)/good.log
-	sed 's/discard_count <= {7.d0, discard};/discard_count <= 8'"'"'d0;/' $(1)rtl/rim_global_regs.sv > $(2)/rim_global_regs.sv
-	@! cmp -s $(1)rtl/rim_global_regs.sv $(2)/rim_global_regs.sv || { echo "the bad copy of rim_global_regs.sv was not made"; exit 1; }
-	@if $(call unit_bench,$(1),$(2)/rim_global_regs.sv) > $(2)/bad.log 2>&1; then echo "the unit bench passed a clear that wins over a same-cycle discard"; exit 1; fi
-	@grep -q 'UNIT FAIL' $(2)/bad.log && echo "the unit bench rejects the bad copy as expected"
+	$(call unit_bad_copy,$(1),$(2),discard_count <= {7.d0$(comma) discard};,discard_count <= 8'"'"'d0;,bad,the bad copy,a same-cycle discard)
+endef
+
+# A copy of the global registers with one line replaced must fail the unit bench.
+# $(1) source tree, $(2) work folder, $(3) line, $(4) replacement, $(5) name,
+# $(6) the copy in messages, $(7) the event that the clear wins over
+define unit_bad_copy
+	sed 's/$(3)/$(4)/' $(1)rtl/rim_global_regs.sv > $(2)/rim_global_regs_$(5).sv
+	@! cmp -s $(1)rtl/rim_global_regs.sv $(2)/rim_global_regs_$(5).sv || { echo "$(6) of rim_global_regs.sv was not made"; exit 1; }
+	@if $(call unit_bench,$(1),$(2)/rim_global_regs_$(5).sv) > $(2)/$(5).log 2>&1; then \
+	  echo "the unit bench passed a clear that wins over $(7)"; exit 1; fi
+	@grep -q 'UNIT FAIL' $(2)/$(5).log && echo "the unit bench rejects $(6) as expected"
 endef
 
 test-units:

@@ -162,15 +162,19 @@ class Planner:
         return points
 
     # QUERY
+    def carriers(self, signature):
+        """The routed nets with loads that carry a signature, clock trees and constants aside."""
+        return sorted(net for net in self.by_signature.get(signature, []) if self.old.loads.get(net))
+
     def query(self):
-        by_signature = {}
+        self.by_signature = {}
         for net, signature in self.old.signature.items():
             if net in self.old.clock_nets or net.startswith("1'b"):
                 continue
-            by_signature.setdefault(signature, []).append(net)
+            self.by_signature.setdefault(signature, []).append(net)
         self.candidates = {}
         for name, function in INPUTS.items():
-            nets = sorted(by_signature.get(function(self.old.value), []))
+            nets = sorted(self.by_signature.get(function(self.old.value), []))
             if not nets:
                 sys.exit(f"eco_plan: no routed net carries {name}")
             self.candidates[name] = [net for net in nets if self.net_points(net)]
@@ -194,12 +198,8 @@ class Planner:
         gate = reference.instances.get(GATE)
         if gate is None:
             sys.exit(f"eco_plan: no clock gate {GATE} in the reference")
-        self.reset_signature = self.reference.signature[resets.pop()]
-        self.test_signature = self.reference.signature[gate.pins["SCE"]]
-        self.reset_candidates = sorted(net for net, signature in self.old.signature.items()
-                                       if signature == self.reset_signature and self.old.loads.get(net))
-        self.test_candidates = sorted(net for net, signature in self.old.signature.items()
-                                      if signature == self.test_signature and self.old.loads.get(net))
+        self.reset_candidates = self.carriers(self.reference.signature[resets.pop()])
+        self.test_candidates = self.carriers(self.reference.signature[gate.pins["SCE"]])
         if not self.reset_candidates or not self.test_candidates:
             sys.exit("eco_plan: no routed net carries the new register's reset or its clock gate's test enable")
 
@@ -256,8 +256,8 @@ class Planner:
         # over as many clusters within the clock slew limit.
         self.items["driver"] = CLOCK_BUFFER
         self.item_pins["driver"] = {"A": "gated_clock", "X": "driven_clock"}
-        for net in list(self.cones.assigns):
-            sys.exit(f"eco_plan: the cones hold an assignment {net}, which no spare can make")
+        if self.cones.assigns:
+            sys.exit(f"eco_plan: the cones hold an assignment {self.cones.assigns[0]}, which no spare can make")
         missing = [port for port in ports if not any(port in pins.values() for pins in self.item_pins.values())]
         if missing:
             sys.exit(f"eco_plan: cone ports without a cell: {', '.join(sorted(missing))}")
@@ -277,14 +277,14 @@ class Planner:
                     continue
                 self.nets.setdefault(net, []).append(item)
 
-    # A spare outside the clusters around the register port costs as much as
-    # this much more wire, so that those clusters are taken first.
     def net_cost(self, net, where):
         points = [self.places[where[item]] for item in self.nets[net]]
         if net in self.attach:
             return sum(min(distance(point, other) for other in self.attach[net]) for point in points)
         return spread(points + self.fixed.get(net, []))
 
+    # A spare outside the clusters around the register port costs as much as
+    # --outside-cost more wire, so that those clusters are taken first.
     def item_cost(self, item, where):
         return self.args.outside_cost if where[item] not in self.port_spares else 0.0
 
@@ -343,7 +343,7 @@ class Planner:
         self.total_cost = best
 
     def choose(self, name, points):
-        nets = {"@reset": self.reset_candidates, "@test": self.test_candidates}.get(name, self.candidates.get(name))
+        nets = self.candidates[name]
         return min(nets, key=lambda net: (sum(min(distance(point, other) for other in self.net_points(net)) for point in points), net))
 
     # SCAN
@@ -473,12 +473,10 @@ class Planner:
         # Reset, scan enable and test enable come from the copies of their
         # buffer trees nearest each pin, each copy kept within the fanout limit.
         length, chain, sink, scan_net, source, order = self.stitching
-        enable_signature = self.old.signature[self.netlist.instances[sink].pins["SCE"]]
         spread_candidates = {
             "@reset": (self.reset_candidates, "reset"),
             "@test": (self.test_candidates, "test_enable"),
-            "@scan": (sorted(net for net, signature in self.old.signature.items()
-                             if signature == enable_signature and self.old.loads.get(net)), "scan_enable"),
+            "@scan": (self.carriers(self.old.signature[self.netlist.instances[sink].pins["SCE"]]), "scan_enable"),
         }
         added = {}
 

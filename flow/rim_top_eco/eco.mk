@@ -36,6 +36,7 @@ $(ECO)/edited.stamp: $(ECO)/plan.tcl $(TOP)/final.odb FORCE
 	$(call stamp,$(ECO)/plan.tcl $(TOP)/final.odb flow/rim_top_eco/eco.tcl $(TOP_SETUP) $(TOP_SDC),$(LAYOUT_VERSION))
 
 $(ECO)/edited.odb $(ECO)/touched_nets.txt &: $(ECO)/edited.stamp
+	rm -f $(ECO)/figures.txt
 	ECO_STEP=edit ECO_OUT=$(ECO) $(LAYOUT) -log $(ECO)/edit.log flow/rim_top_eco/eco.tcl > /dev/null
 	@grep -h '^ECO\|^FIGURE' $(ECO)/edit.log
 

@@ -1,12 +1,9 @@
 source flow/rim_top/setup.tcl
 source flow/lib/eco.tcl
+source flow/lib/antenna.tcl
 
 set eco_out $::env(ECO_OUT)
 set block ""
-
-proc eco_figure {name value} {
-    puts [format "FIGURE %-28s %s" $name $value]
-}
 
 # TOUCHED NETS
 # Every net that the edit changes goes on the list with its kind, in the order
@@ -149,8 +146,10 @@ proc eco_reference {reference} {
     }
 }
 
+# The start is the top's; figures and results go to the ECO's folder.
 if {$::env(ECO_STEP) eq "edit"} {
     rim_open final
+    set rim_out $eco_out
     set block [ord::get_db_block]
     rim_read_mode func
     set_propagated_clock [all_clocks]
@@ -222,9 +221,9 @@ if {$::env(ECO_STEP) eq "edit"} {
     }
     lassign $best tap error first last
     eco_rewire $input $tap clock
-    eco_figure eco_clock_tap [$tap getName]
-    eco_figure eco_new_flop_arrival_ns [format "%.3f %.3f" $first $last]
-    eco_figure eco_block_arrival_ns [format "%.3f %.3f" $low $high]
+    rim_figure eco_clock_tap [$tap getName]
+    rim_figure eco_new_flop_arrival_ns [format "%.3f %.3f" $first $last]
+    rim_figure eco_block_arrival_ns [format "%.3f %.3f" $low $high]
 
     foreach entry $eco_cells {
         [eco_inst [lindex $entry 0]] setDoNotTouch 1
@@ -236,10 +235,10 @@ if {$::env(ECO_STEP) eq "edit"} {
         }
     }
 
-    eco_figure eco_spares_used [llength $eco_cells]
-    eco_figure eco_touched_nets [dict size $::touched]
+    rim_figure eco_spares_used [llength $eco_cells]
+    rim_figure eco_touched_nets [dict size $::touched]
     foreach kind {new tie split tap clock reset scan_enable test_enable} {
-        eco_figure eco_touched_$kind [llength [lsearch -all -exact [dict values $::touched] $kind]]
+        rim_figure eco_touched_$kind [llength [lsearch -all -exact [dict values $::touched] $kind]]
     }
     eco_write_touched [file join $eco_out touched_nets.txt]
     write_db [file join $eco_out edited.odb]
@@ -255,6 +254,7 @@ if {$::env(ECO_STEP) eq "edit"} {
 # get a branch. No cell is added: the router's timing repeaters stay off, and
 # antennas are mended by bridges to a higher layer alone.
 if {$::env(ECO_STEP) eq "route"} {
+    set rim_out $eco_out
     rim_read_libraries
     read_db [file join $eco_out edited.odb]
     set block [ord::get_db_block]
@@ -287,15 +287,13 @@ if {$::env(ECO_STEP) eq "route"} {
     foreach net $held {
         $net setWireType ROUTED
     }
-    eco_figure eco_nets_held [llength $held]
-    eco_figure eco_wires_destroyed $destroyed
-    eco_figure eco_wiring_faults [check_wiring]
+    rim_figure eco_nets_held [llength $held]
+    rim_figure eco_wires_destroyed $destroyed
+    rim_figure eco_wiring_faults [check_wiring]
     set check_report [file join $eco_out check_drc.rpt]
     drt::check_drc -output_file $check_report
-    set channel [open $check_report]
-    eco_figure eco_check_drc_violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
-    close $channel
-    eco_figure eco_antenna_violations [check_antennas -report_file [file join $eco_out antenna.rpt]]
+    rim_count_drc eco_check_drc_violations $check_report
+    rim_figure eco_antenna_violations [check_antennas -report_file [file join $eco_out antenna.rpt]]
     write_db [file join $eco_out final.odb]
     write_def [file join $eco_out final.def]
     exit

@@ -221,11 +221,7 @@ test-eco-model: $(ECO)/design.json
 # over a chirp sent in its cycle.
 test-eco-units: $(ECO)/design.json
 	$(call unit_test,$(ECO_SRC)/,$(ECO_UNIT))
-	sed 's/out_chirps <= {7.d0, chirp_sent};/out_chirps <= 8'"'"'d0;/' $(ECO_SRC)/rtl/rim_global_regs.sv > $(ECO_UNIT)/rim_global_regs_chirps.sv
-	@! cmp -s $(ECO_SRC)/rtl/rim_global_regs.sv $(ECO_UNIT)/rim_global_regs_chirps.sv || { echo "the second bad copy of rim_global_regs.sv was not made"; exit 1; }
-	@if $(call unit_bench,$(ECO_SRC)/,$(ECO_UNIT)/rim_global_regs_chirps.sv) > $(ECO_UNIT)/bad_chirps.log 2>&1; then \
-	  echo "the unit bench passed a clear that wins over a same-cycle chirp sent"; exit 1; fi
-	@grep -q 'UNIT FAIL' $(ECO_UNIT)/bad_chirps.log && echo "the unit bench rejects the second bad copy as expected"
+	$(call unit_bad_copy,$(ECO_SRC)/,$(ECO_UNIT),out_chirps <= {7.d0$(comma) chirp_sent};,out_chirps <= 8'"'"'d0;,bad_chirps,the second bad copy,a same-cycle chirp sent)
 
 # A used list that names a spare left open and a spare of another master, on
 # the spare report's bad level, in which one listed spare drives a net and one
