@@ -213,8 +213,8 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - 0
      - 235,916 (15,444 of spares)
 
-   * - r11 run 2 (release 2.1)
-     - c27fbe9
+   * - r11 run 3 (release 2.1)
+     - c492da9
      - rim_top_eco
      - make signoff --release from a clean checkout, metal-only ECO of the 2.0 top on 61 spares
      - +1.019 (flat +0.047)

@@ -8,10 +8,13 @@ doc/interface.rst, "OUT_CHIRPS"). ``rim_channel`` is release 2.0's. Run 1 is
 the working build: the ECO's trial routes while the flow was written, and a
 sign-off of the ECO with ``--record`` at cb1963f, which wrote its rows of
 runs/signoff.csv. Run 2 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8``
-from a clean checkout of c27fbe9 with an empty HOME, which is release 2.1: it
-built both 2.0 levels and the ECO, and passed every check in 49 minutes. Its
-ECO layout (final.def) is byte for byte the working build's, so the figures
-below hold for both runs.
+from a clean checkout of c27fbe9 with an empty HOME: it built both 2.0
+levels and the ECO, and passed every check in 49 minutes. Run 3 is the same
+from a clean checkout of c492da9, which is release 2.1; that commit only
+moved the ECO scripts onto the flow's shared procedures, and the run passed
+every check again in 56 minutes. The ECO layout (final.def) of runs 2 and 3
+is byte for byte the working build's, so the figures below hold for all
+three runs.
 
 How it was made
 ---------------
@@ -76,7 +79,7 @@ register block, since the tap adds a buffer and the gate. The tap is
 ``clknet_26_8__f_clk_core``, which drives the buffer of the leaf net
 ``clknet_leaf_17_clk_core`` (and so feeds its clock gates) and nothing else.
 
-The route holds the wires of every untouched net as fixed, and laypnr then
+The route holds the wires of every untouched net as fixed, and the router then
 routes around them (an earlier trial without that moved 10 neighbours). Two
 spares had a pin that the router could not reach under the held wires
 (``spare_c49_flop_0`` Q and ``spare_c52_inv_1`` Y, DRT-0073); the route
@@ -246,8 +249,8 @@ left edge, and the transfer term crosses the hub to the register port through
 the repeater. The ``record`` check keeps it against runs/signoff.csv from now
 on.
 
-Sign-off (run 2)
-----------------
+Sign-off (runs 2 and 3, the same lines)
+---------------------------------------
 
 ::
 
@@ -285,7 +288,7 @@ and the whole top:
 What was checked and what was not
 ---------------------------------
 
-Run 2 ran every check of the three sign-offs and every own check of all
+Runs 2 and 3 ran every check of the three sign-offs and every own check of all
 three levels, among them the strict antenna check of the merged ECO GDS, the
 scan shift simulation of all 21 chains and the chain check on the ECO, the
 four-state reset check on the patched RTL and the ECO netlist, flat timing at
@@ -296,7 +299,7 @@ margin.
 * No net needed a spare diode: the strict check found no gate over 90% of a
   rule. The flow has no step that joins a spare diode to a net; a gate over
   the bar fails the build instead, and that path was never exercised.
-* laypnr's incremental global route can place a diode by itself (run r09).
+* The router's incremental global route can place a diode by itself (run r09).
   It placed none here, and the sign-off's goal of no added cell would fail
   the run if it did.
 * The bench's same-cycle case of a clearing write and a last word is aimed
@@ -304,7 +307,7 @@ margin.
   relies on accesses raised at one clock alignment acting in the same core
   cycle. The unit bench covers the case directly.
 * Mutant draws with ``--seed 2`` and ``3`` on the patched RTL, run apart
-  from run 2, leave the known survivor
+  from runs 2 and 3, leave the known survivor
   ``count_hold`` never reset, now shared by both counts, and 12 survivors in
   release 1.0 logic that were not looked into.
 * The count saturates only because its clock gate shuts at 255. With

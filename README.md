@@ -10,11 +10,11 @@ under `rim_top`.
 
 ![rim_top, release 2.1, around the register port: used spares in red, their new wires in white](doc/images/rim_top_eco_detail.png)
 
-**Status: signed off, release 2.1.** Release 2.1 is commit c27fbe9: one
+**Status: signed off, release 2.1.** Release 2.1 is commit c492da9: one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it built both
 release 2.0 levels and the release 2.1 ECO of the top, and gave SIGNOFF PASS
 on `rim_channel`, `rim_top` and `rim_top_eco` at the release bars, with every
-one of our own checks passing on all three (run r11,
+one of our own checks passing on all three (run r11 run 3,
 runs/r11_release_2_1.rst). Every figure below comes from that run unless it
 names another.
 
