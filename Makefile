@@ -24,7 +24,7 @@ SRAM_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: all signoff ci ci-model ci-function ci-eco test-units ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
+.PHONY: all signoff ci ci-model ci-function test-units ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
         timing-channel early-channel check-channel ci-flow equiv-channel abstract-channel \
         synth-top floorplan-top pdn-top global-top place-top timing-top early-top check-top \
         test-check-floorplan clean-channel clean-top FORCE
@@ -35,10 +35,9 @@ all: place-channel place-top
 # The README's test command: the model's own tests, the sign-off command's
 # function checks at both levels (coverage too, now that the RTL is frozen),
 # the channel flow through placement with its checks, equivalence of that
-# flow's netlist, the early sign-off runs and the global registers' unit bench,
-# and the same function checks on the release 2.1 copy.
+# flow's netlist, the early sign-off runs and the global registers' unit bench.
 ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy \
-    test-antenna-strict test-units test-spare-report test-check-scan-spares test-check-constrained-spares ci-eco
+    test-antenna-strict test-units test-spare-report test-check-scan-spares test-check-constrained-spares
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -48,10 +47,11 @@ ci-function:
 	signoff run signoff/rim_channel.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_channel
 
 # UNIT BENCH
-# The global registers alone, where a discard can meet a clearing write in one
-# cycle, which the ports never bring about (writes take effect only in the
-# cycle in which the sequencer decides nothing). A copy in which the clear wins
-# over that discard must fail it.
+# The global registers alone, where a discard or a chirp sent can meet a
+# clearing write in one cycle, which the ports never bring about (writes take
+# effect only in the cycle in which the sequencer decides nothing). A copy in
+# which the clear wins over that discard, and one in which it wins over that
+# chirp, must each fail it.
 UNIT := $(BUILD)/unit
 UNIT_FILES := rtl/rim_pkg.sv rtl/clock_gate.sv
 unit_bench = $(SIMULATE_4STATE) $(1)tb/cells/sg13g2_slgcp_1.sv $(addprefix $(1),$(UNIT_FILES)) $(2) $(1)tb/global_regs_tb.sv --top global_regs_tb
@@ -62,6 +62,7 @@ define unit_test
 	$(call unit_bench,$(1),$(1)rtl/rim_global_regs.sv) > $(2)/good.log 2>&1 || { tail -5 $(2)/good.log; exit 1; }
 	@grep -h 'UNIT' $(2)/good.log
 	$(call unit_bad_copy,$(1),$(2),discard_count <= {7.d0$(comma) discard};,discard_count <= 8'"'"'d0;,bad,the bad copy,a same-cycle discard)
+	$(call unit_bad_copy,$(1),$(2),out_chirps <= {7.d0$(comma) chirp_sent};,out_chirps <= 8'"'"'d0;,bad_chirps,the second bad copy,a same-cycle chirp sent)
 endef
 
 # A copy of the global registers with one line replaced must fail the unit bench.
@@ -457,10 +458,9 @@ test-check-clock-hierarchy:
 
 # SIGN-OFF
 # Both levels from synthesis to GDS with their hand-off views, spare reports
-# and pictures, then release 2.1's ECO on the routed top, the sign-off command
-# on all three (the channel first, into the folder that the top's levels check
-# reads), and our own checks. The top is laid out beside the channel's
-# sign-off run and the ECO beside the top's. The strict antenna checks, which
+# and pictures, the sign-off command on both (the channel first, into the
+# folder that the top's levels check reads), and our own checks. The top is
+# laid out beside the channel's sign-off run. The strict antenna checks, which
 # run on one core for 10 to 15 minutes each, go beside the sign-off runs.
 # Every step runs even when an earlier one fails, and the target fails if any
 # did. A release passes SIGNOFF_FLAGS=--release.
@@ -472,28 +472,19 @@ signoff:
 	signoff run signoff/rim_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top_layout || { status=1; tail -20 $(BUILD)/top_layout.log; }; \
 	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna_top=$$!; \
-	$(MAKE) synth-eco route-eco gds-eco views-eco picture-eco flat-timing-eco > $(BUILD)/eco_layout.log 2>&1 & eco_layout=$$!; \
 	signoff run signoff/rim_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$eco_layout || { status=1; tail -20 $(BUILD)/eco_layout.log; }; \
 	$(MAKE) -k handoff || status=1; \
-	$(MAKE) antenna-strict-eco > $(BUILD)/antenna_strict_eco.log 2>&1 & antenna_eco=$$!; \
-	signoff run signoff/rim_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$antenna_channel || status=1; \
 	wait $$antenna_top || status=1; \
-	wait $$antenna_eco || status=1; \
-	for log in antenna_strict_channel antenna_strict_top antenna_strict_eco; do \
+	for log in antenna_strict_channel antenna_strict_top; do \
 	  grep -h '^ANTENNA' $(BUILD)/$$log.log || status=1; \
 	done; \
 	for level in rim_channel rim_top; do \
 	  $(MAKE) -k spare-report check-scan-chains picture-spares LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) -k xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy test-units || status=1; \
-	$(MAKE) -k spare-report-eco check-scan-chains-eco xcheck-eco scan-check-eco check-top-floorplan-eco \
-	  check-clock-hierarchy-eco check-tapped-clock-eco test-check-tapped-clock-eco test-eco-units || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
-	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top_eco CHANNEL_RUN=$(BUILD)/signoff/rim_channel \
-	  CURRENT_DEF=$(ECO)/final.def || status=1; \
 	exit $$status
 
 # LATER STAGES
@@ -503,8 +494,3 @@ signoff:
 -include flow/antenna.mk
 -include flow/handoff.mk
 include flow/spares.mk
-
-# RELEASE 2.1
-# Release 2.1's views, checks and hand-off, then the ECO's edit and route.
--include flow/rim_top_eco/rules.mk
--include flow/rim_top_eco/eco.mk

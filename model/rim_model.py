@@ -234,6 +234,7 @@ BIST_FAIL0 = 0x05
 BIST_FAIL1 = 0x06
 ID = 0x07
 DISCARD_COUNT = 0x08
+OUT_CHIRPS = 0x09
 CHANNEL_BASE = 0x10
 BROADCAST_BASE = 0x50
 
@@ -269,8 +270,9 @@ STATUS_BIST_DONE = 1 << 4
 STATUS_BIST_ERROR = 1 << 5
 STATUS_STICKY = STATUS_CAPTURE_DROP | STATUS_OVERRUN | STATUS_CHIRP_CUT | STATUS_BIST_DONE
 
-REVISION = 2
+REVISION = 3
 DISCARD_COUNT_MAX = 255
+OUT_CHIRPS_MAX = 255
 
 
 class RegisterFile:
@@ -283,6 +285,7 @@ class RegisterFile:
         self.commit_pending = False
         self.status = 0
         self.discard_count = 0
+        self.out_chirps = 0
         self.shadow = [channel_register_resets(num_slopes) for _ in range(NUM_CHANNELS)]
         self.active = [list(values) for values in self.shadow]    # same reset values
 
@@ -311,6 +314,8 @@ class RegisterFile:
             self.status &= ~(data & STATUS_STICKY)
         elif address == DISCARD_COUNT:
             self.discard_count = 0
+        elif address == OUT_CHIRPS:
+            self.out_chirps = 0
         else:
             channels, index = self.channel_target(address)
             if channels is None:
@@ -333,6 +338,8 @@ class RegisterFile:
             return 0x5200 | REVISION << 4 | self.num_slopes
         if address == DISCARD_COUNT:
             return self.discard_count
+        if address == OUT_CHIRPS:
+            return self.out_chirps
         channels, index = self.channel_target(address)
         if channels is None:
             return 0
@@ -347,12 +354,18 @@ class RegisterFile:
         if overrun or cut:
             self.discard_count = min(self.discard_count + 1, DISCARD_COUNT_MAX)
 
-    def cycle(self, address=None, data=0, overrun=False, cut=False):
-        # A write and a discard in one core cycle: the write acts first, so the
-        # discard survives a clearing write and the count reads 1.
+    def chirp_sent(self):
+        # The last word of a chirp was taken at the output stream.
+        self.out_chirps = min(self.out_chirps + 1, OUT_CHIRPS_MAX)
+
+    def cycle(self, address=None, data=0, overrun=False, cut=False, sent=False):
+        # A write and a discard or sent chirp in one core cycle: the write acts
+        # first, so the event survives a clearing write and its count reads 1.
         if address is not None:
             self.write(address, data)
         self.discard_chirp(overrun, cut)
+        if sent:
+            self.chirp_sent()
 
     def core_reset(self):
         self.__init__(self.num_slopes)
@@ -453,6 +466,10 @@ class Stream:
 
     def overrun(self):
         self.discard_current(overrun=True)
+
+    def adc_reset(self):
+        # The core discards the chirp being filled and keeps the registers.
+        self.discard_current(cut=True)
 
     def bist_start(self):
         self.discard_current()

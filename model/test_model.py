@@ -5,7 +5,7 @@ import pytest
 
 import make_cases
 import rim_model as model
-from rim_model import (CHIRP_LEN, COMMIT, DISCARD_COUNT, STATUS, STATUS_CHIRP_CUT,
+from rim_model import (CHIRP_LEN, COMMIT, DISCARD_COUNT, OUT_CHIRPS, STATUS, STATUS_CHIRP_CUT,
                        STATUS_OVERRUN, ChannelSettings, LowBandEnergy, RegisterFile, Stream)
 
 
@@ -238,8 +238,9 @@ def test_register_resets_and_id():
     registers = RegisterFile()
     assert registers.read(model.CTRL) == 1
     assert registers.read(CHIRP_LEN) == 512
-    assert registers.read(model.ID) == 0x5220 + model.NUM_SLOPES
+    assert registers.read(model.ID) == 0x5230 + model.NUM_SLOPES
     assert registers.read(DISCARD_COUNT) == 0
+    assert registers.read(OUT_CHIRPS) == 0
     assert registers.read(model.channel_address(3, model.THRESHOLD)) == 0x2000
     assert registers.read(model.channel_address(1, model.slope_sin_index(2))) == 0xD81B
 
@@ -270,7 +271,7 @@ def test_broadcast_and_reserved():
                for c in range(4))
     registers.write(model.channel_address(0, model.THRESHOLD), 0x2222)
     assert registers.read(model.broadcast_address(model.THRESHOLD)) == 0x2222
-    reserved = [0x09, 0x0F, 0x60, 0xFF]
+    reserved = [0x0A, 0x0F, 0x60, 0xFF]
     if model.channel_register_count() < 16:
         reserved.append(model.channel_address(1, 15))
     for address in reserved:
@@ -286,7 +287,7 @@ def test_broadcast_and_reserved():
 def test_slope_registers_follow_num_slopes():
     for count in (3, 4, 5):
         registers = RegisterFile(num_slopes=count)
-        assert registers.read(model.ID) == 0x5220 + count
+        assert registers.read(model.ID) == 0x5230 + count
         last = model.slope_sin_index(count - 1)
         assert registers.read(model.channel_address(0, last)) == model.SLOPE_RESETS[count - 1][1]
         if last + 1 < 16:
@@ -303,10 +304,10 @@ def test_status_write_one_to_clear():
     assert registers.read(STATUS) == model.STATUS_BIST_BUSY
 
 
-def test_id_holds_revision_two():
+def test_id_holds_revision_three():
     value = RegisterFile().read(model.ID)
-    assert value == 0x5223
-    assert value >> 8 == 0x52 and (value >> 4) & 0xF == 2 and value & 0xF == model.NUM_SLOPES
+    assert value == 0x5233
+    assert value >> 8 == 0x52 and (value >> 4) & 0xF == 3 and value & 0xF == model.NUM_SLOPES
 
 
 def test_discard_counts_each_chirp_once():
@@ -377,6 +378,78 @@ def test_core_reset_clears_discard_count():
     registers.core_reset()
     assert registers.read(DISCARD_COUNT) == 0
     assert registers.read(STATUS) == 0
+
+
+def test_out_chirps_saturates_with_bits_15_to_8_clear():
+    registers = RegisterFile()
+    for n in range(1, 301):
+        registers.chirp_sent()
+        assert registers.read(OUT_CHIRPS) == min(n, 255)
+    assert registers.read(OUT_CHIRPS) == 0x00FF
+    assert registers.read(DISCARD_COUNT) == 0 and registers.read(STATUS) == 0
+
+
+def test_any_write_clears_out_chirps():
+    registers = RegisterFile()
+    for data in (0x0000, 0x0001, 0x00FF, 0x8001, 0xFFFF):
+        for _ in range(9):
+            registers.chirp_sent()
+        assert registers.read(OUT_CHIRPS) == 9
+        registers.write(OUT_CHIRPS, data)
+        assert registers.read(OUT_CHIRPS) == 0
+    registers.write(OUT_CHIRPS, 0xFFFF)
+    assert registers.read(OUT_CHIRPS) == 0
+
+
+def test_chirp_sent_with_clearing_write_in_one_cycle_leaves_one():
+    registers = RegisterFile()
+    for _ in range(260):
+        registers.cycle(sent=True)
+    assert registers.read(OUT_CHIRPS) == 255
+    registers.cycle(OUT_CHIRPS, 0xFFFF, sent=True)
+    assert registers.read(OUT_CHIRPS) == 1
+    registers.cycle(OUT_CHIRPS, 0x0000)
+    assert registers.read(OUT_CHIRPS) == 0
+    registers.cycle(sent=True)
+    registers.cycle(OUT_CHIRPS, 0x1234, cut=True, sent=True)
+    assert registers.read(OUT_CHIRPS) == 1 and registers.read(DISCARD_COUNT) == 1
+
+
+def test_other_writes_keep_out_chirps():
+    registers = RegisterFile()
+    for _ in range(6):
+        registers.chirp_sent()
+    registers.discard_chirp(cut=True)
+    for address in (model.CTRL, CHIRP_LEN, COMMIT, STATUS, model.DROP_COUNT, model.ID,
+                    DISCARD_COUNT, 0x0A, 0x0F, model.channel_address(0, model.THRESHOLD),
+                    model.broadcast_address(model.THRESHOLD)):
+        registers.write(address, 0xFFFF)
+        assert registers.read(OUT_CHIRPS) == 6
+    assert registers.read(DISCARD_COUNT) == 0
+    registers.discard_chirp(overrun=True)
+    registers.write(OUT_CHIRPS, 0xFFFF)
+    assert registers.read(DISCARD_COUNT) == 1 and registers.read(OUT_CHIRPS) == 0
+
+
+def test_core_reset_clears_out_chirps_and_adc_reset_keeps_it():
+    stream = Stream()
+    stream.write_register(CHIRP_LEN, 64)
+    stream.run(word_slots([4] * 64) + word_slots([4] * 64) + word_slots([4] * 30))
+    for _ in range(2):
+        stream.registers.chirp_sent()
+    stream.adc_reset()
+    assert stream.registers.read(OUT_CHIRPS) == 2
+    assert stream.registers.read(DISCARD_COUNT) == 1
+    assert stream.registers.read(STATUS) == STATUS_CHIRP_CUT
+    assert stream.current is None
+    stream.run(word_slots([4] * 20, first=False) + word_slots([4] * 64))
+    assert stream.discarded_words == 20 and len(stream.chirps) == 3
+    stream.registers.chirp_sent()
+    assert stream.registers.read(OUT_CHIRPS) == 3
+    stream.registers.core_reset()
+    assert stream.registers.read(OUT_CHIRPS) == 0
+    stream.registers.chirp_sent()
+    assert stream.registers.read(OUT_CHIRPS) == 1
 
 
 def test_commit_waits_for_chirp_start():

@@ -14,6 +14,7 @@ module rim_global_regs
   input  logic        overrun,
   input  logic        chirp_cut,
   input  logic        chirp_start,
+  input  logic        chirp_sent,
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic [19:0] bist_fail_flags,
@@ -33,8 +34,9 @@ module rim_global_regs
   localparam logic [3:0] BIST_FAIL1 = 4'd6;
   localparam logic [3:0] ID = 4'd7;
   localparam logic [3:0] DISCARD_COUNT = 4'd8;
+  localparam logic [3:0] OUT_CHIRPS = 4'd9;
 
-  localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [3:0] REVISION = 4'd3;
   localparam logic [15:0] ID_VALUE = {8'h52, REVISION, 4'(NUM_SLOPES)};
 
   logic write;
@@ -153,6 +155,35 @@ module rim_global_regs
     end
   end
 
+  // OUT_CHIRPS
+  // The gate stays shut at 255, so the count holds there. It shares the
+  // first-cycle opening of the discard count.
+  logic       chirps_clear;
+  logic       chirps_clock;
+  logic [7:0] out_chirps;
+
+  assign chirps_clear = write && access_address == OUT_CHIRPS;
+
+  clock_gate u_chirps_gate (
+    .clk         (clk_core),
+    .enable      ((chirp_sent && out_chirps != 8'hFF) || chirps_clear || count_hold),
+    .test_enable (test_mode),
+    .gated_clk   (chirps_clock)
+  );
+
+  // A chirp sent in the cycle of a clearing write is counted after the clear.
+  always_ff @(posedge chirps_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      out_chirps <= '0;
+    end else if (count_hold) begin
+      out_chirps <= '0;
+    end else if (chirps_clear) begin
+      out_chirps <= {7'd0, chirp_sent};
+    end else begin
+      out_chirps <= out_chirps + 8'd1;
+    end
+  end
+
   // READ MUX
   always_comb begin
     case (access_address)
@@ -165,6 +196,7 @@ module rim_global_regs
       BIST_FAIL1:    access_rdata = {11'd0, bist_fail_flags[19:15]};
       ID:            access_rdata = ID_VALUE;
       DISCARD_COUNT: access_rdata = {8'd0, discard_count};
+      OUT_CHIRPS:    access_rdata = {8'd0, out_chirps};
       default:       access_rdata = '0;
     endcase
   end

@@ -204,6 +204,7 @@ module rim_top (
     .overrun         (overrun),
     .chirp_cut       (chirp_cut),
     .chirp_start     (chirp_start),
+    .chirp_sent      (out_valid && out_ready && out_last),
     .bist_busy       (seq_clear),
     .bist_done       (bist_done),
     .bist_fail_flags (bist_fail_flags),

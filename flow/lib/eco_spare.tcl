@@ -1,14 +1,15 @@
-source flow/rim_top/setup.tcl
-source flow/lib/eco.tcl
-source flow/lib/antenna.tcl
-
-set eco_out $::env(ECO_OUT)
-set block ""
+# METAL-ONLY ECO ON SPARE CELLS
+# The edit and route of a metal-only change of a routed top, kept from release
+# 2.1 for the next such change. A change's own script sources the level's
+# setup, this file, flow/lib/eco.tcl and flow/lib/antenna.tcl, and calls
+# eco_edit and then, in a session of its own, eco_route. The plan, plan.tcl in
+# the ECO's folder, is written by scripts/eco_plan.py: it sets eco_cells,
+# eco_moves, eco_clock_buffer and eco_flops.
 
 # TOUCHED NETS
 # Every net that the edit changes goes on the list with its kind, in the order
 # met; the route takes only these.
-set touched [dict create]
+set ::touched [dict create]
 
 # A net that loses a pin is listed as tie or split whatever it gained before,
 # since its wires must go; a net that only gains pins keeps its first kind.
@@ -146,11 +147,15 @@ proc eco_reference {reference} {
     }
 }
 
-# The start is the top's; figures and results go to the ECO's folder.
-if {$::env(ECO_STEP) eq "edit"} {
-    rim_open final
-    set rim_out $eco_out
-    set block [ord::get_db_block]
+# EDIT
+# The routed start's final.odb in folder start is edited from the plan; the
+# figures, touched list and edited database go to the ECO's folder eco_out.
+proc eco_edit {start eco_out} {
+    rim_read_libraries
+    read_db [file join $start final.odb]
+    set ::rim_out $eco_out
+    set ::block [ord::get_db_block]
+    set block $::block
     rim_read_mode func
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -243,29 +248,28 @@ if {$::env(ECO_STEP) eq "edit"} {
     eco_write_touched [file join $eco_out touched_nets.txt]
     write_db [file join $eco_out edited.odb]
     write_def [file join $eco_out edited.def]
-    exit
 }
 
-# ROUTE
 # Only the touched nets are routed. Every other net's wires are held as fixed
 # for the route, which keeps the router from moving them to make way, and are
 # plain routed wires again before the database is saved. Nets that lose a pin
 # or are new are routed whole; nets that only gain pins keep their wires and
 # get a branch. No cell is added: the router's timing repeaters stay off, and
 # antennas are mended by bridges to a higher layer alone.
-if {$::env(ECO_STEP) eq "route"} {
-    set rim_out $eco_out
+proc eco_route {eco_out} {
+    set ::rim_out $eco_out
     rim_read_libraries
     read_db [file join $eco_out edited.odb]
-    set block [ord::get_db_block]
-    set_routing_layers -signal $rim_min_layer-$rim_max_layer
+    set ::block [ord::get_db_block]
+    set block $::block
+    set_routing_layers -signal $::rim_min_layer-$::rim_max_layer
     rim_set_adjustments
-    set touched [eco_read_touched [file join $eco_out touched_nets.txt]]
+    set ::touched [eco_read_touched [file join $eco_out touched_nets.txt]]
     eco_index
     set held {}
     foreach net [$block getNets] {
         set name [string map {\\ {}} [$net getName]]
-        if {[dict exists $touched $name] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[dict exists $::touched $name] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
         if {[$net getWireType] ne "ROUTED"} {
             error "eco: $name has [$net getWireType] wires, where the start has only routed ones"
         }
@@ -274,7 +278,7 @@ if {$::env(ECO_STEP) eq "route"} {
     }
     set destroyed 0
     global_route -start_incremental
-    dict for {name kind} $touched {
+    dict for {name kind} $::touched {
         set net [eco_net $name]
         if {$kind in {tie split} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -282,7 +286,7 @@ if {$::env(ECO_STEP) eq "route"} {
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $rim_min_layer -top_routing_layer $rim_max_layer \
+    detailed_route -bottom_routing_layer $::rim_min_layer -top_routing_layer $::rim_max_layer \
         -output_drc [file join $eco_out route_drc.rpt] -no_timing -bridge_antennas
     foreach net $held {
         $net setWireType ROUTED
@@ -296,7 +300,4 @@ if {$::env(ECO_STEP) eq "route"} {
     rim_figure eco_antenna_violations [check_antennas -report_file [file join $eco_out antenna.rpt]]
     write_db [file join $eco_out final.odb]
     write_def [file join $eco_out final.def]
-    exit
 }
-
-error "eco: ECO_STEP must be edit or route"

@@ -22,9 +22,15 @@ Release 2.1 adds `OUT_CHIRPS` at 0x09, a count of the chirps sent on the
 output stream, and moves `ID` to revision 3 (0x5233). It is a metal-only ECO
 of the routed release 2.0 top: 61 spare cells of 2.0's clusters were wired
 in, 137 nets were routed again with every other net's wires kept, and no cell
-was added, removed, moved or resized. `rim_channel` is release 2.0's. The
-2.0 RTL, bench and model stay in rtl/, tb/ and model/, and make applies
-eco/release_2_1.patch to a copy (doc/specification.rst, "Releases").
+was added, removed, moved or resized. `rim_channel` is release 2.0's.
+
+Release 3.0, a 125 MHz grade of release 2.1 on new base layers, is in
+progress on main: rtl/, tb/ and model/ now hold release 2.1's function (the
+2.1 patch applied), and tb/ holds the locked release 2.1 bench, which judges
+every change for speed. Releases 2.1 and 2.0 are rebuilt with
+`make signoff SIGNOFF_FLAGS=--release` from a checkout of commit c170597
+without the later lock (which holds the release 3.0 bench); their sign-off
+there compares no lock.
 
 Earlier releases, each in a line:
 
@@ -37,8 +43,7 @@ Earlier releases, each in a line:
   106.26 mW, 0.61% drop.
 
 Releases 1.0 and 1.1 are rebuilt with `make signoff` from a checkout of
-commit 60910f4. Release 2.0's levels are rebuilt by every `make signoff`, as
-the base of 2.1. RTL freeze was declared at commit d08f09c.
+commit 60910f4. RTL freeze was declared at commit d08f09c.
 
 ## Targets and results
 
@@ -97,9 +102,8 @@ The test command, which CI runs (.ci/run installs what it needs first):
     make ci
 
 It runs the model's unit tests, the sign-off command's `lock`, `design`,
-`bench`, `coverage` and `mutants` checks on the top, on the release 2.1 copy
-(with its model tests and unit bench) and `lock`, `design`, `bench` and
-`coverage` on the channel, the channel flow through placement with
+`bench`, `coverage` and `mutants` checks on the top and `lock`, `design`,
+`bench` and `coverage` on the channel, the channel flow through placement with
 its constraint, macro, supply, floorplan and chain checks, equivalence of the
 placed channel with the RTL, the early sign-off runs of both levels, the
 four-state reset check, the scan shift check of the channel, the unit bench of
@@ -108,11 +112,9 @@ the placed channel in which one spare flop drives a net, which the chain and
 constraint checks must reject). Other targets:
 
     make place-channel place-top    # synthesis to placement with spares, both levels
-    make signoff                    # both 2.0 levels and the 2.1 ECO to GDS and views, sign-off and own checks
+    make signoff                    # both levels to GDS and views, sign-off and own checks
     make signoff SIGNOFF_FLAGS=--release   # the same, at the release bars
     make handoff                    # build/handoff/LEVEL: GDS, LEF, Liberty, netlist, SPEF, SDC, manifest
-    make route-eco                  # release 2.1: plan, edit and route of the ECO (build/rim_top_eco)
-    make picture-eco                # the ECO top with its used spares and new wires
     make spare-report LEVEL=rim_top # spare count, area, tie fanout, reach and port cover
     make antenna-strict-top         # strict antenna check at 90% (antenna-strict-channel for the channel)
     tb/run.sh [RUN ...]             # bench runs, for local use
@@ -140,6 +142,5 @@ Everything that names the four team tools lives in tools/.
 | flow/ | layout scripts by level, hand-off rules, and a small Tcl library |
 | tools/ | tool-specific scripts and make include |
 | signoff/ | sign-off configurations and the locked limits |
-| eco/ | release 2.1: the patch to rtl/, tb/ and model/, and the new cones by function |
 | scripts/ | own checks and document generators |
 | runs/ | table of runs and their records |
