@@ -18,9 +18,13 @@ define map_cells
 endef
 
 # LAYOUT
-# laypnr takes the flow's OpenROAD scripts, on a pinned thread count.
+# laypnr takes the flow's OpenROAD scripts, on a pinned thread count. What it
+# has beyond OpenROAD's commands is in tools/layout.tcl, which each level's
+# setup sources from LAYOUT_TCL.
 LAYOUT = laypnr -threads $(THREADS) -no_splash -no_init -exit
 LAYOUT_VERSION = $(shell laypnr -version 2>/dev/null | head -1)
+LAYOUT_TCL := $(abspath tools/layout.tcl)
+export LAYOUT_TCL
 
 # EQUIVALENCE
 # gatesyn writes the RTL as a flat reference without the scan outputs, and
