@@ -47,7 +47,9 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == 1"] {
 close $sync_file
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SDC_FILE)] $::env(SDC_FILE)
+# A level's constraints also read the grade file one folder up.
+set sdc_dir [file dirname $::env(SDC_FILE)]
+read_sdc -read_dir /opt/signoff -read_dir $sdc_dir -read_dir [file dirname $sdc_dir] $::env(SDC_FILE)
 
 # BUILD
 synthesize -stages [file join $out stages]
