@@ -1,7 +1,17 @@
 include = ["signoff/rim_top.limits.toml", "signoff/rim_top_common.toml"]
 design = "design.json"
 
-[files]
-synth = "build/rim_top/synth.v"
-def = "build/rim_top/final.def"
-gds = "build/rim_top/final.gds"
+[[mode]]
+name = "func"
+sdc = ["constraints/rim_top/func.sdc"]
+vars = { RIM_GRADE = "115" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rim_top/shift.sdc"]
+vars = { RIM_GRADE = "115" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rim_top/bist.sdc"]
+vars = { RIM_GRADE = "115" }

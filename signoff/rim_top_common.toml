@@ -1,3 +1,8 @@
+[files]
+synth = "build/rim_top/synth.v"
+def = "build/rim_top/final.def"
+gds = "build/rim_top/final.gds"
+
 # The SRAM models wrap the kit's core models and let the bench place a stuck
 # bit through sram_fault_pkg. Both lists start with the package, because the
 # models and the bench use it. The sign-off takes a file named twice only
@@ -17,18 +22,6 @@ name = "rim_channel"
 lef = "build/rim_channel/rim_channel.lef"
 gds = "build/rim_channel/final.gds"
 lib = { slow = "build/rim_channel/rim_channel_slow.lib", typical = "build/rim_channel/rim_channel_typ.lib", fast = "build/rim_channel/rim_channel_fast.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rim_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rim_top/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/rim_top/bist.sdc"]
 
 # Scan inputs keep their shift budget in the functional modes too: the
 # channels' timing views do not see scan_en held low inside them.

@@ -7,12 +7,13 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 folder=${BENCH_DIR:-build/bench}
-period=8.695
+design_file=${DESIGN:-designs/rim_top_125.json}
+period=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk_core"))' "$design_file")
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # FILE LIST
-mapfile -t design < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"]))')
-mapfile -t bench < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["files"]))')
+mapfile -t design < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' "$design_file")
+mapfile -t bench < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["files"]))' "$design_file")
 if [ -z "${design[*]}" ]; then
   design=(rtl/rim_pkg.sv $(ls rtl/*.sv | grep -v rim_pkg.sv))
 fi

@@ -1,8 +1,9 @@
 # CORE CLOCK
+source constraints/grade.sdc
 if {$rim_mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 8.695
+    set core_period $rim_core_period
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 

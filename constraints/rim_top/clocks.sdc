@@ -1,10 +1,11 @@
 # CLOCKS
+source constraints/grade.sdc
 if {$rim_mode eq "shift"} {
     set core_period 40.0
     set adc_period 40.0
     set reg_period 40.0
 } else {
-    set core_period 8.695
+    set core_period $rim_core_period
     set adc_period 20.0
     set reg_period 40.0
 }
