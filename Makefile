@@ -10,6 +10,11 @@ CHANNEL := $(BUILD)/rim_channel
 TOP := $(BUILD)/rim_top
 export THREADS PLATFORM_DIR SRAM_DIR
 
+# Both levels are laid out for the 125 MHz grade and signed off at 125 and
+# 115 MHz (constraints/grade.sdc).
+RIM_GRADE ?= 125
+export RIM_GRADE
+
 RTL_PACKAGES ?= $(sort $(wildcard rtl/*_pkg.sv))
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 
@@ -43,8 +48,8 @@ ci-model:
 	$(PYTHON) -m pytest -q model
 
 ci-function:
-	signoff run signoff/rim_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
-	signoff run signoff/rim_channel.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_channel
+	signoff run signoff/rim_top_125.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/rim_channel_125.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_channel
 
 # UNIT BENCH
 # The global registers alone, where a discard or a chirp sent can meet a
@@ -80,8 +85,8 @@ test-units:
 	$(call unit_test,,$(UNIT))
 
 ci-early: early-channel early-top
-	signoff run signoff/rim_channel.toml --early $(CHANNEL)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early_channel
-	signoff run signoff/rim_top.toml --early $(TOP)/synth.v -j $(THREADS) --out $(BUILD)/signoff/early_top
+	signoff run signoff/rim_channel_125.toml --early $(CHANNEL)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early_channel
+	signoff run signoff/rim_top_125.toml --early $(TOP)/synth.v -j $(THREADS) --out $(BUILD)/signoff/early_top
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each
@@ -93,10 +98,10 @@ define stamp
 endef
 
 # CHANNEL SYNTHESIS
-CHANNEL_SDC := $(wildcard constraints/rim_channel/*.sdc)
+CHANNEL_SDC := $(wildcard constraints/rim_channel/*.sdc) constraints/grade.sdc
 
 $(CHANNEL)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CHANNEL_SDC) $(SIGNOFF_SDC) $(STDCELL_SLOW) $(SRAM_SLOW),$(RTL_FILES) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CHANNEL_SDC) $(SIGNOFF_SDC) $(STDCELL_SLOW) $(SRAM_SLOW),$(RTL_FILES) $(SYNTH_VERSION) $(RIM_GRADE))
 
 $(CHANNEL)/synth.v: $(CHANNEL)/synth.stamp
 	@mkdir -p $(CHANNEL)
@@ -111,10 +116,10 @@ $(CHANNEL)/synth.v: $(CHANNEL)/synth.stamp
 synth-channel: $(CHANNEL)/synth.v
 
 # CHANNEL LAYOUT
-CHANNEL_SETUP := flow/rim_channel/setup.tcl $(FLOW_LIB)
+CHANNEL_SETUP := flow/rim_channel/setup.tcl $(FLOW_LIB) $(LAYOUT_TCL)
 
 $(CHANNEL)/floorplan.stamp: $(CHANNEL)/synth.v FORCE
-	$(call stamp,$< $(CHANNEL)/sync_instances.txt flow/rim_channel/floorplan.tcl $(CHANNEL_SETUP),$(LAYOUT_VERSION))
+	$(call stamp,$< $(CHANNEL)/sync_instances.txt flow/rim_channel/floorplan.tcl flow/rim_channel/pins.tcl $(CHANNEL_SETUP),$(LAYOUT_VERSION))
 
 $(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.stamp
 	rm -f $(CHANNEL)/figures.txt
@@ -163,7 +168,8 @@ timing-channel: $(CHANNEL)/timing_func.rpt $(CHANNEL)/timing_bist.rpt
 # to its constraints in every mode, its macros and its supplies, and then to the
 # floorplan and scan targets.
 $(CHANNEL)/check.stamp: $(CHANNEL)/placed.odb $(CHANNEL)/placed.def $(CHANNEL)/pdn.def FORCE
-	$(call stamp,$(CHANNEL)/placed.odb $(CHANNEL)/placed.def $(CHANNEL)/pdn.def flow/check.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC) scripts/check_floorplan.py,$(LAYOUT_VERSION))
+	$(call stamp,$(CHANNEL)/placed.odb $(CHANNEL)/placed.def $(CHANNEL)/pdn.def flow/check.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC) scripts/check_floorplan.py \
+	  scripts/release_outline.py flow/rim_channel/pins.tcl,$(LAYOUT_VERSION))
 
 $(CHANNEL)/check.ok: $(CHANNEL)/check.stamp
 	rm -f $@
@@ -174,11 +180,12 @@ $(CHANNEL)/check.ok: $(CHANNEL)/check.stamp
 	$(PYTHON) scripts/check_floorplan.py --def $(CHANNEL)/placed.def --start-def $(CHANNEL)/pdn.def \
 	  --settings flow/rim_channel/setup.tcl --sync $(CHANNEL)/sync_instances.txt \
 	  $(foreach lef,$(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
+	$(PYTHON) scripts/release_outline.py --def $(CHANNEL)/placed.def --reference flow/rim_channel/pins.tcl
 	touch $@
 
 check-channel: $(CHANNEL)/check.ok
 
-ci-flow: check-channel test-check-floorplan
+ci-flow: check-channel test-check-floorplan test-check-release-outline
 
 # Sign-off's early run reads the placed channel as DEF.
 early-channel: $(CHANNEL)/placed.def
@@ -219,6 +226,29 @@ test-check-floorplan:
 	done
 	@echo "check_floorplan rejects the bad case as expected"
 
+# RELEASE OUTLINE
+# Release 3.0 keeps release 2.1's channel die, top die and notch, and every pin
+# of both levels (flow/*/pins.tcl). A copy of the top's outline whose notch has
+# moved by a row and a site must fail the comparison.
+OUTLINE_CASE := $(BUILD)/flow/release_outline
+
+check-release-outline:
+	$(PYTHON) scripts/release_outline.py --def $(CHANNEL)/final.def --reference flow/rim_channel/pins.tcl
+	$(PYTHON) scripts/release_outline.py --def $(TOP)/final.def --reference flow/rim_top/pins.tcl
+
+test-check-release-outline:
+	@mkdir -p $(OUTLINE_CASE)
+	@$(PYTHON) scripts/release_outline.py --write-def --def $(OUTLINE_CASE)/top.def --reference flow/rim_top/pins.tcl
+	@$(PYTHON) scripts/release_outline.py --def $(OUTLINE_CASE)/top.def --reference flow/rim_top/pins.tcl > $(OUTLINE_CASE)/good.log \
+	  || { echo "the outline check failed release 2.1's own outline"; cat $(OUTLINE_CASE)/good.log; exit 1; }
+	@sed '/^DIEAREA/ s/( 2544000 1703300 ) ( 2544000 0 )/( 2539200 1707080 ) ( 2539200 0 )/' $(OUTLINE_CASE)/top.def > $(OUTLINE_CASE)/moved_notch.def
+	@! cmp -s $(OUTLINE_CASE)/top.def $(OUTLINE_CASE)/moved_notch.def || { echo "the moved notch was not made"; exit 1; }
+	@if $(PYTHON) scripts/release_outline.py --def $(OUTLINE_CASE)/moved_notch.def --reference flow/rim_top/pins.tcl > $(OUTLINE_CASE)/bad.log; then \
+	  echo "the outline check passed a moved notch"; exit 1; fi
+	@grep -q '^FAIL release notch' $(OUTLINE_CASE)/bad.log && echo "the outline check rejects the moved notch as expected"
+
+.PHONY: check-release-outline test-check-release-outline
+
 # CHANNEL ABSTRACT
 # The top is built on the routed channel's views once the channel is routed,
 # and on the placed channel's before that. Only the placed database is made
@@ -236,11 +266,11 @@ $(CHANNEL)/rim_channel.lef $(CHANNEL)/rim_channel_slow.lib $(CHANNEL)/rim_channe
 abstract-channel: $(CHANNEL)/rim_channel.lef $(CHANNEL)/rim_channel_slow.lib $(CHANNEL)/rim_channel_typ.lib $(CHANNEL)/rim_channel_fast.lib
 
 # TOP SYNTHESIS
-TOP_SDC := $(wildcard constraints/rim_top/*.sdc)
+TOP_SDC := $(wildcard constraints/rim_top/*.sdc) constraints/grade.sdc
 CHANNEL_VIEWS := $(CHANNEL)/rim_channel.lef $(CHANNEL)/rim_channel_slow.lib
 
 $(TOP)/synth.stamp: $(CHANNEL_VIEWS) FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(STDCELL_SLOW) $(CHANNEL_VIEWS),$(RTL_FILES) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(STDCELL_SLOW) $(CHANNEL_VIEWS),$(RTL_FILES) $(SYNTH_VERSION) $(RIM_GRADE))
 
 # $(1) results folder, $(2) RTL files. Release 2.1's copy is synthesized by the same rule.
 define synthesize_top
@@ -263,10 +293,10 @@ synth-top: $(TOP)/synth.v
 early-top: $(TOP)/synth.v
 
 # TOP LAYOUT
-TOP_SETUP := flow/rim_top/setup.tcl $(FLOW_LIB)
+TOP_SETUP := flow/rim_top/setup.tcl $(FLOW_LIB) $(LAYOUT_TCL)
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v FORCE
-	$(call stamp,$< $(TOP)/sync_instances.txt $(CHANNEL_VIEWS) flow/rim_top/floorplan.tcl $(TOP_SETUP),$(LAYOUT_VERSION))
+	$(call stamp,$< $(TOP)/sync_instances.txt $(CHANNEL_VIEWS) flow/rim_top/floorplan.tcl flow/rim_top/pins.tcl $(TOP_SETUP),$(LAYOUT_VERSION))
 
 $(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.stamp
 	rm -f $(TOP)/figures.txt
@@ -482,7 +512,7 @@ signoff:
 	for level in rim_channel rim_top; do \
 	  $(MAKE) -k spare-report check-scan-chains picture-spares LEVEL=$$level || status=1; \
 	done; \
-	$(MAKE) -k xcheck scan-check scan-check-final check-top-floorplan check-clock-hierarchy test-units || status=1; \
+	$(MAKE) -k xcheck scan-check scan-check-final check-top-floorplan check-release-outline check-clock-hierarchy test-units || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
 	exit $$status
