@@ -23,3 +23,11 @@ foreach {name value} [list setup_wns $setup_slack setup_tns $setup_tns hold_wns 
 set channel [open $report a]
 puts $channel [format "setup worst %.3f total %.3f, hold worst %.3f total %.3f" $setup_slack $setup_tns $hold_slack $hold_tns]
 close $channel
+
+# PATH CLASSES
+set channel [open [file join $rim_out classes_$mode.txt] w]
+foreach line [rim_class_slacks $rim_path_classes] {
+    puts $line
+    puts $channel $line
+}
+close $channel

@@ -175,3 +175,49 @@ proc rim_check_supplies {nets} {
         }
     }
 }
+
+# PATH CLASSES
+# The worst setup slack, the failing endpoints and the worst path of each
+# class, one line per class. A class is a list of name and a regular expression over its
+# endpoints, checked in order; a path from an input port is matched by that
+# port's name too, with a "from " in front. Paths that no class takes
+# go to "other", and a class that matches nothing reads "none".
+proc rim_class_slacks {classes} {
+    set worst [dict create]
+    set worst_path [dict create]
+    set failing [dict create]
+    set names [concat [lmap {name pattern} $classes {set name}] other]
+    foreach name $names {
+        dict set failing $name 0
+    }
+    set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set end [get_full_name [get_property $path endpoint]]
+        set start [get_full_name [get_property $path startpoint]]
+        set class other
+        foreach {name pattern} $classes {
+            if {[regexp $pattern $end] || ([string first / $start] < 0 && [regexp $pattern "from $start"])} {
+                set class $name
+                break
+            }
+        }
+        if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+            dict set worst $class $slack
+            dict set worst_path $class "$start -> $end"
+        }
+        if {$slack < 0} {
+            dict incr failing $class
+        }
+    }
+    set lines {}
+    foreach name $names {
+        if {[dict exists $worst $name]} {
+            lappend lines [format "CLASS %-20s %8.3f %5d  %s" $name [dict get $worst $name] [dict get $failing $name] \
+                [dict get $worst_path $name]]
+        } else {
+            lappend lines [format "CLASS %-20s %8s %5d" $name none 0]
+        }
+    }
+    return $lines
+}

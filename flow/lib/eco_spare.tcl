@@ -286,14 +286,14 @@ proc eco_route {eco_out} {
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $::rim_min_layer -top_routing_layer $::rim_max_layer \
-        -output_drc [file join $eco_out route_drc.rpt] -no_timing -bridge_antennas
+    rim_tool_route_no_cells -bottom_routing_layer $::rim_min_layer -top_routing_layer $::rim_max_layer \
+        -output_drc [file join $eco_out route_drc.rpt]
     foreach net $held {
         $net setWireType ROUTED
     }
     rim_figure eco_nets_held [llength $held]
     rim_figure eco_wires_destroyed $destroyed
-    rim_figure eco_wiring_faults [check_wiring]
+    rim_figure eco_wiring_faults [rim_tool_wiring_faults]
     set check_report [file join $eco_out check_drc.rpt]
     drt::check_drc -output_file $check_report
     rim_count_drc eco_check_drc_violations $check_report

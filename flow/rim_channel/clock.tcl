@@ -13,22 +13,30 @@ estimate_parasitics -placement
 
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8, clock nets included, so leaf clusters
-# hold eight sinks at most. The SRAMs' clock pins sit out the build and then
-# join leaf nets, so they are clocked with the flops.
+# hold eight sinks at most.
 set macro_pins [rim_detach_macro_clocks clk_core]
 clock_tree_synthesis \
     -sink_clustering_size $rim_cts_cluster_size \
     -sink_clustering_max_diameter $rim_cts_cluster_diameter \
-    -max_skew $rim_cts_max_skew \
-    -buf_list $rim_cts_buffers
-set channel [open [file join $rim_out clock_macros.txt] w]
-puts $channel [join [rim_hang_macro_clocks $macro_pins clk_core $rim_cts_cluster_size] \n]
-close $channel
+    -buf_list $rim_cts_buffers \
+    {*}[rim_tool_cts_options $rim_cts_max_skew]
 
 # PORT BUDGETS AGAINST THE TREE
 set ::clock_tree_built 1
 rim_read_optimization_mode
 estimate_parasitics -placement
+
+# MACRO CLOCKS
+# The SRAMs' clock pins sat out the build. Each macro now takes a buffer of its
+# own, fed from a tree net that reaches it ahead of every read register of the
+# macro, so that the read path from DOUT keeps its whole cycle.
+set macro_clocks [rim_hang_macro_clocks $macro_pins clk_core $rim_cts_cluster_size \
+    $rim_macro_clock_lead_cost $rim_macro_clock_margin $rim_macro_clock_buffer]
+detailed_placement
+estimate_parasitics -placement
+set channel [open [file join $rim_out clock_macros.txt] w]
+puts $channel [join [rim_check_macro_clocks $macro_clocks] \n]
+close $channel
 report_clock_latency -clock clk_core -digits 3 > [file join $rim_out cts_latency.rpt]
 report_clock_skew -clock clk_core -digits 3 >> [file join $rim_out cts_latency.rpt]
 

@@ -3,8 +3,9 @@ source flow/rim_channel/setup.tcl
 rim_read_netlist [file join $rim_out synth.v]
 
 # CORE SIZE
-# The core is sized so that cells and macros fill 53% of it once every flop is a
-# scan flop. The width is fixed by the top macro row, the height follows.
+# The core is release 2.1's, so that the top's notch and pins stay where they
+# are. Cells and macros, once every flop is a scan flop, must fill it to 53%
+# (check_floorplan.py holds the band), which bounds what speed fixes may add.
 set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -16,14 +17,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set cell_area [expr {[rim_cell_area] + $scan_growth}]
 set macro_area [rim_macro_area]
-set core_height [expr {($cell_area + $macro_area) / $rim_utilization / $rim_core_width}]
-set core_height [expr {ceil($core_height / $rim_row_height) * $rim_row_height}]
+set core_height $rim_core_height
 set die_width [expr {$rim_core_width + 2 * $rim_core_margin_x}]
 set die_height [expr {$core_height + 2 * $rim_core_margin_y}]
 rim_figure synth_cell_area_um2 [format %.0f [rim_cell_area]]
 rim_figure scan_cell_area_um2 [format %.0f $cell_area]
 rim_figure macro_area_um2 [format %.0f $macro_area]
 rim_figure core_um [format "%.2f x %.2f" $rim_core_width $core_height]
+rim_figure start_utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($rim_core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -90,14 +91,19 @@ foreach inst [list $lb0 $lb1 $lb2 $fs0 $fs1] {
 }
 
 # PINS
-# Every signal pin lies in the port window: the top edge right of line buffer 1
-# and the upper end of the right edge.
-set window_left [expr {$left + 2 * $lb_width + $rim_macro_halo}]
-set window_bottom [expr {$die_height - $rim_window_depth}]
-place_pins -hor_layers $rim_pin_layer_horizontal -ver_layers $rim_pin_layer_vertical \
-    -min_distance $rim_pin_spacing -corner_avoidance 0 \
-    -exclude "top:0-$window_left" -exclude "right:0-$window_bottom" \
-    -exclude bottom:* -exclude left:*
+# Every signal pin keeps its release 2.1 place in the port window (the top
+# edge right of line buffer 1 and the upper end of the right edge), so that
+# the top's wires to the partitions do not move.
+source flow/rim_channel/pins.tcl
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $rim_release_pins $name]} {
+        error "pin $name has no place in flow/rim_channel/pins.tcl"
+    }
+    lassign [dict get $rim_release_pins $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
 
 # SCAN FLOPS
 rim_figure scan_flops [rim_scan_swap scan_en]

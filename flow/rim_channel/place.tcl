@@ -9,6 +9,11 @@ if {$::env(PLACE_STEP) eq "global"} {
     # FIRST PLACEMENT
     global_placement -density $rim_place_density -skip_io
 
+    # READ REGISTERS
+    lassign [rim_place_read_registers $rim_macro_halo] held farthest
+    rim_figure read_registers_at_pins [llength $held]
+    rim_figure read_register_pin_gap_um [format %.1f $farthest]
+
     # SCAN CHAINS
     # Chains are cut by location after the first placement, four on clk_core.
     set sync_prefixes [rim_sync_prefixes [file join $rim_out sync_instances.txt]]
@@ -20,6 +25,9 @@ if {$::env(PLACE_STEP) eq "global"} {
 
     # TIMING-DRIVEN PLACEMENT
     global_placement -density $rim_place_density -timing_driven -incremental
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     global_connect
     rim_save global
     rim_save_def global

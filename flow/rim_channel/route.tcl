@@ -90,7 +90,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # EXTRACTED TIMING
     # The extraction comes after the database is written, since it drops the
     # router's patches.
-    extract_parasitics -for_timing -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+    rim_tool_extract [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
     rim_read_rc_corners [file join $rim_out pre_antenna]
     rim_read_mode func
     report_checks -path_delay max -group_path_count 5 -digits 3 > [file join $rim_out pre_antenna_timing.rpt]
@@ -98,6 +98,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     rim_figure routed_setup_wns [format %.3f [sta::worst_slack -max]]
     rim_figure routed_setup_tns [format %.3f [sta::total_negative_slack -max]]
     rim_figure routed_hold_wns [format %.3f [sta::worst_slack -min]]
+    set channel [open [file join $rim_out classes_routed.txt] w]
+    puts $channel [join [rim_class_slacks $rim_path_classes] \n]
+    close $channel
 } elseif {$::env(ROUTE_STEP) eq "antenna"} {
     source flow/lib/antenna.tcl
     rim_open pre_antenna

@@ -3,6 +3,7 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/spares.tcl
 source flow/lib/clock.tcl
+source $::env(LAYOUT_TCL)
 
 # DESIGN
 set rim_top rim_channel
@@ -40,11 +41,12 @@ set rim_async_inputs {}
 # FLOORPLAN
 set rim_site_width 0.48
 set rim_row_height 3.78
-set rim_utilization 0.53
+set rim_utilization 0.53       ;# at the start of placement
 # The core takes two line buffers side by side and the port window. Its die
 # plus one 30 um channel at the top is 19 TopMetal1 strap pitches, so that every
 # copy of the partition falls on the same supply straps above it.
 set rim_core_width 1520.16      ;# 3167 sites
+set rim_core_height 1326.78     ;# 351 rows, release 2.1's
 set rim_core_margin_x 2.4       ;# five sites
 set rim_core_margin_y 3.78      ;# one row
 set rim_macro_halo 15.0
@@ -82,6 +84,9 @@ set rim_cts_cluster_size 8
 set rim_cts_cluster_diameter 80.0
 set rim_cts_max_skew 0.1
 set rim_cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set rim_macro_clock_lead_cost 300.0 ;# um of clock wire worth a nanosecond less lead
+set rim_macro_clock_margin 0.25 ;# ns ahead of the read registers, at the tree net's driver
+set rim_macro_clock_buffer sg13g2_buf_8
 set rim_hold_margin 0.1         ;# IHP SRAM data inputs need it at the fast corner
 
 # ROUTING
@@ -92,3 +97,16 @@ set rim_antenna_cell sg13g2_antennanp
 set rim_antenna_margin 10
 set rim_antenna_route_margin 15 ;# on detailed wires, under the strict check's 90%
 set rim_fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# PATH CLASSES
+# Setup slack is reported by these classes of endpoint, in this order.
+set rim_path_classes {
+    correlator          {u_detector\.g_slope\[\d+\]\.u_correlator\.half_(low|high)}
+    detector_hit        {u_detector\.hit\M}
+    line_buffer_read    {g_line_buffer\[\d+\]\.u_ram\.(bist_)?read_data}
+    forward_store_read  {g_forward_store\[\d+\]\.u_ram\.read_data}
+    forward_loop        {u_forward\.(position|velocity)_product}
+    highpass_loop       {u_highpass\.d[12]_product}
+    reset               {/RESET_B$}
+    boundary            {^(from )?[a-z_]+(\[\d+\])?$}
+}

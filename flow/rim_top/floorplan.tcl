@@ -112,8 +112,8 @@ rim_place_edge_pins $top_lanes $rim_pin_layer_vertical [list $rim_pin_width $rim
 
 # The output stream and register port leave on the far short edge below u_ch3,
 # and clocks, resets and test ports of the core come in on the bottom edge of
-# the short arm. They keep release 1.0's places (flow/rim_top/pins.tcl), where
-# the pin placer had put them, so that new base layers move no pin.
+# the short arm. They keep release 2.1's places (flow/rim_top/pins.tcl), which
+# are release 1.0's, so that new base layers move no pin.
 source flow/rim_top/pins.tcl
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]

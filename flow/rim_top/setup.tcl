@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/spares.tcl
+source $::env(LAYOUT_TCL)
 
 # DESIGN
 set rim_top rim_top
@@ -120,4 +121,21 @@ proc rim_set_adjustments {} {
         set adjustment [expr {1.0 - (1.0 - $total) / (1.0 - $outside)}]
         set_global_routing_region_adjustment $hub -layer $layer -adjustment $adjustment
     }
+}
+
+# PATH CLASSES
+# Setup slack is reported by these classes of endpoint, in this order: the
+# channel's own classes inside each copy, the output stream and register port
+# at the top's pins, the channel boundary and the resets.
+set rim_path_classes {
+    correlator          {u_detector\.g_slope\[\d+\]\.u_correlator\.half_(low|high)}
+    detector_hit        {u_detector\.hit\M}
+    line_buffer_read    {g_line_buffer\[\d+\]\.u_ram\.(bist_)?read_data}
+    forward_store_read  {g_forward_store\[\d+\]\.u_ram\.read_data}
+    forward_loop        {u_forward\.(position|velocity)_product}
+    highpass_loop       {u_highpass\.d[12]_product}
+    reset               {/RESET_B$}
+    output_stream       {^(from )?out_}
+    register_port       {^(from )?reg_}
+    boundary            {^(from )?u_ch\d/[a-z_]+(\[\d+\])?$|^(from )?[a-z_]+(\[\d+\])?$}
 }
