@@ -27,9 +27,10 @@ LAYOUT_TCL := $(abspath tools/layout.tcl)
 export LAYOUT_TCL
 
 # EQUIVALENCE
-# gatesyn writes the RTL as a flat reference without the scan outputs, and
-# eqcheck proves the netlist (scan outputs made inner wires, scan_en held low)
-# against it. eqcheck refuses inputs in its working folder and paths through a
+# gatesyn writes the RTL as a flat reference without the scan outputs, with
+# the modules of EQUIV_BOXES as black boxes (a level built on hardened
+# partitions), and eqcheck proves the netlist (scan outputs made inner wires,
+# scan_en held low) against it. eqcheck refuses inputs in its working folder and paths through a
 # link, so it runs in the real build folder with its inputs one folder below.
 comma := ,
 empty :=
@@ -40,7 +41,7 @@ define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/stages
 	gatesyn ref --top $(EQUIV_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  $(foreach port,$(EQUIV_DROP),--remove-port '$(port)') \
+	  $(foreach port,$(EQUIV_DROP),--remove-port '$(port)') $(foreach box,$(EQUIV_BOXES),--blackbox $(box)) \
 	  -o $(EQUIV_DIR)/ref/reference.v $(EQUIV_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	$(PYTHON) scripts/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/net/netlist.v $(EQUIV_DROP)
