@@ -211,6 +211,41 @@ $(CHANNEL)/equiv/pass: $(CHANNEL)/placed.v $(CHANNEL)/synth.v
 
 equiv-channel: $(CHANNEL)/equiv/pass
 
+# ROUTED EQUIVALENCE
+# The routed netlists of both levels, with tree, repair, spare, tie and diode
+# cells, are proved against the RTL; the top's against its RTL with the
+# channel as a black box, which the channel's own proof covers.
+$(CHANNEL)/equiv_final/pass: EQUIV_DIR = $(CHANNEL)/equiv_final
+$(CHANNEL)/equiv_final/pass: EQUIV_TOP = rim_channel
+$(CHANNEL)/equiv_final/pass: EQUIV_LIBS = $(STDCELL_SLOW) $(SRAM_SLOW)
+$(CHANNEL)/equiv_final/pass: EQUIV_CLOCKS = clk_core
+$(CHANNEL)/equiv_final/pass: EQUIV_RESETS = rst_core_n: 0
+$(CHANNEL)/equiv_final/pass: EQUIV_RTL = $(RTL_FILES)
+$(CHANNEL)/equiv_final/pass: EQUIV_NETLIST = $(CHANNEL)/final.v
+$(CHANNEL)/equiv_final/pass: EQUIV_STAGES = $(CHANNEL)/stages
+$(CHANNEL)/equiv_final/pass: EQUIV_DROP = scan_out
+$(CHANNEL)/equiv_final/pass: $(CHANNEL)/final.v $(CHANNEL)/synth.v
+	$(run_equivalence)
+	touch $@
+
+$(TOP)/equiv_final/pass: EQUIV_DIR = $(TOP)/equiv_final
+$(TOP)/equiv_final/pass: EQUIV_TOP = rim_top
+$(TOP)/equiv_final/pass: EQUIV_LIBS = $(STDCELL_SLOW) $(abspath $(CHANNEL)/rim_channel_slow.lib)
+$(TOP)/equiv_final/pass: EQUIV_BOXES = rim_channel
+$(TOP)/equiv_final/pass: EQUIV_CLOCKS = clk_core clk_adc clk_reg
+$(TOP)/equiv_final/pass: EQUIV_RESETS = rst_core_n: 0, rst_adc_n: 0, rst_reg_n: 0
+$(TOP)/equiv_final/pass: EQUIV_RTL = $(RTL_FILES)
+$(TOP)/equiv_final/pass: EQUIV_NETLIST = $(TOP)/final.v
+$(TOP)/equiv_final/pass: EQUIV_STAGES = $(TOP)/stages
+$(TOP)/equiv_final/pass: EQUIV_DROP = scan_out
+$(TOP)/equiv_final/pass: $(TOP)/final.v $(TOP)/synth.v
+	$(run_equivalence)
+	touch $@
+
+equiv-final: $(CHANNEL)/equiv_final/pass $(TOP)/equiv_final/pass
+
+.PHONY: equiv-final
+
 # FLOORPLAN CHECK
 # The check must reject a design that breaks the targets: a small bad DEF and
 # settings file have to fail it, with each broken target named.
@@ -423,7 +458,7 @@ CHANNEL_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 OWN_CHECKS := $(BUILD)/owncheck
 
 .PHONY: check-top-floorplan test-check-top check-current-density test-check-current-density \
-        check-clock-hierarchy test-check-clock-hierarchy
+        check-clock-hierarchy test-check-clock-hierarchy check-macro-clock test-check-macro-clock
 
 check-top-floorplan:
 	$(PYTHON) scripts/check_top.py --def $(TOP)/final.def $(foreach lef,$(TOP_LEFS),--lef $(lef))
@@ -477,6 +512,31 @@ check-clock-hierarchy:
 	  || { grep -h '^CLOCK\|Error' $(OWN_CHECKS)/clock_hierarchy.log; exit 1; }
 	@grep -h '^CLOCK' $(OWN_CHECKS)/clock_hierarchy.log
 
+# SRAM clocks against their read registers: every SRAM clock pin of the
+# routed channel must come no later than the earliest register that its DOUT
+# pins feed, in func and bist at both corners. A lead just above the worst one
+# measured must fail that pin.
+MACRO_CLOCK_SESSIONS := func:slow func:fast bist:slow bist:fast
+macro_clock = MODE=$(1) CORNER=$(2) $(3) $(LAYOUT) -log $(OWN_CHECKS)/$(4).log scripts/check_macro_clock.tcl > /dev/null
+
+check-macro-clock:
+	@mkdir -p $(OWN_CHECKS)
+	@for file in $(CHANNEL)/final.odb $(CHANNEL)/rim_channel_slow.spef $(CHANNEL)/rim_channel_fast.spef; do \
+	  test -s $$file || { echo "macro clock check: $$file is missing, run make views-channel first"; exit 1; }; done
+	status=0; for session in $(MACRO_CLOCK_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  $(call macro_clock,$$mode,$$corner,,macro_clock_$${mode}_$$corner) || status=1; \
+	  grep -h '^MACRO.*\(PASS\|FAIL\)' $(OWN_CHECKS)/macro_clock_$${mode}_$$corner.log || { echo "no result for $$session"; status=1; }; \
+	done; exit $$status
+
+test-check-macro-clock: check-macro-clock
+	@lead=$$(awk '/^MACRO func slow (PASS|FAIL):/ { printf "%.4f", $$11 + 0.0005 }' $(OWN_CHECKS)/macro_clock_func_slow.log | head -1); \
+	  test -n "$$lead" || { echo "no worst lead in the macro clock check"; exit 1; }; \
+	  if $(call macro_clock,func,slow,MACRO_CLOCK_LEAD=$$lead,macro_clock_bad); then \
+	    echo "the macro clock check passed a lead of $$lead ns, above the worst"; exit 1; fi; \
+	  grep -q '^MACRO func slow FAIL ' $(OWN_CHECKS)/macro_clock_bad.log \
+	    && echo "the macro clock check fails at a lead of $$lead ns, as expected"
+
 test-check-clock-hierarchy:
 	@mkdir -p $(OWN_CHECKS)
 	@if CLOCK_DESIGN=tests/cases/check_clock_hierarchy/bad_design.tcl $(LAYOUT) -log $(OWN_CHECKS)/clock_hierarchy_bad.log \
@@ -488,21 +548,28 @@ test-check-clock-hierarchy:
 
 # SIGN-OFF
 # Both levels from synthesis to GDS with their hand-off views, spare reports
-# and pictures, the sign-off command on both (the channel first, into the
-# folder that the top's levels check reads), and our own checks. The top is
-# laid out beside the channel's sign-off run. The strict antenna checks, which
-# run on one core for 10 to 15 minutes each, go beside the sign-off runs.
-# Every step runs even when an earlier one fails, and the target fails if any
-# did. A release passes SIGNOFF_FLAGS=--release.
+# and pictures, the sign-off command on each level at both grades (the
+# channel's first, into the folders that the top's levels checks read), and
+# our own checks. A level's two sign-offs run side by side, and the top is laid
+# out beside the channel's. The strict antenna checks, which run on one core
+# for 10 to 15 minutes each, go beside the sign-off runs. Every step runs even
+# when an earlier one fails, and the target fails if any did. A release passes
+# SIGNOFF_FLAGS=--release.
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+signoff_pair = signoff run signoff/$(1)_125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1)_125.log 2>&1 & grade_125=$$!; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1 || status=1; \
+	wait $$grade_125 || status=1; \
+	tail -n 4 $(BUILD)/signoff_$(1)_125.log $(BUILD)/signoff_$(1).log
+
 signoff:
 	status=0; \
 	$(MAKE) gds-channel views-channel picture-channel || status=1; \
 	$(MAKE) antenna-strict-channel > $(BUILD)/antenna_strict_channel.log 2>&1 & antenna_channel=$$!; \
 	$(MAKE) gds-top views-top picture-top flat-timing > $(BUILD)/top_layout.log 2>&1 & top_layout=$$!; \
-	signoff run signoff/rim_channel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_pair,rim_channel); \
 	wait $$top_layout || { status=1; tail -20 $(BUILD)/top_layout.log; }; \
 	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna_top=$$!; \
-	signoff run signoff/rim_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_pair,rim_top); \
 	$(MAKE) -k handoff || status=1; \
 	wait $$antenna_channel || status=1; \
 	wait $$antenna_top || status=1; \
@@ -512,9 +579,10 @@ signoff:
 	for level in rim_channel rim_top; do \
 	  $(MAKE) -k spare-report check-scan-chains picture-spares LEVEL=$$level || status=1; \
 	done; \
-	$(MAKE) -k xcheck scan-check scan-check-final check-top-floorplan check-release-outline check-clock-hierarchy test-units || status=1; \
-	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
-	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top CHANNEL_RUN=$(BUILD)/signoff/rim_channel || status=1; \
+	$(MAKE) -k xcheck scan-check scan-check-final check-top-floorplan check-release-outline check-clock-hierarchy \
+	  check-macro-clock test-check-macro-clock equiv-final test-units || status=1; \
+	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel_125 CHANNEL_RUN=$(BUILD)/signoff/rim_channel_125 || status=1; \
+	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top_125 CHANNEL_RUN=$(BUILD)/signoff/rim_channel_125 || status=1; \
 	exit $$status
 
 # LATER STAGES

@@ -6,6 +6,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift bist
+HANDOFF_GRADES := 125 115
 HANDOFF_SCRIPTS := flow/handoff.mk scripts/handoff_sdc.tcl scripts/handoff_manifest.py $(SIGNOFF_SDC) $(FLOW_LIB)
 
 # The commit, marked when the files that feed the build differ from it.
@@ -30,26 +31,26 @@ define handoff_level
 	rm -rf $(HANDOFF)/$(4) $(HANDOFF)/work/$(4)
 	mkdir -p $(HANDOFF)/$(4) $(HANDOFF)/work/$(4)
 	cp $(call handoff_views,$(1),$(5)) $(6) $(HANDOFF)/$(4)/
-	for mode in $(HANDOFF_MODES); do for step in measure:fast write:slow check:slow check:fast; do \
-	  log=$(HANDOFF)/work/$(4)/$${mode}_$${step%:*}_$${step#*:}.log; \
-	  LEVEL=$(1) MODE=$$mode STEP=$${step%:*} CORNER=$${step#*:} HANDOFF_DATABASE=$(5)/final.odb \
+	for grade in $(HANDOFF_GRADES); do for mode in $(HANDOFF_MODES); do for step in measure:fast write:slow check:slow check:fast; do \
+	  log=$(HANDOFF)/work/$(4)/$${mode}_$${grade}_$${step%:*}_$${step#*:}.log; \
+	  RIM_GRADE=$$grade LEVEL=$(1) MODE=$$mode STEP=$${step%:*} CORNER=$${step#*:} HANDOFF_DATABASE=$(5)/final.odb \
 	  HANDOFF_DIR=$(HANDOFF)/$(4) HANDOFF_WORK=$(HANDOFF)/work/$(4) CHANNEL_HANDOFF_DIR=$(HANDOFF)/rim_channel \
 	    $(LAYOUT) -log $$log scripts/handoff_sdc.tcl > /dev/null || { grep -h '^HANDOFF\|Error' $$log; exit 1; }; \
 	  grep -h '^HANDOFF' $$log | grep -v 'not compared' || true; \
-	done; done
+	done; done; done
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --folder $(HANDOFF)/$(4) --stage '$(2)' --commit '$(HANDOFF_COMMIT)' \
 	  --release '$(3)' --rc-scales flow/lib/common.tcl $(if $(6),--chains '$(6)')
 endef
 
-HANDOFF_CHANNEL_INPUTS := $(call handoff_views,rim_channel,$(CHANNEL)) $(CHANNEL)/final.odb
-HANDOFF_TOP_INPUTS := $(call handoff_views,rim_top,$(TOP)) $(TOP)/final.odb
+HANDOFF_CHANNEL_INPUTS := $(call handoff_views,rim_channel,$(CHANNEL)) $(CHANNEL)/final.odb $(CHANNEL)/scan_chains.txt
+HANDOFF_TOP_INPUTS := $(call handoff_views,rim_top,$(TOP)) $(TOP)/final.odb $(TOP)/scan_chains.txt
 
 $(HANDOFF)/work/rim_channel.stamp: FORCE
 	$(call handoff_require,$(HANDOFF_CHANNEL_INPUTS),gds-channel views-channel)
 	$(call stamp,$(HANDOFF_CHANNEL_INPUTS) $(HANDOFF_SCRIPTS) $(CHANNEL_SETUP) $(CHANNEL_SDC),$(HANDOFF_COMMIT) $(LAYOUT_VERSION))
 
 $(HANDOFF)/rim_channel/MANIFEST.txt: $(HANDOFF)/work/rim_channel.stamp
-	$(call handoff_level,rim_channel,antenna step,release 2.0,rim_channel,$(CHANNEL))
+	$(call handoff_level,rim_channel,antenna step,release 3.0 at 125 MHz and 115 MHz,rim_channel,$(CHANNEL),$(CHANNEL)/scan_chains.txt)
 
 $(HANDOFF)/work/rim_top.stamp: FORCE
 	$(call handoff_require,$(HANDOFF_TOP_INPUTS),gds-top views-top)
@@ -57,7 +58,7 @@ $(HANDOFF)/work/rim_top.stamp: FORCE
 
 # The top's constraints are checked on the channel's hand-off models.
 $(HANDOFF)/rim_top/MANIFEST.txt: $(HANDOFF)/work/rim_top.stamp $(HANDOFF)/rim_channel/MANIFEST.txt
-	$(call handoff_level,rim_top,antenna step,release 2.0,rim_top,$(TOP))
+	$(call handoff_level,rim_top,antenna step,release 3.0 at 125 MHz and 115 MHz,rim_top,$(TOP),$(TOP)/scan_chains.txt)
 
 handoff: $(HANDOFF)/rim_channel/MANIFEST.txt $(HANDOFF)/rim_top/MANIFEST.txt test-handoff
 
@@ -67,16 +68,16 @@ handoff: $(HANDOFF)/rim_channel/MANIFEST.txt $(HANDOFF)/rim_top/MANIFEST.txt tes
 # reference pin dropped). The manifest must reject a netlist with a fill cell,
 # a folder with a file missing and parasitics at the wrong RC corner.
 HANDOFF_CASES := $(HANDOFF)/work/cases
-handoff_check = LEVEL=rim_channel MODE=func STEP=check CORNER=slow HANDOFF_DIR=$(HANDOFF)/rim_channel \
+handoff_check = RIM_GRADE=125 LEVEL=rim_channel MODE=func STEP=check CORNER=slow HANDOFF_DIR=$(HANDOFF)/rim_channel \
     HANDOFF_WORK=$(HANDOFF)/work/rim_channel HANDOFF_SDC=$(HANDOFF_CASES)/$(1).sdc \
     $(LAYOUT) -log $(HANDOFF_CASES)/$(1).log scripts/handoff_sdc.tcl > /dev/null 2>&1
 
 test-handoff: $(HANDOFF)/rim_channel/MANIFEST.txt
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
-	@sed '1a source /opt/signoff/sdc.tcl' $(HANDOFF)/rim_channel/func.sdc > $(HANDOFF_CASES)/reads_file.sdc
-	@sed '1a # port budgets from constraints/rim_channel/ports.sdc' $(HANDOFF)/rim_channel/func.sdc > $(HANDOFF_CASES)/names_path.sdc
+	@sed '1a source /opt/signoff/sdc.tcl' $(HANDOFF)/rim_channel/func_125.sdc > $(HANDOFF_CASES)/reads_file.sdc
+	@sed '1a # port budgets from constraints/rim_channel/ports.sdc' $(HANDOFF)/rim_channel/func_125.sdc > $(HANDOFF_CASES)/names_path.sdc
 	@sed -e '/^# generated-by/d' -e '/^# libraries/d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' \
-	  $(HANDOFF)/work/rim_channel/func_raw.sdc > $(HANDOFF_CASES)/no_arrival.sdc
+	  $(HANDOFF)/work/rim_channel/func_125_raw.sdc > $(HANDOFF_CASES)/no_arrival.sdc
 	@for case in reads_file:'reads another file' names_path:'names a' no_arrival:'setup_inputs .* FAIL'; do \
 	  if $(call handoff_check,$${case%%:*}); then echo "the SDC check passed $${case%%:*}.sdc"; exit 1; fi; \
 	  grep -q "$${case#*:}" $(HANDOFF_CASES)/$${case%%:*}.log \

@@ -54,7 +54,15 @@ foreach value $figures {
         error "flat timing: no slack in $mode at $corner (got '$value')"
     }
 }
-set report [file join $rim_out flat_${mode}_$corner.rpt]
+set grade $::env(RIM_GRADE)
+set report [file join $rim_out flat_${mode}_${corner}_$grade.rpt]
 report_checks -path_delay max -group_path_count 3 -digits 3 > $report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
 puts [format "FLAT %-5s %-4s setup_wns %8.3f setup_tns %9.3f hold_wns %8.3f hold_tns %9.3f" $mode $corner {*}$figures]
+
+# PATH CLASSES
+if {$mode ne "shift" && $corner eq "slow"} {
+    set channel [open [file join $rim_out classes_flat_${mode}_$grade.txt] w]
+    puts $channel [join [rim_class_slacks $rim_path_classes] \n]
+    close $channel
+}

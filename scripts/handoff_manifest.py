@@ -7,6 +7,7 @@ import sys
 
 CORNERS = {"slow": "max", "typ": "nominal", "fast": "min"}     # corner and its RC corner
 MODES = ("func", "shift", "bist")
+GRADES = ("125", "115")                                           # MHz
 FILL = re.compile(r"\bsg13g2_fill_\w+")
 
 
@@ -22,9 +23,10 @@ def expected_files(level, stage, chains):
         files.append((f"{level}_{corner}.lib", "Liberty timing model", corner, rc, "func", database))
     for corner, rc in CORNERS.items():
         files.append((f"{level}_{corner}.spef", "SPEF parasitics", corner, rc, "-", database))
-    for mode in MODES:
-        files.append((f"{mode}.sdc", "standalone SDC", "slow/fast", "max/min", mode,
-                      f"{database}, constraints/{level}/{mode}.sdc"))
+    for grade in GRADES:
+        for mode in MODES:
+            files.append((f"{mode}_{grade}.sdc", f"standalone SDC, {grade} MHz grade", "slow/fast", "max/min", mode,
+                          f"{database}, constraints/{level}/{mode}.sdc"))
     if chains:
         files.append(("scan_chains.txt", "scan chain list", "-", "-", "shift", chains))
     return files

@@ -6,6 +6,10 @@ set handoff $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 source flow/$level/setup.tcl
 
+# Each mode's constraints are written for each speed grade, as MODE_GRADE.
+set grade $::env(RIM_GRADE)
+set sdc_name ${mode}_$grade
+
 proc handoff_fail {message} {
     puts "HANDOFF FAIL $message"
     exit 1
@@ -89,7 +93,7 @@ if {$step in {measure write}} {
         }
     }
 
-    set record [open [file join $work ${mode}_$corner.txt] w]
+    set record [open [file join $work ${sdc_name}_$corner.txt] w]
     puts $record [list arrivals $arrivals credits $credits slacks [handoff_slacks]]
     close $record
 }
@@ -98,9 +102,9 @@ if {$step in {measure write}} {
 # Setup is timed at the slow corner and hold at the fast one, so -max delays
 # take this session's arrivals and -min delays those of the fast session.
 if {$step eq "write"} {
-    set fast [handoff_read [file join $work ${mode}_fast.txt]]
+    set fast [handoff_read [file join $work ${sdc_name}_fast.txt]]
     set sides [dict create max [list $arrivals [dict get $credits max]] min [list [dict get $fast arrivals] [dict get $fast credits min]]]
-    set raw [file join $work ${mode}_raw.sdc]
+    set raw [file join $work ${sdc_name}_raw.sdc]
     write_sdc -digits 4 $raw
 
     set pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{[^\}]+\}\] \[get_ports \{([^\}]+)\}\]$}
@@ -125,8 +129,8 @@ if {$step eq "write"} {
         lappend body [format "%s %.4f -clock \[get_clocks {%s}\] -%s -add_delay \[get_ports {%s}\]" $command $delay $clock $side $port]
     }
 
-    set target [open [file join $handoff $mode.sdc] w]
-    puts $target "# $level, $mode mode"
+    set target [open [file join $handoff $sdc_name.sdc] w]
+    puts $target "# $level, $mode mode, $grade MHz grade"
     puts $target "# Port delays are numbers at the clock arrival of the register that the project's constraints refer to:"
     puts $target "# -max at the slow corner (maximum RC), -min at the fast corner (minimum RC), early and late in ns."
     dict for {clock times} $arrivals {
@@ -146,7 +150,7 @@ if {$step eq "write"} {
 # must reproduce the project's worst slacks: setup at the slow corner and hold
 # at the fast one, as the numbers were taken.
 if {$step eq "check"} {
-    set sdc [file join $handoff $mode.sdc]
+    set sdc [file join $handoff $sdc_name.sdc]
     if {[info exists ::env(HANDOFF_SDC)]} {
         set sdc $::env(HANDOFF_SDC)
     }
@@ -176,7 +180,7 @@ if {$step eq "check"} {
         set_propagated_clock $clock
     }
     set standalone [handoff_slacks]
-    set project [dict get [handoff_read [file join $work ${mode}_$corner.txt]] slacks]
+    set project [dict get [handoff_read [file join $work ${sdc_name}_$corner.txt]] slacks]
 
     set compared [expr {$corner eq "slow" ? "setup" : "hold"}]
     set failed 0

@@ -1,6 +1,15 @@
 include = ["signoff/rim_top.limits.toml", "signoff/rim_top_common.toml"]
 design = "design.json"
 
+# The channel counts with its own sign-off run at the same grade, for its
+# layout checks and its power at that grade's workload.
+[[macro]]
+name = "rim_channel"
+lef = "build/rim_channel/rim_channel.lef"
+gds = "build/rim_channel/final.gds"
+report = "build/signoff/rim_channel/report.json"
+lib = { slow = "build/rim_channel/rim_channel_slow.lib", typical = "build/rim_channel/rim_channel_typ.lib", fast = "build/rim_channel/rim_channel_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rim_top/func.sdc"]

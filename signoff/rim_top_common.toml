@@ -17,12 +17,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/sram/sram_fault_pkg.sv", "tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
-[[macro]]
-name = "rim_channel"
-lef = "build/rim_channel/rim_channel.lef"
-gds = "build/rim_channel/final.gds"
-lib = { slow = "build/rim_channel/rim_channel_slow.lib", typical = "build/rim_channel/rim_channel_typ.lib", fast = "build/rim_channel/rim_channel_fast.lib" }
-
 # Scan inputs keep their shift budget in the functional modes too: the
 # channels' timing views do not see scan_en held low inside them.
 [[timing.port]]

@@ -118,20 +118,22 @@ gds-top: $(TOP)/final.gds
 
 # FLAT TIMING
 # The top and the four channel copies on their own netlists and parasitics,
-# each mode and corner in a session of its own.
+# each mode and corner in a session of its own, at each speed grade.
 FLAT_INPUTS := $(TOP)/final.v $(TOP)/rim_top_slow.spef $(TOP)/rim_top_fast.spef $(TOP)/channel_handoff.stamp
+GRADES := 125 115
 
-$(TOP)/flat_timing.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_SDC)
+$(foreach grade,$(GRADES),$(TOP)/flat_timing_$(grade).txt): $(TOP)/flat_timing_%.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_SDC)
 	rm -f $@.new
 	for corner in slow fast; do for mode in func bist shift; do \
-	  CORNER=$$corner MODE=$$mode $(LAYOUT) -log $(TOP)/flat_$${mode}_$$corner.log scripts/flat_timing.tcl > /dev/null || exit 1; \
-	  grep -h '^FLAT' $(TOP)/flat_$${mode}_$$corner.log >> $@.new || { echo "no figures in $(TOP)/flat_$${mode}_$$corner.log"; exit 1; }; \
+	  RIM_GRADE=$* CORNER=$$corner MODE=$$mode $(LAYOUT) -log $(TOP)/flat_$${mode}_$${corner}_$*.log scripts/flat_timing.tcl > /dev/null || exit 1; \
+	  grep -h '^FLAT' $(TOP)/flat_$${mode}_$${corner}_$*.log | sed 's/^FLAT/FLAT $*/' >> $@.new \
+	    || { echo "no figures in $(TOP)/flat_$${mode}_$${corner}_$*.log"; exit 1; }; \
 	done; done
 	test $$(grep -c '^FLAT' $@.new) -eq 6 || { echo "flat timing: expected six results"; exit 1; }
 	mv -f $@.new $@
 	@cat $@
 
-flat-timing: $(TOP)/flat_timing.txt
+flat-timing: $(foreach grade,$(GRADES),$(TOP)/flat_timing_$(grade).txt)
 
 .PHONY: flat-timing
 
