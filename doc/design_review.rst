@@ -322,7 +322,7 @@ The figures are those of run r11.
      - closed
    * - T5 (medium)
      - Release 2.0 met its 90% headroom partly through a diode step that adds cells, which release 2.1 cannot do, and the ECO's nets run up to about 200 um between clusters into minimum-size spare inputs.
-     - The route mends antennas by bridges to a higher layer alone, and the strict check runs on the merged ECO GDS and fails the build on any gate over 90%. Such a net would take a spare diode and join the touched list; none needed one.
+     - The route mends antennas by bridges to a higher layer alone, and the strict check runs on the merged ECO GDS and fails the build on any gate over 90%. The flow has no step that joins a spare diode to a net, so a gate over the bar stops the release; none came near (worst 169.3 of 200).
      - strict antenna check of the merged ECO GDS at 90%, r11
      - closed
 
@@ -330,4 +330,5 @@ Release 2.1 closes S1 and S4 of the release 2.0 table. Its change fitted in
 61 spare cells of 12 clusters (8 flops, 1 clock gate, 3 clock buffers, 10
 OAI21, 9 inverters, 8 NOR2, 7 NAND2, 6 MUX2, 4 NAND3, 3 AOI21 and 2 AOI22)
 with no cell added, and the strict antenna check of the merged ECO GDS read
-every gate at or below 90% of its rule with no spare diode (run r11).
+every gate at or below 90% of its rule (run r11). No spare diode was used,
+and the flow has none to use: a gate over the bar fails the build.

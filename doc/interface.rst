@@ -26,7 +26,7 @@ Clocks and resets
      - description
    * - ``clk_core``
      - in
-     - core clock, 115 MHz (8.695 ns)
+     - core clock, 125 MHz (8.000 ns) or 115 MHz (8.695 ns) by speed grade
    * - ``rst_core_n``
      - in
      - core reset, asynchronous assert
@@ -42,6 +42,11 @@ Clocks and resets
    * - ``rst_reg_n``
      - in
      - register port reset, asynchronous assert
+
+The design is signed off at two speed grades on the same layouts, 125 MHz and
+115 MHz. They differ only in the ``clk_core`` period, and ``clk_adc`` and
+``clk_reg`` are the same at both. Every count of core cycles or sample periods
+on this page holds at both grades.
 
 ADC capture (``clk_adc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,8 +431,9 @@ each channel, computed as the specification defines it, and the last word has
 (below).
 
 The sequencer takes words from the capture FIFO at most one every two core
-cycles, so an ADC at 50 MHz never fills the FIFO in normal use. Each word
-is handled as follows.
+cycles, which is every 16.0 ns at 125 MHz and every 17.39 ns at 115 MHz. At
+either grade an ADC at 50 MHz therefore never fills the FIFO in normal use.
+Each word is handled as follows.
 
 .. list-table::
    :header-rows: 1
@@ -631,9 +637,12 @@ Changes by release
 Release 1.1 added ``DISCARD_COUNT`` at 0x08 and the revision in ``ID`` bits
 7:4. Release 2.0 has the registers and function of release 1.1 and raises the
 revision to 2. Release 2.1 adds ``OUT_CHIRPS`` at 0x09 and raises the revision
-to 3. Software tells the releases apart by ``ID`` bits 7:4. With ``NUM_SLOPES``
-at 3, as built, ``ID`` reads 0x5203 in release 1.0, 0x5213 in 1.1, 0x5223 in
-2.0 and 0x5233 in 2.1.
+to 3. Release 3.0 has the registers and function of release 2.1 and keeps
+revision 3. It changes only the clock and the timing. The core clock runs at
+125 MHz, and the same layouts also serve 115 MHz, the clock of every earlier
+release. Software tells releases 1.0 to 2.1 apart by ``ID`` bits 7:4, and
+release 3.0 reads as 2.1 does. With ``NUM_SLOPES`` at 3, as built, ``ID`` reads
+0x5203 in release 1.0, 0x5213 in 1.1, 0x5223 in 2.0 and 0x5233 in 2.1 and 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -642,21 +651,31 @@ at 3, as built, ``ID`` reads 0x5203 in release 1.0, 0x5213 in 1.1, 0x5223 in
      - ``ID``
      - address 0x08
      - address 0x09
+     - ``clk_core``
    * - 1.0
      - 0x5200 + ``NUM_SLOPES`` (revision 0)
      - reserved, reads 0 and ignores writes
      - reserved, reads 0 and ignores writes
+     - 115 MHz
    * - 1.1
      - 0x5210 + ``NUM_SLOPES`` (revision 1)
      - ``DISCARD_COUNT``
      - reserved, reads 0 and ignores writes
+     - 115 MHz
    * - 2.0
      - 0x5220 + ``NUM_SLOPES`` (revision 2)
      - ``DISCARD_COUNT``
      - reserved, reads 0 and ignores writes
+     - 115 MHz
    * - 2.1
      - 0x5230 + ``NUM_SLOPES`` (revision 3)
      - ``DISCARD_COUNT``
      - ``OUT_CHIRPS``
+     - 115 MHz
+   * - 3.0
+     - 0x5230 + ``NUM_SLOPES`` (revision 3)
+     - ``DISCARD_COUNT``
+     - ``OUT_CHIRPS``
+     - 125 MHz or 115 MHz
 
-Everything else on this page holds for all four releases.
+Everything else on this page holds for every release.

@@ -6,8 +6,9 @@ range FFT of a 77 GHz FMCW radar SoC. Each receive channel highpasses its
 dechirped samples, finds the spans where a sweeping interferer crosses the IF
 band, and replaces those spans with a Kalman estimate, run forward across the
 chirp and then smoothed backward over the stored chirp. It is built in IHP
-SG13G2 at 115 MHz as one partition, ``rim_channel``, placed four times as
-``u_ch0`` to ``u_ch3`` under the top level ``rim_top``.
+SG13G2 as one partition, ``rim_channel``, placed four times as ``u_ch0`` to
+``u_ch3`` under the top level ``rim_top``. The core clock is 125 MHz, and the
+same layouts are also signed off at 115 MHz.
 
 The ports and registers are in the interface note (doc/interface.rst). This
 note defines the function bit by bit, the pipeline, the memories, clocking,
@@ -190,10 +191,10 @@ same results bit for bit with half the multipliers::
 
 The 17-bit subtraction then sits in cycle 1 ahead of the multiply. Cycle 1 is a
 17 by 15 multiply behind a 17-bit subtraction, and cycle 2 a three-input add
-with rounding and saturation; both fit a cycle at the slow corner with about
-0.8 ns to spare in the synthesis estimate. In the highpass, every a1 lies just
-above -32768 and every a2 just below 16384, so the loop multiplies only the
-small remainders and the fixed parts become shifts.
+with rounding and saturation. At 8.695 ns both fit a cycle at the slow corner
+with about 0.8 ns to spare in the synthesis estimate. In the highpass, every
+a1 lies just above -32768 and every a2 just below 16384, so the loop multiplies
+only the small remainders and the fixed parts become shifts.
 
 Memories and port schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,10 +398,14 @@ Clocking and resets
      - frequency
      - reset
      - logic
-   * - ``clk_core``
-     - 115 MHz
+   * - ``clk_core``, 125 MHz grade
+     - 125 MHz (8.000 ns)
      - ``rst_core_n``
      - channels, sequencer, packer, registers, BIST controller, read side of the capture FIFO
+   * - ``clk_core``, 115 MHz grade
+     - 115 MHz (8.695 ns)
+     - ``rst_core_n``
+     - as at 125 MHz
    * - ``clk_adc``
      - 50 MHz
      - ``rst_adc_n``
@@ -409,6 +414,12 @@ Clocking and resets
      - 25 MHz
      - ``rst_reg_n``
      - register port front end
+
+Both levels are laid out for the 125 MHz grade, and the same layouts are
+signed off at 115 MHz, the core clock of the earlier releases. The two grades
+differ only in the ``clk_core`` period of ``func`` and ``bist``. The latencies
+in this note are counted in core cycles or sample periods and are the same at
+both grades.
 
 The three clocks are mutually asynchronous. Each reset is asserted
 asynchronously in its own domain and released through a two-stage
@@ -434,7 +445,7 @@ Modes
      - clocks
      - settings
    * - ``func``
-     - 115, 50 and 25 MHz
+     - ``clk_core`` of the grade, 50 and 25 MHz
      - ``test_mode`` 0, ``scan_en`` 0, BIST idle
    * - ``bist``
      - as ``func``
@@ -443,9 +454,10 @@ Modes
      - every clock at 25 MHz
      - ``test_mode`` 1, ``scan_en`` 1
 
-Setup uncertainty is 3% of each period, hold uncertainty 50 ps, and
-on-chip variation is a 5% derate on cells and nets, early and late, at the slow
-corner (1.08 V, 125 C) and the fast corner.
+Setup uncertainty is 3% of each period, rounded up to the picosecond, which
+gives 0.240 ns on ``clk_core`` at 125 MHz and 0.261 ns at 115 MHz. Hold
+uncertainty is 50 ps, and on-chip variation is a 5% derate on cells and nets,
+early and late, at the slow corner (1.08 V, 125 C) and the fast corner.
 
 Corners
 ~~~~~~~
@@ -483,16 +495,36 @@ Port budgets
 
 ADC inputs have 8 ns, the output stream 4.3 ns on inputs and outputs, and the
 register port 18 ns on inputs and outputs, each counted from the mean clock
-arrival at the port registers. In ``shift`` every port has 40% of the 40 ns
-period.
+arrival at the port registers and the same at both grades. In ``shift``
+every port has 40% of the 40 ns period.
 
 Across the partition boundary the top's side (hub register and wire to the
-partition's port window) gets 60% of the period, the channel's side (port
-register, one gate and wire) 30%, and 10% is kept for uncertainty, setup and
-clock variation. The two sides together come to 90% of 8.695 ns, or 7.83 ns,
-which leaves 0.87 ns for the 0.26 ns of setup uncertainty, a flop's setup of
-about 0.33 ns and the clock skew between levels. The channel's SDC therefore
-sets its port delays at 70% of the period, 6.087 ns.
+partition's port window) gets 60% of the period and the channel's side (port
+register, one gate and wire) 30%. The remaining 10% is kept for the grade's
+setup uncertainty, a flop's setup of about 0.33 ns and the clock skew between
+levels. The channel's SDC therefore sets its port delays at 70% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - top's side (60%)
+     - channel's side (30%)
+     - both sides (90%)
+     - kept (10%)
+     - channel port delays (70%)
+   * - 125 MHz
+     - 4.80 ns
+     - 2.40 ns
+     - 7.20 ns
+     - 0.80 ns
+     - 5.600 ns
+   * - 115 MHz
+     - 5.22 ns
+     - 2.61 ns
+     - 7.83 ns
+     - 0.87 ns
+     - 6.087 ns
 
 Test
 ~~~~
@@ -731,10 +763,17 @@ at the top gets its diode on the top's net at the channel pin.
 Releases
 --------
 
-Release 2.0 is the design described above. Its function is that of release
-1.1, which is now in the RTL, and ``ID`` reads revision 2 (interface note,
-"Changes by release"). Both levels are implemented again for new base layers,
-with spare-cell clusters and headroom on the antenna rule.
+Release 3.0 is the design described above. Its function is release 2.1's at
+every port and register, cycle for cycle, and ``ID`` still reads revision 3
+(interface note, "Changes by release"). Release 2.1's change is now in the RTL
+itself. Both levels are implemented again on new base layers for the 125 MHz
+grade, with release 2.1's outline, pins, floorplan, power grid and taps, and
+the same layouts are signed off at 115 MHz as well. Against release 2.1 only
+the clock and the timing change.
+
+Release 2.0 has the function of release 1.1, which it took into the RTL, and
+its ``ID`` reads revision 2. Both levels were implemented again for new base
+layers, with spare-cell clusters and headroom on the antenna rule.
 
 ``DISCARD_COUNT`` lives in ``rim_global_regs`` as eight flops behind a clock
 gate whose enable is a discard (``overrun`` or ``chirp_cut`` from the sequencer,
@@ -783,11 +822,11 @@ placement of every 1.0 cell to the 1.0 layout. Run r09 gives the figures.
 Release 2.1 adds ``OUT_CHIRPS`` at 0x09 and raises the ``ID`` revision to 3
 (interface note, "Changes by release"). It is a metal-only ECO of the routed
 release 2.0 top, made with the spare cells alone. No cell is added, removed,
-moved or resized, and ``rim_channel`` is release 2.0's. The 2.0 RTL, bench and
-model stay as they are, and make applies the change (eco/release_2_1.patch) to
-a copy of them.
+moved or resized, and ``rim_channel`` is release 2.0's. In release 2.1 the 2.0
+RTL, bench and model stayed as they were, and make applied the change
+(eco/release_2_1.patch) to a copy of them.
 
-In the patched RTL the count is eight flops in ``rim_global_regs`` behind a
+In the RTL the count is eight flops in ``rim_global_regs`` behind a
 clock gate of their own, as ``DISCARD_COUNT`` is. The gate opens for a last
 word taken while the count is below 255, for a clearing write and in the first
 cycle after reset. A last word taken in the cycle of a clearing write is
@@ -795,7 +834,7 @@ counted after the clear, and unlike a discard it can meet the write at the
 ports. The read data of 0x09 takes the count, ``ID`` bit 4 gains a term, and
 addresses 0x0A to 0x0F still read 0 and ignore writes.
 
-The ECO (flow/rim_top_eco/) runs in three steps:
+The ECO (flow/rim_top_eco/ at commit c492da9) runs in three steps:
 
 * The plan (scripts/eco_plan.py) takes the change as written by function in
   eco/release_2_1_cones.sv, mapped onto the spare cells' types alone. Each
