@@ -96,7 +96,7 @@ module rim_channel #(
   end
 
   // REGISTERS
-  logic [13:0]              alpha;
+  logic [14:0]              gain_sum;
   logic [13:0]              beta;
   logic [13:0]              smooth_gain;
   logic [15:0]              threshold;
@@ -118,7 +118,7 @@ module rim_channel #(
     .cfg_commit    (cfg_commit),
     .cfg_rdata     (cfg_rdata),
     .chirp_start   (sample_valid && sample_first),
-    .alpha         (alpha),
+    .gain_sum      (gain_sum),
     .beta          (beta),
     .smooth_gain   (smooth_gain),
     .threshold     (threshold),
@@ -190,7 +190,7 @@ module rim_channel #(
     .in_first  (forward_first),
     .in_z      (forward_sample),
     .in_mark   (forward_mark),
-    .alpha     (alpha),
+    .gain_sum  (gain_sum),
     .beta      (beta),
     .out_valid (forward_out_valid),
     .out_xf    (forward_xf),

@@ -12,7 +12,7 @@ module rim_channel_regs #(
   input  logic                     cfg_commit,
   output logic [15:0]              cfg_rdata,
   input  logic                     chirp_start,
-  output logic [13:0]              alpha,
+  output logic [14:0]              gain_sum,
   output logic [13:0]              beta,
   output logic [13:0]              smooth_gain,
   output logic [15:0]              threshold,
@@ -161,11 +161,15 @@ module rim_channel_regs #(
         end
       end
 
-      always_ff @(posedge active_clock or negedge rst_n) begin
-        if (!rst_n) begin
-          active <= RESET[WIDTH-1:0];
-        end else begin
-          active <= shadow;
+      if (index == 0) begin : g_sum_only
+        assign active = '0;      // held in gain_sum
+      end else begin : g_active
+        always_ff @(posedge active_clock or negedge rst_n) begin
+          if (!rst_n) begin
+            active <= RESET[WIDTH-1:0];
+          end else begin
+            active <= shadow;
+          end
         end
       end
 
@@ -174,8 +178,21 @@ module rim_channel_regs #(
     end
   end
 
+  // ALPHA PLUS BETA
+  // The forward filter needs alpha + beta at a chirp's first sample, and an
+  // adder there would lie inside its loop. The sum is therefore loaded with
+  // the active set, and the active alpha is kept only in this form.
+  localparam logic [14:0] GAIN_SUM_RESET = 15'(register_reset(0)) + 15'(register_reset(1));
+
+  always_ff @(posedge active_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_sum <= GAIN_SUM_RESET;
+    end else begin
+      gain_sum <= 15'(shadow_value[0][13:0]) + 15'(shadow_value[1][13:0]);
+    end
+  end
+
   // ACTIVE OUTPUTS
-  assign alpha = active_value[0][13:0];
   assign beta = active_value[1][13:0];
   assign smooth_gain = active_value[2][13:0];
   assign threshold = active_value[3];

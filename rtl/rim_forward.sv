@@ -7,7 +7,7 @@ module rim_forward (
   input  logic        in_first,
   input  logic [15:0] in_z,
   input  logic        in_mark,
-  input  logic [13:0] alpha,
+  input  logic [14:0] gain_sum,      // alpha + beta, registered
   input  logic [13:0] beta,
   output logic        out_valid,
   output logic [15:0] out_xf,
@@ -28,12 +28,10 @@ module rim_forward (
   // CHIRP GAINS
   logic        load;
   logic        gain_clock;
-  logic [14:0] gain_sum;
-  logic [14:0] gain_sum_latched;     // alpha + beta
+  logic [14:0] gain_sum_latched;
   logic [13:0] beta_latched;
 
   assign load = in_valid && in_first;
-  assign gain_sum = 15'(alpha) + 15'(beta);
 
   // Every clock gate in this unit also opens while rst_n is low, so its
   // registers take the reset on a clock edge even in a simulation where
@@ -58,7 +56,9 @@ module rim_forward (
   // INNOVATION PRODUCTS
   // The state is zero before sample 0, but the registers still hold the
   // last chirp's output then, so p is masked here and p + v and v in the
-  // sum. Only the product bits that reach the rounded sum are kept.
+  // sum. Only the product bits that reach the rounded sum are kept. A marked
+  // sample clears the products after the multipliers rather than the gains
+  // ahead of them, which keeps in_mark out of the multiplier paths.
   logic               product_clock;
   logic signed [15:0] p;
   logic signed [15:0] v;
@@ -77,8 +77,8 @@ module rim_forward (
   assign z = in_z;
   assign p_used = in_first ? '0 : p;
   assign innovation = 17'(z) - 17'(p_used);
-  assign position_gain = in_mark ? '0 : {1'b0, in_first ? gain_sum : gain_sum_latched};
-  assign velocity_gain = in_mark ? '0 : {1'b0, in_first ? beta : beta_latched};
+  assign position_gain = {1'b0, in_first ? gain_sum : gain_sum_latched};
+  assign velocity_gain = {1'b0, in_first ? beta : beta_latched};
   assign position_times_innovation = position_gain * innovation;
   assign velocity_times_innovation = velocity_gain * innovation;
 
@@ -96,8 +96,8 @@ module rim_forward (
       first_product <= 1'b0;
       mark_product <= 1'b0;
     end else begin
-      position_product <= 19'(position_times_innovation >>> 13);
-      velocity_product <= 18'(velocity_times_innovation >>> 13);
+      position_product <= in_mark ? '0 : 19'(position_times_innovation >>> 13);
+      velocity_product <= in_mark ? '0 : 18'(velocity_times_innovation >>> 13);
       first_product <= in_first;
       mark_product <= in_mark;
     end

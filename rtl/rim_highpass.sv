@@ -38,9 +38,12 @@ module rim_highpass (
   // Every a1 is 32768 less a small d1 and every a2 is 16384 less a small d2,
   // so -a1 * y = (y << 15) - d1 * y and -a2 * y = d2 * y - (y << 14). The
   // shifted parts join the state term and the multipliers are 13 and 12 bits.
-  logic [1:0]  corner;
+  // The corner is held as its decoded d1 and d2, which keeps the decode out
+  // of the filter loop. Their reset values are those of corner 0.
   logic [1:0]  corner_one_back;   // k(E[t-1])
   logic [1:0]  corner_two_back;   // k(E[t-2])
+  logic [12:0] d1_next;
+  logic [11:0] d2_next;
   logic [12:0] d1;
   logic [11:0] d2;
   logic        corner_clock;
@@ -55,33 +58,35 @@ module rim_highpass (
     .gated_clk   (corner_clock)
   );
 
-  always_ff @(posedge corner_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      corner <= '0;
-    end else begin
-      corner <= corner_two_back;
-    end
-  end
-
   always_comb begin
-    case (corner)
+    case (corner_two_back)
       2'd0: begin
-        d1 = 13'd569;     // a1 = -32199
-        d2 = 12'd559;     // a2 = 15825
+        d1_next = 13'd569;     // a1 = -32199
+        d2_next = 12'd559;     // a2 = 15825
       end
       2'd1: begin
-        d1 = 13'd1137;    // a1 = -31631
-        d2 = 12'd1099;    // a2 = 15285
+        d1_next = 13'd1137;    // a1 = -31631
+        d2_next = 12'd1099;    // a2 = 15285
       end
       2'd2: begin
-        d1 = 13'd2271;    // a1 = -30497
-        d2 = 12'd2124;    // a2 = 14260
+        d1_next = 13'd2271;    // a1 = -30497
+        d2_next = 12'd2124;    // a2 = 14260
       end
       default: begin
-        d1 = 13'd4526;    // a1 = -28242
-        d2 = 12'd3972;    // a2 = 12412
+        d1_next = 13'd4526;    // a1 = -28242
+        d2_next = 12'd3972;    // a2 = 12412
       end
     endcase
+  end
+
+  always_ff @(posedge corner_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      d1 <= 13'd569;
+      d2 <= 12'd559;
+    end else begin
+      d1 <= d1_next;
+      d2 <= d2_next;
+    end
   end
 
   // NUMERATOR, STATE TERM AND PRODUCTS
