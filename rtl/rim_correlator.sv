@@ -3,6 +3,7 @@ module rim_correlator (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
+  input  logic               sample_valid,
   input  logic               load,
   input  logic [15:0]        cos_template,
   input  logic [15:0]        sin_template,
@@ -10,44 +11,61 @@ module rim_correlator (
   input  logic               sine_phase,
   input  logic [255:0]       window,
   input  logic [135:0]       pair_sums,
-  input  logic [15:0]        tap_valid,
   input  logic signed [19:0] window_sum,
   input  logic [15:0]        threshold,
   output logic               hit
 );
 
   // TEMPLATES
+  // The two templates trade places at every sample and again in its cosine
+  // phase, so the phase template holds the cosine taps in the cosine phase
+  // and the sine taps in the sine phase. It is held decoded, with at most
+  // one select set for each pair, so that the adder tree starts from a
+  // register. The trade relies on the detector's sample spacing, which
+  // never lets a sample meet a cosine phase.
   logic        template_clock;
-  logic [15:0] cos_latched;
-  logic [15:0] sin_latched;
+  logic [15:0] next_template;
+  logic [7:0]  take_low;       // only tap 2k of pair k
+  logic [7:0]  take_high;      // only tap 2k+1 of pair k
+  logic [7:0]  take_pair;      // both taps of pair k
+  logic [15:0] other_template;
+
+  assign next_template = load ? cos_template : other_template;
 
   // Every clock gate in this unit also opens while rst_n is low, so its
   // registers take the reset on a clock edge even in a simulation where
   // rst_n starts low and never falls.
   clock_gate u_template_gate (
     .clk         (clk),
-    .enable      (load || !rst_n),
+    .enable      (sample_valid || cosine_phase || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (template_clock)
   );
 
   always_ff @(posedge template_clock or negedge rst_n) begin
     if (!rst_n) begin
-      cos_latched <= '0;
-      sin_latched <= '0;
+      take_low <= '0;
+      take_high <= '0;
+      take_pair <= '0;
+      other_template <= '0;
     end else begin
-      cos_latched <= cos_template;
-      sin_latched <= sin_template;
+      for (int k = 0; k < 8; k++) begin
+        take_low[k] <= next_template[2*k] && !next_template[2*k+1];
+        take_high[k] <= !next_template[2*k] && next_template[2*k+1];
+        take_pair[k] <= next_template[2*k] && next_template[2*k+1];
+        other_template[2*k] <= load ? sin_template[2*k] : take_low[k] || take_pair[k];
+        other_template[2*k+1] <= load ? sin_template[2*k+1] : take_high[k] || take_pair[k];
+      end
     end
   end
 
   // NEGATED TAPS, TWO HALVES
   // The sum over a window is the plain window sum minus twice the taps
   // whose template bit is set. Taps come in pairs, and a pair with both
-  // bits set takes the shared pair sum, so each half adds four terms.
-  // half_low may wrap, which is harmless because the finished correlation
-  // always fits its 21 bits.
-  logic [15:0]        negated;
+  // bits set takes the shared pair sum, so each half adds four terms. Taps
+  // that the chirp has not reached yet are zero in the window. Neither
+  // half wraps, as each is a signed sum of at most 16 taps, and the sign
+  // tests below rely on that.
   logic [16:0]        pair_term [8];
   logic signed [18:0] low_taps;
   logic signed [18:0] high_taps;
@@ -55,16 +73,11 @@ module rim_correlator (
   logic signed [18:0] half_high;
   logic               half_clock;
 
-  assign negated = (cosine_phase ? cos_latched : sin_latched) & tap_valid;
-
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      case (negated[2*k +: 2])
-        2'b01: pair_term[k] = 17'(signed'(window[32*k +: 16]));
-        2'b10: pair_term[k] = 17'(signed'(window[32*k+16 +: 16]));
-        2'b11: pair_term[k] = pair_sums[17*k +: 17];
-        default: pair_term[k] = '0;
-      endcase
+      pair_term[k] = ({17{take_low[k]}} & 17'(signed'(window[32*k +: 16])))
+                   | ({17{take_high[k]}} & 17'(signed'(window[32*k+16 +: 16])))
+                   | ({17{take_pair[k]}} & pair_sums[17*k +: 17]);
     end
     low_taps = '0;
     high_taps = '0;
@@ -91,19 +104,21 @@ module rim_correlator (
     end
   end
 
-  // MAGNITUDE
-  // The cosine result is taken in the sine phase and kept as ones'
-  // complement and sign, and both signs are added back in the comparison.
-  logic signed [20:0] correlation;
-  logic               sign_now;
-  logic [19:0]        magnitude_now;
-  logic               cos_sign;
-  logic [19:0]        cos_magnitude;
-  logic               cosine_clock;
+  // COSINE MAGNITUDE
+  // The cosine result is taken in the sine phase as its negated magnitude.
+  // The sign of a correlation comes from a comparison of the halves, which
+  // needs a carry chain alone, and it picks between both differences of
+  // the halves. These are kept apart, because synthesis would otherwise
+  // share one adder behind a select on the sign, which waits for the sign.
+  logic                          negative;
+  (* keep *) logic signed [20:0] correlation;
+  (* keep *) logic signed [20:0] negated_correlation;
+  logic signed [20:0]            cos_negated;     // -|cosine|
+  logic                          cosine_clock;
 
+  assign negative = 22'(half_low) < (22'(half_high) <<< 1);
   assign correlation = half_low - (21'(half_high) <<< 1);
-  assign sign_now = correlation[20];
-  assign magnitude_now = correlation[19:0] ^ {20{sign_now}};
+  assign negated_correlation = (21'(half_high) <<< 1) - half_low;
 
   clock_gate u_cosine_gate (
     .clk         (clk),
@@ -114,18 +129,30 @@ module rim_correlator (
 
   always_ff @(posedge cosine_clock or negedge rst_n) begin
     if (!rst_n) begin
-      cos_sign <= 1'b0;
-      cos_magnitude <= '0;
+      cos_negated <= '0;
     end else begin
-      cos_sign <= sign_now;
-      cos_magnitude <= magnitude_now;
+      cos_negated <= negative ? correlation : negated_correlation;
     end
   end
 
   // THRESHOLD
-  logic [20:0] magnitude_sum;
+  // A hit is |sine| - cos_negated > threshold * 16, so it is a sum of
+  // |sine| - cos_negated - threshold * 16 - 1 that is not negative. The sum
+  // is taken from the halves for both signs of the sine at once, and the
+  // sign of the correlation picks one, as for the cosine. The sums fit
+  // their 22 bits because no correlation of 16 taps exceeds 2**19 in
+  // magnitude.
+  logic signed [21:0] scaled_threshold;
+  logic signed [21:0] positive_test;
+  logic signed [21:0] negative_test;
+  (* keep *) logic    hit_if_positive;
+  (* keep *) logic    hit_if_negative;
 
-  assign magnitude_sum = 21'(cos_magnitude) + 21'(magnitude_now) + 21'(cos_sign) + 21'(sign_now);
-  assign hit = magnitude_sum > {1'b0, threshold, 4'd0};
+  assign scaled_threshold = {2'b00, threshold, 4'd0};
+  assign positive_test = 22'(half_low) - (22'(half_high) <<< 1) - 22'(cos_negated) - scaled_threshold - 22'sd1;
+  assign negative_test = (22'(half_high) <<< 1) - 22'(half_low) - 22'(cos_negated) - scaled_threshold - 22'sd1;
+  assign hit_if_positive = !positive_test[21];
+  assign hit_if_negative = !negative_test[21];
+  assign hit = negative ? hit_if_negative : hit_if_positive;
 
 endmodule

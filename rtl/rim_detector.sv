@@ -19,17 +19,17 @@ module rim_detector #(
 );
 
   // SAMPLE WINDOW
-  // Bits 16i+15:16i hold y[n-i]. tap_valid clears the taps of an earlier
-  // chirp, and window_sum is their running sum over the chirp's own taps.
+  // Bits 16i+15:16i hold y[n-i]. The first sample of a chirp clears the
+  // taps of the earlier chirp, so window_sum is the sum of the window and a
+  // correlator needs no mask of the taps in use.
   logic               window_clock;
   logic [255:0]       window;
-  logic [15:0]        tap_valid;
   logic signed [19:0] window_sum;
   logic signed [15:0] y;
-  logic signed [15:0] oldest_used;
+  logic signed [15:0] oldest;
 
   assign y = in_hp;
-  assign oldest_used = tap_valid[15] ? window[255:240] : '0;
+  assign oldest = window[255:240];
 
   // Every clock gate in this unit also opens while rst_n is low, so its
   // registers take the reset on a clock edge even in a simulation where
@@ -44,12 +44,10 @@ module rim_detector #(
   always_ff @(posedge window_clock or negedge rst_n) begin
     if (!rst_n) begin
       window <= '0;
-      tap_valid <= '0;
       window_sum <= '0;
     end else begin
-      window <= {window[239:0], in_hp};
-      tap_valid <= in_first ? 16'd1 : {tap_valid[14:0], 1'b1};
-      window_sum <= in_first ? 20'(y) : window_sum + 20'(y) - 20'(oldest_used);
+      window <= {in_first ? 240'd0 : window[239:0], in_hp};
+      window_sum <= in_first ? 20'(y) : window_sum + 20'(y) - 20'(oldest);
     end
   end
 
@@ -183,6 +181,7 @@ module rim_detector #(
       .clk          (clk),
       .rst_n        (rst_n),
       .test_mode    (test_mode),
+      .sample_valid (in_valid),
       .load         (load),
       .cos_template (slope_cos[16*s +: 16]),
       .sin_template (slope_sin[16*s +: 16]),
@@ -190,7 +189,6 @@ module rim_detector #(
       .sine_phase   (stage_valid[2]),
       .window       (window),
       .pair_sums    (pair_sums),
-      .tap_valid    (tap_valid),
       .window_sum   (window_sum),
       .threshold    (threshold_active),
       .hit          (slope_hit[s])
