@@ -36,10 +36,19 @@ proc rim_read_mode {mode} {
 }
 
 # Optimization reads the functional constraints with scan_en and test_mode free.
+# test_mode is a constant in every sign-off mode, and with it free the reset
+# ports reach every reset pin and clock-gate enable through the test bypass at
+# the core period. Such paths read -2 to -5 ns once the SRAM read registers sat
+# at the macros' pins, and repair then judged the block out of reach and
+# stopped early. They are not timed here; repairs still keep those nets within
+# slew and fanout, and the reset ports' real paths, to the synchronizers, are
+# short.
 proc rim_read_optimization_mode {} {
     set ::rim_test_free 1
     rim_read_mode func
     unset ::rim_test_free
+    set_false_path -from [get_ports test_mode]
+    set_false_path -from [get_ports rst_*_n]
 }
 
 # MACRO QUERIES
