@@ -234,3 +234,38 @@ proc rim_check_macro_clocks {report} {
     }
     return $lines
 }
+
+# PARTITION CLOCK PADDING
+# A partition whose clock pin the tree reaches early takes buffers in series
+# at that pin, one at a time, until it arrives within tolerance of target.
+# Returns the number of buffers added.
+proc rim_pad_clock_pin {pin_name target tolerance buffer_master max_buffers} {
+    set block [ord::get_db_block]
+    lassign [split $pin_name /] inst_name term_name
+    set iterm [[$block findInst $inst_name] findITerm $term_name]
+    set master [[ord::get_db] findMaster $buffer_master]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "$pin_name has no pin shape"
+    }
+    set added 0
+    while {[get_property [get_pins $pin_name] arrival_max_rise] < $target - $tolerance} {
+        if {$added == $max_buffers} {
+            error "$pin_name still arrives before [format %.3f [expr {$target - $tolerance}]] ns after $max_buffers buffers"
+        }
+        set name "clock_pad_${inst_name}_$added"
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set upstream [$iterm getNet]
+        $iterm disconnect
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm X] connect $net
+        $iterm connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+        estimate_parasitics -placement
+    }
+    return $added
+}

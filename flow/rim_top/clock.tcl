@@ -29,6 +29,25 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 rim_read_optimization_mode
 estimate_parasitics -placement
+
+# PARTITION CLOCK BALANCE
+# The tree builder can leave one partition's clock pin well ahead of the
+# others (0.35 ns for u_ch2 in release 3.0's first layout, which put its
+# registers 0.76 ns from the mean arrival of all registers). Such a pin takes
+# buffers in series until it arrives with the latest of the others.
+set pin_arrivals [dict create]
+foreach {key master pattern orient} $rim_channels {
+    dict set pin_arrivals $key [get_property [get_pins $key/clk_core] arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+set padding 0
+dict for {key arrival} $pin_arrivals {
+    incr padding [rim_pad_clock_pin $key/clk_core $latest $rim_partition_clock_tolerance \
+        $rim_partition_clock_buffer $rim_partition_clock_max_buffers]
+}
+rim_figure partition_clock_pad_buffers $padding
+detailed_placement
+estimate_parasitics -placement
 set report [file join $rim_out clock_latency.rpt]
 report_clock_latency -digits 3 > $report
 report_clock_skew -digits 3 >> $report

@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/spares.tcl
+source flow/lib/clock.tcl
 source $::env(LAYOUT_TCL)
 
 # DESIGN
@@ -100,6 +101,9 @@ proc rim_open_top_corners {stage} {
 set rim_cts_cluster_size 8
 set rim_cts_cluster_diameter 60.0
 set rim_cts_buffer_distance 150.0
+set rim_partition_clock_tolerance 0.1    ;# ns below the latest partition clock pin
+set rim_partition_clock_buffer sg13g2_buf_4
+set rim_partition_clock_max_buffers 8
 set rim_hold_margin 0.05
 
 # GLOBAL ROUTE
