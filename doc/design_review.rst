@@ -332,3 +332,46 @@ OAI21, 9 inverters, 8 NOR2, 7 NAND2, 6 MUX2, 4 NAND3, 3 AOI21 and 2 AOI22)
 with no cell added, and the strict antenna check of the merged ECO GDS read
 every gate at or below 90% of its rule (run r11). No spare diode was used,
 and the flow has none to use: a gate over the bar fails the build.
+
+Release 3.0
+-----------
+
+The plan of release 3.0, the 125 MHz grade of release 2.1 on new base layers,
+was reviewed by working cases through it at limits, errors and mode changes,
+with every figure of the release 2.0 sign-off moved from 8.695 to 8.000 ns.
+The figures are those of run r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 22 8
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - U1 (high)
+     - The channel core was sized from its netlist at 53% (351 rows). One more row moves the notch by 4.80 um left and 3.78 um up, every ADC pin with it and ``u_ch3`` by 7.56 um, and the top's check held only the notch's share of the rectangle. The loop and detector fixes alone were estimated at about 88 flops (5,600 um2).
+     - The channel core is fixed at release 2.1's 1520.16 by 1326.78 um, and both levels' pins and die corners come from release 2.1's routed layouts (flow/rim_channel/pins.tcl, flow/rim_top/pins.tcl). Speed fixes are costed against the 53% band at the start of placement.
+     - scripts/release_outline.py on the placed channel in CI and on both final layouts in ``make signoff``, with a copy whose notch moved by a row and a site that must fail it (``test-check-release-outline``); the floorplan check's utilization band, r12
+     - closed
+   * - U2 (high)
+     - Besides the correlator and the line buffer read, the detector hit, the forward loop from ``ALPHA`` and from ``mark_head``, the highpass from ``corner`` and the forward store read fail at 8.000 ns, and the forward loop adds alpha and beta and masks the gain ahead of the multiplier inside its first cycle.
+     - Each class is fixed within its cycle: alpha plus beta registered at set load, the mark applied after the multipliers, the highpass coefficients registered with the corner, a carry-save sign test for the hit, the correlator's template selects registered a cycle early, and the read registers of every SRAM at its pins with its clock ahead of them.
+     - setup slack by path class at placement, routing and in flat timing of the routed levels at both grades (flow/lib/checks.tcl), the sign-off's slack at both grades, and the SRAM clock check (scripts/check_macro_clock.tcl), r12
+     - closed
+   * - U3 (medium)
+     - The correlator's tree sums the cosine halves in one cycle and the sine halves in the next, so it is busy every cycle and a two-cycle exception on the accumulate path would be false.
+     - No exception is used. The phase-selected, tap-masked template is held as registered pair selects, loaded a cycle ahead, so the tree starts from flops; no faster adder form was needed.
+     - the sign-off's ``exceptions`` and ``slack`` checks at both grades; the locked bench, r12
+     - closed
+   * - U4 (high)
+     - The sign-off runs the bench at the design file's first clock period and wants the power workload's clock within 1% of the mode's period, so one design file cannot serve both grades.
+     - The 125 MHz configurations have design files of their own (designs/rim_top_125.json, designs/rim_channel_125.json) with ``clk_core`` at 8.000 ns, and the constraints take the core period from one value per grade (constraints/grade.sdc). CI judges function at 8.000 ns, and tb/run.sh takes its period from a design file.
+     - ``bench`` and ``power`` of all four sign-offs in the release run, r12
+     - closed
+   * - U5 (medium)
+     - The new lock holds the release 2.1 bench and the 125 MHz limits, so the 115 MHz product's sign-off from commit c170597 fails the lock, and main's CI fails it until the patch is applied.
+     - The first commit of release 3.0 applied eco/release_2_1.patch and took the locked files. The 115 MHz grade is now release 3.0's own ``rim_channel`` and ``rim_top`` sign-offs on the 3.0 layouts, and releases 2.1 and 2.0 are rebuilt from c170597 in a checkout without the later lock (README).
+     - ``signoff lock`` in CI from that commit on, r12
+     - closed
