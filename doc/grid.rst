@@ -3,10 +3,11 @@ Power grid as built
 
 This note describes the supply grid of ``rim_channel`` and ``rim_top`` as the
 flow draws it (flow/rim_channel/pdn.tcl, flow/rim_top/pdn.tcl) and its results
-at the peak workload. Every figure is release 2.1's, from run r11, unless
-another run is named (runs/). The channel's figures come from the sign-off of
-release 2.0's channel, which release 2.1 keeps, and the top's from the
-sign-off of the release 2.1 top.
+at the peak workload. Release 3.0's results are in the section "Release 3.0"
+(run r12). The tables after it are release 2.1's, from run r11, unless another
+run is named (runs/): the channel's from the sign-off of release 2.0's
+channel, which release 2.1 keeps, and the top's from the sign-off of the
+release 2.1 top.
 
 Every release has the grid that release 1.0 drew. Release 2.0 drew it again
 on new base layers, with spare cells in both levels. Release 2.1 reconnects
@@ -14,6 +15,55 @@ spare cells of the routed release 2.0 top in signal wiring alone. None of its
 137 rerouted nets is a supply net, and the supply wiring in its DEF is the
 same as release 2.0's, so the grid, the taps and the channels are those of
 release 2.0.
+
+Release 3.0
+-----------
+
+Release 3.0 draws the same grid again on its new base layers, with release
+2.1's outline, straps, SRAM strips and taps; flow/*/pdn.tcl did not change.
+The workload runs at 125 MHz, so every figure is taken at that grade (run r12,
+sign-offs ``rim_channel_125`` and ``rim_top_125``, check_current_density).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (r11)
+     - release 3.0 (r12)
+     - limit
+   * - power of the top at the peak workload
+     - 105.78 mW (115 MHz)
+     - 111.26 mW, of which 103.72 mW in the four channels
+     -
+   * - power of one channel
+     - 24.64 mW
+     - 25.93 mW, 12.48 mW of it in the five SRAMs
+     -
+   * - supply current through the top's taps
+     - in the tap table below
+     - 103.02 mA per rail, five taps each
+     -
+   * - drop in the channel at 1.25 times
+     - 1.14 mV
+     - 1.76 mV (0.163%)
+     - 0.5% (5.40 mV)
+   * - total drop at 1.25 times, worst rail
+     - 7.22 mV (0.67%)
+     - 8.16 mV (0.756%): top 6.40 + channel 1.76 mV
+     - 2% (21.6 mV)
+   * - worst wire density, channel
+     - 13.1% (Metal1)
+     - 21.8% (Metal1)
+     - 70%
+   * - worst via density, top
+     - 10.5% (TopVia2)
+     - 11.0% (TopVia2, under a VSS tap)
+     - 70%
+
+The channel's worst Metal1 density is on a VDD segment at (1442.25,
+1095.81) um, near the upper end of its right edge. It is the highest density
+in either level and under a third of the limit; we have not looked at what
+draws the current there.
 
 Channel
 -------

@@ -3,7 +3,8 @@ Ayutthaya-RIM integration notes
 
 ``rim_top`` is the interference canceller of the radar SoC. It takes the four
 ADC lanes on ``clk_adc`` (50 MHz), cleans them in four copies of the hardened
-partition ``rim_channel`` on ``clk_core`` (115 MHz), streams the corrected
+partition ``rim_channel`` on ``clk_core`` (125 MHz, or 115 MHz on the same
+layouts), streams the corrected
 chirps to the range FFT, and is set up through a register port on ``clk_reg``
 (25 MHz). It is one hard block of 4754.88 by 3167.64 um with its lower-right
 quarter left out for the ADC, routed up to TopMetal1, with supply taps on
@@ -17,8 +18,64 @@ release 2.0. Release 2.0 has release 1.1's function in its RTL
 floorplan, grid and clock plan, and adds spare cells and antenna headroom, so
 both levels have new base layers. Release 2.1 changes the routed release 2.0
 top in its metal layers alone and keeps release 2.0's channel. Its figures
-come from run r11. Figures from r08 below are release 1.0's and hold for the
-later releases where the section says so.
+come from run r11. Release 3.0 implements release 2.1's function again on new
+base layers for a 125 MHz core clock; its figures are in the next section
+(run r12). The sections after it give release 2.1's figures where they name
+r11, and figures from r08 are release 1.0's and hold for the later releases
+where the section says so.
+
+Release 3.0
+-----------
+
+Release 3.0 has release 2.1's ports, registers and function (``ID`` reads
+0x5233), its outline, notch, partition places, pins, grid and taps, checked
+against release 2.1's routed layouts (scripts/release_outline.py, run r12). A
+chip that places release 2.1 takes release 3.0 without a change to its
+floorplan, supply or pins. What differs is the clock: ``clk_core`` may run at
+125 MHz (8.000 ns) with setup uncertainty 0.240 ns, and the same layouts are
+signed off at 115 MHz (8.695 ns). ``clk_adc``, ``clk_reg``, scan shift and the
+port budgets in ns are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 125 MHz
+     - 115 MHz
+   * - top setup slack, sign-off, slow corner
+     - +1.245 ns
+     - +1.762 ns
+   * - top hold slack, sign-off, fast corner
+     - +0.099 ns
+     - +0.099 ns
+   * - flat setup and hold, top with the four channel copies
+     - +0.245 and +0.003 ns
+     - +0.919 and +0.003 ns
+   * - channel setup and hold, sign-off
+     - +0.242 and +0.024 ns
+     - +0.430 and +0.024 ns
+   * - power at the peak workload
+     - 111.26 mW
+     - 109.76 mW
+   * - static drop at 1.25 times the workload
+     - 8.16 mV (0.756%)
+     - not taken
+   * - clock arrival, registers of all levels, slow corner
+     - mean 3.181 ns, every register within 0.455 ns of it
+     - the same
+   * - channel clock pin arrival after the top's tree
+     - 1.69 to 1.85 ns (``u_ch2`` with three buffers at its pin)
+     - the same
+
+The hand-off (``make handoff``, build/handoff/rim_channel and
+build/handoff/rim_top) carries each mode's constraints for each grade as
+``MODE_GRADE.sdc`` (``func_125.sdc``, ``func_115.sdc`` and so on), the chain
+list of each level, and a manifest that names release 3.0 and both grades.
+The Liberty views and parasitics serve both grades. Each SRAM in the channel
+is now clocked 0.06 to 0.5 ns ahead of its read registers, which sit at its
+pins; this is inside the channel and changes nothing at its ports. The flat
+hold of +0.003 ns is into a forward store's data input in two copies; the
+channel's own sign-off reads +0.024 ns there.
 
 Release 2.1
 -----------

@@ -192,7 +192,12 @@ same results bit for bit with half the multipliers::
 The 17-bit subtraction then sits in cycle 1 ahead of the multiply. Cycle 1 is a
 17 by 15 multiply behind a 17-bit subtraction, and cycle 2 a three-input add
 with rounding and saturation. At 8.695 ns both fit a cycle at the slow corner
-with about 0.8 ns to spare in the synthesis estimate. In the highpass, every
+with about 0.8 ns to spare in the synthesis estimate. For 8.000 ns alpha plus
+beta is registered when the active set loads, a marked sample clears the
+product registers after the multipliers rather than the gains ahead of them,
+and the highpass keeps its coefficients registered in place of the corner.
+The routed loops then keep +0.245 ns (forward) and +0.248 ns (highpass) at
+8.000 ns in flat timing (run r12). In the highpass, every
 a1 lies just above -32768 and every a2 just below 16384, so the loop multiplies
 only the small remainders and the fixed parts become shifts.
 

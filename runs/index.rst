@@ -224,10 +224,32 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - 0
      - 235,916 (no cell added, 137 nets rerouted)
 
+   * - r12 run 2 (release 3.0)
+     - 56a9b6e
+     - rim_channel
+     - make signoff --record, 125 MHz grade, sign-off at 8.000 ns (8.695 ns)
+     - +0.242 (+0.430)
+     - 0
+     - +0.024
+     - none reported
+     - 0
+     - 375,555 (cell area, sign-off)
+
+   * - r12 run 2 (release 3.0)
+     - 56a9b6e
+     - rim_top
+     - make signoff --record, 125 MHz grade, sign-off at 8.000 ns (8.695 ns)
+     - +1.245 (+1.762), flat +0.245 (+0.919)
+     - 0
+     - +0.099 (flat +0.003)
+     - none reported
+     - 0
+     - 233,941 (cell area, sign-off)
+
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.
 
 Records: ``r01_num_slopes.rst``, ``r02_placement.rst``, ``r03_ir_estimate.rst``,
 ``r04_top_routed.rst``, ``r05_signoff.rst``, ``r06_top_signoff.rst``,
 ``r07_make_signoff.rst``, ``r08_closure.rst``, ``r09_release_1_1.rst``,
-``r10_release_2_0.rst``, ``r11_release_2_1.rst``.
+``r10_release_2_0.rst``, ``r11_release_2_1.rst``, ``r12_release_3_0.rst``.
