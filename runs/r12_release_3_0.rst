@@ -180,7 +180,7 @@ Area and figures
 Equivalence
 -----------
 
-eqcheck proved the routed netlist of each level equal to the RTL (exit 0,
+The equivalence checker proved the routed netlist of each level equal to the RTL (exit 0,
 ``make equiv-final``): the channel from two ``clk_core`` ticks after reset
 with its five SRAMs compared at their pins and 104 load-only cells let off, and
 the top with the four channels as boxes compared at their pins, from a reset

@@ -61,7 +61,7 @@ commit 60910f4. RTL freeze was declared at commit d08f09c.
 | current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 21.8% (channel Metal1), 11.0% (top TopVia2) | r12 |
 | antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.5 of 200 at both levels | r12 |
 | DRC, LVS | clean | 0 markers and LVS pass at both levels | r12 |
-| equivalence | routed netlists equal to the RTL | eqcheck exit 0 on both levels (the top with the channels boxed) | r12 |
+| equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r12 |
 | verification | self-checking bench | 12 runs at 8.000 ns; lines 99.8%, branches 99.8% (top), 100% and 100% (channel); mutants 27/30 and 19/20 (top), 29/30 and 18/20 (channel) | r12 |
 
 ## What is closed and what is open
