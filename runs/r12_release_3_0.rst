@@ -211,6 +211,23 @@ Sign-off, run 2
 
 .. image:: ../doc/images/rim_top_3_0.png
 
+Release run
+-----------
+
+Run 3 was ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean
+checkout of 13eb392, with an empty build folder and an empty HOME. It built
+both levels, gave SIGNOFF PASS on all four configurations at the release bars
+(``record`` included), and passed every own check, in 46 minutes. Both final
+DEFs are byte for byte run 2's, and every figure above came out the same::
+
+  SIGNOFF PASS rim_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rim_channel_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rim_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS rim_top_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 3.0 is commit 13eb392. The commits after it change only documents
+and the tools README.
+
 What is thin or unchecked
 -------------------------
 
