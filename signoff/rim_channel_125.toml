@@ -20,3 +20,15 @@ vars = { RIM_GRADE = "125" }
 name = "bist"
 sdc = ["constraints/rim_channel/bist.sdc"]
 vars = { RIM_GRADE = "125" }
+
+# The peak has every line buffer and forward store busy on every sample: two
+# writes and two reads of a line buffer and one of each of a forward store per
+# 20 ns, 2.141 mW a line buffer and 3.054 mW a store from the slow Liberty
+# energies, 12.531 mW a channel. The timer counts less, because it takes MEN,
+# WEN and REN as independent and the workload writes back only its marked
+# samples. Each macro gets the rest, the count less the timer's mean share of
+# its type at 125 MHz (0.6070 and 2.5669 mW in the release 3.0 layouts), from
+# scripts/sram_addition.py on build/signoff/rim_channel_125/power/instances.tsv.
+[power.macro_mw]
+RM_IHPSG13_2P_512x32_c2_bm_bist = 1.534
+RM_IHPSG13_1P_512x64_c2_bm_bist = 0.487

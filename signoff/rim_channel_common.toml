@@ -48,15 +48,10 @@ workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
-# The peak has every line buffer and forward store busy on every sample: two
-# writes and two reads of a line buffer and one of each of a forward store per
-# 20 ns, 2.141 mW a line buffer and 3.054 mW a store from the slow Liberty
-# energies. The timer counts less (0.629 and 2.560 mW in the workload's steady
-# state), because it takes MEN, WEN and REN as independent and the workload
-# writes back only its marked samples, so each macro gets the rest.
-[power.macro_mw]
-RM_IHPSG13_2P_512x32_c2_bm_bist = 1.512
-RM_IHPSG13_1P_512x64_c2_bm_bist = 0.494
+# The SRAMs' power is their peak access count at each grade, 12.531 mW a
+# channel: every line buffer and forward store busy on every sample. The timer's
+# share moves with the period, so each grade's configuration adds its own
+# [power.macro_mw], derived by scripts/sram_addition.py from that grade's run.
 
 # Both levels are over 10,000 cells, so the kit's extra rules are left out as
 # at a release; the channel's GDS passed them in full in run r05.

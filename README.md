@@ -36,10 +36,12 @@ Earlier releases, each in a line:
 * Release 1.0, commit 7eb2a5a (run r08): setup +1.610 ns, hold +0.112 ns,
   106.26 mW, 0.61% drop.
 
-Releases 2.1 and 2.0 are rebuilt with `make signoff SIGNOFF_FLAGS=--release`
-from a checkout of commit c170597 without the later lock (which holds the
-release 3.0 bench and the 125 MHz limits); their sign-off there compares no
-lock. Releases 1.0 and 1.1 are rebuilt with `make signoff` from a checkout of
+Release 3.0 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
+checkout of commit bfd8cad without the later lock (which holds the 125 MHz
+power goals); its sign-off there compares no lock. Releases 2.1 and 2.0 are
+rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a checkout of commit
+c170597 without the later lock (which holds the release 3.0 bench and the
+125 MHz limits); their sign-off there compares no lock. Releases 1.0 and 1.1 are rebuilt with `make signoff` from a checkout of
 commit 60910f4. RTL freeze was declared at commit d08f09c.
 
 ## Targets and results
