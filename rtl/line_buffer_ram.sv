@@ -22,26 +22,40 @@ module line_buffer_ram (
   // BIST_EN AND MEN GUARD
   // Functional MEN stays low from the cycle before BIST_EN changes until the
   // cycle after it has changed, in both directions, as the macro requires.
+  // The BIST registers are clocked only while BIST_EN is high or still
+  // travelling, and while rst_n is low, so that they take the reset on a
+  // clock edge even where a simulation starts in reset.
   logic macro_bist_enable;
   logic bist_enable_one_back;
   logic bist_enable_two_back;
+  logic bist_read_pending;
   logic guard;
+  logic bist_clock;
   logic port_a_enable;
   logic port_b_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign guard = bist_enable || macro_bist_enable || bist_enable_one_back || bist_enable_two_back;
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (guard || bist_read || bist_read_pending || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (bist_clock)
+  );
+
+  always_ff @(posedge bist_clock or negedge rst_n) begin
     if (!rst_n) begin
       macro_bist_enable <= 1'b0;
       bist_enable_one_back <= 1'b0;
       bist_enable_two_back <= 1'b0;
+      bist_read_pending <= 1'b0;
     end else begin
       macro_bist_enable <= bist_enable;
       bist_enable_one_back <= macro_bist_enable;
       bist_enable_two_back <= bist_enable_one_back;
+      bist_read_pending <= bist_read;
     end
   end
-
-  assign guard = bist_enable || macro_bist_enable || bist_enable_one_back || bist_enable_two_back;
   assign port_a_enable = write_enable && !guard;
   assign port_b_enable = read_enable && !guard;
 
@@ -90,17 +104,14 @@ module line_buffer_ram (
   // Each output register loads in the cycle after its port was read, taking
   // the macro pins directly.
   logic read_pending;
-  logic bist_read_pending;
   logic read_clock;
   logic bist_read_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      bist_read_pending <= 1'b0;
     end else begin
       read_pending <= port_b_enable;
-      bist_read_pending <= bist_read;
     end
   end
 

@@ -2,6 +2,7 @@
 module rim_bist_collar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         bist_en,
   input  logic         bist_write,
   input  logic         bist_read,
@@ -19,10 +20,29 @@ module rim_bist_collar (
   input  logic [127:0] store_read_data    // read registers of FS0 and FS1
 );
 
-  // PORT REGISTERS
-  logic clear_request;
+  // COLLAR CLOCK
+  // Every register here is clocked only while a port differs from its
+  // register, a background bit or read is in flight, or rst_n is low. The
+  // collar therefore runs through BIST and stops in functional operation.
+  logic       clear_request;
+  logic [1:0] compare_delay;
+  logic [1:0] pattern_delay;
+  logic       port_change;
+  logic       collar_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign port_change = {bist_en, bist_write, bist_read, bist_addr, bist_data, bist_clear}
+                    != {bist_enable, write_enable, read_enable, address, pattern, clear_request};
+
+  clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (port_change || read_enable || pattern || clear_request
+                  || compare_delay != '0 || pattern_delay != '0 || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (collar_clock)
+  );
+
+  // PORT REGISTERS
+  always_ff @(posedge collar_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable <= 1'b0;
       write_enable <= 1'b0;
@@ -45,13 +65,11 @@ module rim_bist_collar (
   // COMPARE
   // A read reaches the macro one cycle after the port and its data the read
   // registers two cycles later, so the background follows it that far.
-  logic [1:0] compare_delay;
-  logic [1:0] pattern_delay;
   logic       compare;
   logic       expected;
   logic [4:0] mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clock or negedge rst_n) begin
     if (!rst_n) begin
       compare_delay <= '0;
       pattern_delay <= '0;
@@ -73,7 +91,7 @@ module rim_bist_collar (
   end
 
   // FAIL FLAGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= '0;
     end else if (clear_request) begin

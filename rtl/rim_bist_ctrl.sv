@@ -12,7 +12,8 @@ module rim_bist_ctrl (
   output logic        bist_read,
   output logic [8:0]  bist_addr,
   output logic        bist_data,
-  output logic        bist_clear
+  output logic        bist_clear,
+  input  logic        test_mode
 );
 
   localparam int ENABLE_DELAY = 2;     // idle cycles before a bist_en change
@@ -40,8 +41,29 @@ module rim_bist_ctrl (
   assign march_end = state == MARCH && element == 3'd5 && address == 9'd511;
   assign done = latch;
 
+  // ENGINE CLOCK
+  // Every register of the engine is at rest in IDLE once delay is back at
+  // zero. Both gates also open while the reset is low, so that the flops take
+  // it on a clock edge where a simulator starts the reset low.
+  logic engine_clock;
+  logic fail_clock;
+
+  clock_gate u_engine_gate (
+    .clk         (clk_core),
+    .enable      (start || state != IDLE || delay != 4'd0 || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (engine_clock)
+  );
+
+  clock_gate u_fail_gate (
+    .clk         (clk_core),
+    .enable      (latch || accepted || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (fail_clock)
+  );
+
   // SEQUENCE
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  always_ff @(posedge engine_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       state <= IDLE;
       delay <= '0;
@@ -104,7 +126,7 @@ module rim_bist_ctrl (
   assign operation_write = element == 3'd0 || second;
   assign operation_data = second ? !read_value : read_value;
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  always_ff @(posedge engine_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       element <= '0;
       address <= '0;
@@ -124,7 +146,7 @@ module rim_bist_ctrl (
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  always_ff @(posedge engine_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       bist_write <= 1'b0;
       bist_read <= 1'b0;
@@ -142,14 +164,11 @@ module rim_bist_ctrl (
   end
 
   // FAIL FLAGS
-  // Read by software after reset, so kept off a clock gate.
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  always_ff @(posedge fail_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       fail_flags <= '0;
-    end else if (latch) begin
-      fail_flags <= bist_fail;
-    end else if (accepted) begin
-      fail_flags <= '0;
+    end else begin
+      fail_flags <= latch ? bist_fail : '0;
     end
   end
 

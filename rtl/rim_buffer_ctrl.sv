@@ -77,20 +77,40 @@ module rim_buffer_ctrl
   logic [HP_LATENCY-1:0] delay_first;
   logic [HP_LATENCY-1:0] delay_last;
   logic [HP_LATENCY-1:0] delay_abort;
+  logic                  flag_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid <= '0;
+    end else if (clear) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid <= {delay_valid[HP_LATENCY-2:0], sample_valid};
+    end
+  end
+
+  // Every gate in this unit also opens while rst_n is low, so that its
+  // registers take the reset on a clock edge even where a simulation starts
+  // in reset. A flag delay can only change while a flag is set in it or at
+  // its input.
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (sample_first || sample_last || sample_abort
+                  || delay_first != '0 || delay_last != '0 || delay_abort != '0 || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (flag_clock)
+  );
+
+  always_ff @(posedge flag_clock or negedge rst_n) begin
+    if (!rst_n) begin
       delay_first <= '0;
       delay_last <= '0;
       delay_abort <= '0;
     end else if (clear) begin
-      delay_valid <= '0;
       delay_first <= '0;
       delay_last <= '0;
       delay_abort <= '0;
     end else begin
-      delay_valid <= {delay_valid[HP_LATENCY-2:0], sample_valid};
       delay_first <= {delay_first[HP_LATENCY-2:0], sample_first};
       delay_last <= {delay_last[HP_LATENCY-2:0], sample_last};
       delay_abort <= {delay_abort[HP_LATENCY-2:0], sample_abort};
@@ -108,6 +128,8 @@ module rim_buffer_ctrl
   logic        fill_end;
   logic        fill_abort;
   logic [9:0]  sample_index;
+  logic        fill_clock;
+  logic        fill_start_clock;
 
   assign fill_valid = delay_valid[HP_LATENCY-1] && !clear;
   assign fill_begin = fill_valid && delay_first[HP_LATENCY-1];
@@ -116,27 +138,47 @@ module rim_buffer_ctrl
   assign fill_abort = delay_abort[HP_LATENCY-1] && fill_active && !clear;
   assign sample_index = fill_begin ? 10'd0 : fill_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Past clear and abort, an open fill gate means a fill sample.
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (clear || fill_abort || fill_sample || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (fill_clock)
+  );
+
+  always_ff @(posedge fill_clock or negedge rst_n) begin
     if (!rst_n) begin
       fill_active <= 1'b0;
       fill_address <= '0;
-      fill_start_address <= '0;
       fill_index <= '0;
     end else if (clear) begin
       fill_active <= 1'b0;
       fill_address <= '0;
-      fill_start_address <= '0;
       fill_index <= '0;
     end else if (fill_abort) begin
       fill_active <= 1'b0;
       fill_address <= fill_start_address;
-    end else if (fill_sample) begin
+    end else begin
       fill_active <= !delay_last[HP_LATENCY-1];
       fill_address <= line_next(fill_address);
       fill_index <= sample_index + 10'd1;
-      if (fill_begin) begin
-        fill_start_address <= fill_address;
-      end
+    end
+  end
+
+  clock_gate u_fill_start_gate (
+    .clk         (clk),
+    .enable      (clear || (fill_begin && !fill_abort) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (fill_start_clock)
+  );
+
+  always_ff @(posedge fill_start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_start_address <= '0;
+    end else if (clear) begin
+      fill_start_address <= '0;
+    end else begin
+      fill_start_address <= fill_address;
     end
   end
 
@@ -157,6 +199,8 @@ module rim_buffer_ctrl
   logic [9:0] received_now;
   logic [9:0] owed_at_end;
   logic       push;
+  logic       owed_clock;
+  logic       received_clock;
 
   assign mark_for_owed = mark_valid && marks_owed != 6'd0;
   assign mark_for_filling = mark_valid && marks_owed == 6'd0;
@@ -164,21 +208,38 @@ module rim_buffer_ctrl
   assign owed_at_end = sample_index + 10'd1 - received_now;
   assign push = !clear && (mark_for_owed ? !owed_dropped : mark_for_filling && !fill_abort);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_owed_gate (
+    .clk         (clk),
+    .enable      (fill_end || mark_for_owed || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (owed_clock)
+  );
+
+  always_ff @(posedge owed_clock or negedge rst_n) begin
     if (!rst_n) begin
       marks_owed <= '0;
+    end else if (fill_end) begin
+      marks_owed <= owed_at_end[5:0];
+    end else begin
+      marks_owed <= marks_owed - 6'd1;
+    end
+  end
+
+  clock_gate u_received_gate (
+    .clk         (clk),
+    .enable      (clear || fill_abort || fill_end || mark_for_filling || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (received_clock)
+  );
+
+  always_ff @(posedge received_clock or negedge rst_n) begin
+    if (!rst_n) begin
       marks_received <= '0;
       owed_dropped <= 1'b0;
     end else begin
-      if (fill_end) begin
-        marks_owed <= owed_at_end[5:0];
-      end else if (mark_for_owed) begin
-        marks_owed <= marks_owed - 6'd1;
-      end
-
       if (clear || fill_abort || fill_end) begin
         marks_received <= '0;
-      end else if (mark_for_filling) begin
+      end else begin
         marks_received <= received_now;
       end
 
@@ -199,23 +260,47 @@ module rim_buffer_ctrl
   logic [5:0]  mark_chirp_start;
   logic [63:0] mark_storage;
   logic        mark_clock;
+  logic        mark_write_clock;
+  logic        mark_read_clock;
+  logic        mark_head;
 
   assign mark_chirp_start = mark_write - marks_received[5:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The head register shares the write pointer's gate, which then also opens
+  // where the head would change. The pointer holds on those extra edges.
+  clock_gate u_mark_write_gate (
+    .clk         (clk),
+    .enable      (clear || fill_abort || push || mark_storage[mark_read] != mark_head || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (mark_write_clock)
+  );
+
+  always_ff @(posedge mark_write_clock or negedge rst_n) begin
     if (!rst_n) begin
       mark_write <= '0;
-      mark_read <= '0;
     end else if (clear) begin
       mark_write <= '0;
-      mark_read <= '0;
     end else begin
       mark_write <= (fill_abort ? mark_chirp_start : mark_write) + 6'(push);
-      if (fill_abort && forward_following) begin
-        mark_read <= mark_chirp_start;
-      end else if (forward_valid) begin
-        mark_read <= mark_read + 6'd1;
-      end
+    end
+  end
+
+  clock_gate u_mark_read_gate (
+    .clk         (clk),
+    .enable      (clear || (fill_abort && forward_following) || forward_valid || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (mark_read_clock)
+  );
+
+  always_ff @(posedge mark_read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_read <= '0;
+    end else if (clear) begin
+      mark_read <= '0;
+    end else if (fill_abort && forward_following) begin
+      mark_read <= mark_chirp_start;
+    end else begin
+      mark_read <= mark_read + 6'd1;
     end
   end
 
@@ -236,9 +321,7 @@ module rim_buffer_ctrl
 
   // The head is registered a cycle before its pop, because the forward filter
   // multiplies right behind in_mark.
-  logic mark_head;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge mark_write_clock or negedge rst_n) begin
     if (!rst_n) begin
       mark_head <= 1'b0;
     end else begin
@@ -260,6 +343,10 @@ module rim_buffer_ctrl
   logic        forward_issue;
   logic        forward_final;
   logic [10:0] forward_read_address;
+  logic        forward_address_clock;
+  logic        forward_store_clock;
+  logic        forward_start_clock;
+  logic        drain_clock;
 
   assign forward_begin = fill_sample && sample_index == 10'(FWD_DELAY);
   assign follow_issue = fill_sample && sample_index >= 10'(FWD_DELAY);
@@ -268,36 +355,76 @@ module rim_buffer_ctrl
   assign forward_final = drain_issue && drain_left == 6'd1;
   assign forward_read_address = forward_begin ? fill_start_address : forward_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_forward_address_gate (
+    .clk         (clk),
+    .enable      (clear || forward_issue || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (forward_address_clock)
+  );
+
+  always_ff @(posedge forward_address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_address <= '0;
+    end else if (clear) begin
+      forward_address <= '0;
+    end else begin
+      forward_address <= line_next(forward_read_address);
+    end
+  end
+
+  clock_gate u_forward_store_gate (
+    .clk         (clk),
+    .enable      (clear || (fill_abort && forward_following) || forward_issue || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (forward_store_clock)
+  );
+
+  always_ff @(posedge forward_store_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_store <= '0;
+    end else if (clear) begin
+      forward_store <= '0;
+    end else if (fill_abort && forward_following) begin
+      forward_store <= forward_store_start;
+    end else begin
+      forward_store <= forward_store + 10'd1;
+    end
+  end
+
+  clock_gate u_forward_start_gate (
+    .clk         (clk),
+    .enable      (clear || forward_begin || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (forward_start_clock)
+  );
+
+  always_ff @(posedge forward_start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_store_start <= '0;
+    end else if (clear) begin
+      forward_store_start <= '0;
+    end else begin
+      forward_store_start <= forward_store;
+    end
+  end
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (clear || forward_begin || fill_abort || fill_end || drain_issue || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (drain_clock)
+  );
+
+  always_ff @(posedge drain_clock or negedge rst_n) begin
     if (!rst_n) begin
       forward_following <= 1'b0;
       forward_draining <= 1'b0;
       drain_left <= '0;
-      forward_address <= '0;
-      forward_store <= '0;
-      forward_store_start <= '0;
     end else if (clear) begin
       forward_following <= 1'b0;
       forward_draining <= 1'b0;
       drain_left <= '0;
-      forward_address <= '0;
-      forward_store <= '0;
-      forward_store_start <= '0;
     end else begin
-      if (forward_issue) begin
-        forward_address <= line_next(forward_read_address);
-      end
-
-      if (forward_begin) begin
-        forward_store_start <= forward_store;
-      end
-
-      if (fill_abort && forward_following) begin
-        forward_store <= forward_store_start;
-      end else if (forward_issue) begin
-        forward_store <= forward_store + 10'd1;
-      end
-
       if (forward_begin) begin
         forward_following <= 1'b1;
       end else if (fill_abort || fill_end) begin
@@ -317,10 +444,9 @@ module rim_buffer_ctrl
   // FORWARD PIPELINE
   // One stage per sample period, loaded in phase 0: the line-buffer word is
   // in its read register in stage 1, the state leaves the filter in stage 3
-  // and is written there, f = 3 periods after the read. The valid bits are
-  // plain flops, so they leave reset cleared even where a simulator sees no
-  // reset edge at the gated ones.
+  // and is written there, f = 3 periods after the read.
   logic       forward_stage_clock;
+  logic       forward_valid_clock;
   logic       forward1_valid;
   logic       forward1_first;
   logic       forward1_last;
@@ -362,7 +488,15 @@ module rim_buffer_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_forward_valid_gate (
+    .clk         (clk),
+    .enable      ((clear || !phase_one) && (forward_issue || forward1_valid || forward2_valid || forward3_valid)
+                  || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (forward_valid_clock)
+  );
+
+  always_ff @(posedge forward_valid_clock or negedge rst_n) begin
     if (!rst_n) begin
       forward1_valid <= 1'b0;
       forward2_valid <= 1'b0;
@@ -466,6 +600,7 @@ module rim_buffer_ctrl
   logic [QUEUE_BITS:0]    queue_count;
   logic                   queue_push;
   logic                   smoother_begin;
+  logic                   queue_clock;
 
   assign queue_push = forward_write && forward3_last;
   assign queue_head = queue_entry[queue_read];
@@ -493,7 +628,14 @@ module rim_buffer_ctrl
     assign queue_entry[slot] = entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (clear || queue_push || smoother_begin || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
@@ -525,6 +667,8 @@ module rim_buffer_ctrl
   logic        context_clock;
   logic [9:0]  smoother_length;
   logic        smoother_select;
+  logic        smoother_clock;
+  logic        base_clock;
 
   assign smoother_begin = !phase_one && !smoother_active && queue_count != '0 && !clear;
   assign smoother_issue = phase_one && smoother_active && !clear;
@@ -549,31 +693,51 @@ module rim_buffer_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Past clear and begin, an open smoother gate means an issue.
+  clock_gate u_smoother_gate (
+    .clk         (clk),
+    .enable      (clear || smoother_begin || smoother_issue || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (smoother_clock)
+  );
+
+  always_ff @(posedge smoother_clock or negedge rst_n) begin
     if (!rst_n) begin
       smoother_active <= 1'b0;
       smoother_fresh <= 1'b0;
       smoother_index <= '0;
-      smoother_store_base <= '0;
-      smoother_line_base <= '0;
     end else if (clear) begin
       smoother_active <= 1'b0;
       smoother_fresh <= 1'b0;
       smoother_index <= '0;
-      smoother_store_base <= '0;
-      smoother_line_base <= '0;
     end else if (smoother_begin) begin
       smoother_active <= 1'b1;
       smoother_fresh <= 1'b1;
       smoother_index <= queue_head[ENTRY_WIDTH-1 -: 10] - 10'd1;
-    end else if (smoother_issue) begin
+    end else begin
+      smoother_active <= !smoother_final;
       smoother_fresh <= 1'b0;
       smoother_index <= smoother_index - 10'd1;
-      if (smoother_final) begin
-        smoother_active <= 1'b0;
-        smoother_store_base <= smoother_store_base + smoother_length;
-        smoother_line_base <= line_add(smoother_line_base, smoother_length);
-      end
+    end
+  end
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (clear || smoother_final || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (base_clock)
+  );
+
+  always_ff @(posedge base_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      smoother_store_base <= '0;
+      smoother_line_base <= '0;
+    end else if (clear) begin
+      smoother_store_base <= '0;
+      smoother_line_base <= '0;
+    end else begin
+      smoother_store_base <= smoother_store_base + smoother_length;
+      smoother_line_base <= line_add(smoother_line_base, smoother_length);
     end
   end
 
@@ -602,6 +766,7 @@ module rim_buffer_ctrl
   // its read register in stage 1, xs leaves the smoother in stage 3 and is
   // written in stage 4, s = 4 periods after the read.
   logic        smoother_stage_clock;
+  logic        backward_valid_clock;
   logic        backward1_valid;
   logic        backward1_first;
   logic        backward1_last;
@@ -650,7 +815,16 @@ module rim_buffer_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_backward_valid_gate (
+    .clk         (clk),
+    .enable      ((clear || phase_one)
+                  && (smoother_issue || backward1_valid || backward2_valid || backward3_valid || backward4_valid)
+                  || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (backward_valid_clock)
+  );
+
+  always_ff @(posedge backward_valid_clock or negedge rst_n) begin
     if (!rst_n) begin
       backward1_valid <= 1'b0;
       backward2_valid <= 1'b0;

@@ -204,14 +204,26 @@ module rim_capture (
     );
   end
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  // The read pointer and the core's drop registers sit behind gates that also
+  // open while the reset is low, because a reset that a simulator starts low
+  // has no falling edge for the gated flops to see.
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (read || !adc_alive_core || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (!adc_alive_core) begin
       read_binary <= '0;
       read_gray <= '0;
-    end else if (read) begin
+    end else begin
       read_binary <= read_next;
       read_gray <= pointer_gray(read_next);
     end
@@ -267,7 +279,17 @@ module rim_capture (
   // Words lost meanwhile are told by the blocked-drop flag alone.
   assign drop_primed = prime_count == 2'd2;
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  logic seen_clock;
+
+  clock_gate u_seen_gate (
+    .clk         (clk_core),
+    .enable      (!adc_alive_core || !drop_primed || drop_gray_core != drop_seen
+                  || blocked_drop_core != blocked_drop_seen || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (seen_clock)
+  );
+
+  always_ff @(posedge seen_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       drop_seen <= '0;
       blocked_drop_seen <= 1'b0;

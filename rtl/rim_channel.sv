@@ -60,17 +60,38 @@ module rim_channel #(
   logic        sample_last;
   logic        sample_abort;
   logic        clear;
+  logic        port_change;
+  logic        sample_clock;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= smp_valid;
+    end
+  end
+
+  // The rest of the sample port is clocked only where a port differs from
+  // its register, and while rst_n is low, so that these registers take the
+  // reset on a clock edge even where a simulation starts in reset.
+  assign port_change = {smp_first, smp_data, seq_last, seq_abort, seq_clear}
+                    != {sample_first, sample_data, sample_last, sample_abort, clear};
+
+  clock_gate u_sample_gate (
+    .clk         (clk_core),
+    .enable      (port_change || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
+    if (!rst_n) begin
       sample_first <= 1'b0;
       sample_data <= '0;
       sample_last <= 1'b0;
       sample_abort <= 1'b0;
       clear <= 1'b0;
     end else begin
-      sample_valid <= smp_valid;
       sample_first <= smp_first;
       sample_data <= smp_data;
       sample_last <= seq_last;
@@ -331,6 +352,7 @@ module rim_channel #(
   rim_bist_collar u_bist_collar (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .bist_en         (bist_en),
     .bist_write      (bist_write),
     .bist_read       (bist_read),

@@ -62,13 +62,29 @@ module rim_channel_regs #(
   endfunction
 
   // PORT REGISTERS
+  // Clocked only where a port differs from its register, a commit is waiting
+  // on the chirp start, or rst_n is low (for a simulation that starts in
+  // reset). The commit flag shares the gate.
   logic        access_valid;
   logic        access_write;
   logic [3:0]  access_address;
   logic [15:0] access_data;
   logic        commit_request;
+  logic        pending;
+  logic        port_change;
+  logic        port_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign port_change = {cfg_valid, cfg_write, cfg_addr, cfg_wdata, cfg_commit}
+                    != {access_valid, access_write, access_address, access_data, commit_request};
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_change || commit_request || chirp_start || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (port_clock)
+  );
+
+  always_ff @(posedge port_clock or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
       access_write <= 1'b0;
@@ -99,13 +115,12 @@ module rim_channel_regs #(
   end
 
   // COMMIT
-  logic pending;
   logic copy;
   logic active_clock;
 
   assign copy = pending && chirp_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clock or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else begin

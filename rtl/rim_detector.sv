@@ -108,7 +108,19 @@ module rim_detector #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The chirp flags are clocked on samples and aborts, and while a flag or
+  // an epoch change is still moving through the stages.
+  logic tracking_clock;
+
+  clock_gate u_tracking_gate (
+    .clk         (clk),
+    .enable      (in_valid || in_abort || in_first || in_last || stage_first != '0 || stage_last != '0
+                  || {stage_epoch[3:1], sample_epoch} != stage_epoch || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (tracking_clock)
+  );
+
+  always_ff @(posedge tracking_clock or negedge rst_n) begin
     if (!rst_n) begin
       epoch <= 1'b0;
       in_progress <= 1'b0;
@@ -120,17 +132,23 @@ module rim_detector #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tracking_clock or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
       stage_first <= '0;
       stage_last <= '0;
       stage_epoch <= '0;
     end else begin
-      stage_valid <= {stage_alive[3:1], in_valid};
       stage_first <= {stage_first[3:1], in_first};
       stage_last <= {stage_last[3:1], in_last};
       stage_epoch <= {stage_epoch[3:1], sample_epoch};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_alive[3:1], in_valid};
     end
   end
 

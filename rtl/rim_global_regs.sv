@@ -46,8 +46,27 @@ module rim_global_regs
   assign bist_start = write && access_address == CTRL && access_wdata[1];
   assign commit_request = write && access_address == COMMIT;
 
+  // CONTROL CLOCK
+  // CTRL, COMMIT and STATUS change only on a write, a chirp start, the
+  // cycle after a commit or a status event. This gate and the length gate
+  // also open while the reset is low, because a reset that a simulator starts
+  // low has no falling edge for the gated flops to see. Every register behind
+  // them keeps its own load condition, so that the edge on which the reset
+  // ends loads nothing.
+  logic [3:0] sticky_events;
+  logic       control_clock;
+
+  assign sticky_events = {bist_done, chirp_cut, overrun, drop_event};
+
+  clock_gate u_control_gate (
+    .clk         (clk_core),
+    .enable      (write || chirp_start || cfg_commit || (|sticky_events) || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (control_clock)
+  );
+
   // CTRL
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  always_ff @(posedge control_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       run <= 1'b1;
     end else if (write && access_address == CTRL) begin
@@ -68,9 +87,16 @@ module rim_global_regs
     end
   end
 
-  // Registers that software reads after reset stay off clock gates, so that
-  // a simulation that starts with the reset already low still loads them.
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  logic length_clock;
+
+  clock_gate u_length_gate (
+    .clk         (clk_core),
+    .enable      ((write && access_address == CHIRP_LEN) || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (length_clock)
+  );
+
+  always_ff @(posedge length_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       chirp_length <= 10'(MAX_CHIRP);
     end else if (write && access_address == CHIRP_LEN) begin
@@ -81,7 +107,7 @@ module rim_global_regs
   // COMMIT
   logic commit_pending;
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  always_ff @(posedge control_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       commit_pending <= 1'b0;
       cfg_commit <= 1'b0;
@@ -97,16 +123,14 @@ module rim_global_regs
 
   // STATUS
   logic [3:0] sticky;
-  logic [3:0] sticky_events;
   logic [3:0] sticky_clear;
   logic       bist_error;
 
-  assign sticky_events = {bist_done, chirp_cut, overrun, drop_event};
   assign sticky_clear = (write && access_address == STATUS) ? {access_wdata[4], access_wdata[2:0]} : 4'b0000;
   assign bist_error = |bist_fail_flags;
 
   // An event in the cycle of a clearing write keeps its bit set.
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  always_ff @(posedge control_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sticky <= '0;
     end else begin

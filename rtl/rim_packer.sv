@@ -19,6 +19,7 @@ module rim_packer (
   localparam int DEPTH = 8;
   localparam int READY_LIMIT = 3;     // words held when rdo_ready may stay high
 
+  logic [LANES-1:0]    lane_write;
   logic [LANES-1:0]    lane_ready;
   logic [LANES-1:0]    lane_filled;
   logic [LANES-1:0]    lane_last;
@@ -28,6 +29,29 @@ module rim_packer (
 
   assign take = (&lane_filled) && !skid_valid && !flush;
   assign word_taken = take;
+
+  // POINTER CLOCKS
+  // The lanes share one gate for their write pointers and one for their read
+  // pointers. Both also open while the reset is low, because a reset that a
+  // simulator starts low has no falling edge for the gated flops to see. Each
+  // pointer adds its own write or take rather than one, so that a lane that
+  // does not write holds, and the edge on which the reset ends moves nothing.
+  logic write_clock;
+  logic read_clock;
+
+  clock_gate u_write_gate (
+    .clk         (clk_core),
+    .enable      ((|lane_write) || flush || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (write_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (take || flush || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (read_clock)
+  );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
@@ -72,21 +96,21 @@ module rim_packer (
 
     assign write = input_valid && !flush;
     assign used = write_pointer - read_pointer;
+    assign lane_write[lane] = write;
 
-    always_ff @(posedge clk_core or negedge core_reset_n) begin
+    always_ff @(posedge write_clock or negedge core_reset_n) begin
       if (!core_reset_n) begin
         write_pointer <= '0;
-        read_pointer <= '0;
-      end else if (flush) begin
-        write_pointer <= '0;
+      end else begin
+        write_pointer <= flush ? 4'd0 : write_pointer + 4'(write);
+      end
+    end
+
+    always_ff @(posedge read_clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
         read_pointer <= '0;
       end else begin
-        if (write) begin
-          write_pointer <= write_pointer + 4'd1;
-        end
-        if (take) begin
-          read_pointer <= read_pointer + 4'd1;
-        end
+        read_pointer <= flush ? 4'd0 : read_pointer + 4'(take);
       end
     end
 

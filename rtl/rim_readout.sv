@@ -33,6 +33,7 @@ module rim_readout
   logic [LIST_BITS-1:0] list_read;
   logic [LIST_BITS:0]   list_count;
   logic                 load;
+  logic                 pointer_clock;
 
   for (genvar slot = LIST_DEPTH; slot < LIST_SLOTS; slot++) begin : g_unused
     assign list_entry[slot] = '0;
@@ -61,7 +62,20 @@ module rim_readout
     assign list_entry[slot] = entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates here also open while rst_n is low, so that their registers
+  // take the reset on a clock edge even where a simulation starts in reset.
+  // The registered rdo_ready shares the pointer gate, whose pointers hold
+  // on the edges that it adds.
+  logic ready_registered;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (clear || chirp_ready || load || rdo_ready != ready_registered || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
     if (!rst_n) begin
       list_write <= '0;
       list_read <= '0;
@@ -84,7 +98,6 @@ module rim_readout
   // READ SCHEDULE
   // A chirp is taken in phase 0 and read in the phase-1 cycles in which the
   // registered rdo_ready is high.
-  logic       ready_registered;
   logic       active;
   logic [9:0] left;                    // reads after the current one
   logic       context_clock;
@@ -108,26 +121,55 @@ module rim_readout
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pointer_clock or negedge rst_n) begin
     if (!rst_n) begin
       ready_registered <= 1'b0;
-      active <= 1'b0;
-      left <= '0;
-      read_address <= '0;
     end else begin
       ready_registered <= rdo_ready;
-      if (clear) begin
-        active <= 1'b0;
-        left <= '0;
-        read_address <= '0;
-      end else if (load) begin
-        active <= 1'b1;
-        left <= list_entry[list_read][10:1] - 10'd1;
-      end else if (read) begin
-        active <= left != 10'd0;
-        left <= left - 10'd1;
-        read_address <= read_address == 11'(LB_WORDS - 1) ? 11'd0 : read_address + 11'd1;
-      end
+    end
+  end
+
+  // Past clear and load, an open schedule gate means a read.
+  logic schedule_clock;
+  logic address_clock;
+
+  clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (clear || load || read || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (schedule_clock)
+  );
+
+  always_ff @(posedge schedule_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      left <= '0;
+    end else if (clear) begin
+      active <= 1'b0;
+      left <= '0;
+    end else if (load) begin
+      active <= 1'b1;
+      left <= list_entry[list_read][10:1] - 10'd1;
+    end else begin
+      active <= left != 10'd0;
+      left <= left - 10'd1;
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (clear || read || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= '0;
+    end else if (clear) begin
+      read_address <= '0;
+    end else begin
+      read_address <= read_address == 11'(LB_WORDS - 1) ? 11'd0 : read_address + 11'd1;
     end
   end
 

@@ -151,7 +151,20 @@ module rim_reg_port (
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  // Every access register is zero in IDLE, so the FSM and the cfg_valid
+  // pulse need a clock only from a capture until the return to IDLE. The gate
+  // also opens while the reset is low, because a reset that a simulator
+  // starts low has no falling edge for the gated flops to see.
+  logic access_clock;
+
+  clock_gate u_access_gate (
+    .clk         (clk_core),
+    .enable      (state != IDLE || capture || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       state <= IDLE;
       wait_count <= '0;
@@ -226,7 +239,7 @@ module rim_reg_port (
   end
 
   // CFG BUS
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  always_ff @(posedge access_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       cfg_valid <= '0;
     end else if (execute) begin

@@ -160,21 +160,49 @@ module rim_sequencer
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  // CHIRP CLOCKS
+  // The chirp and length gates also open while the reset is low,
+  // because a reset that a simulator starts low has no falling edge for the
+  // gated flops to see. The chirp bank keeps its dispatch condition, so that
+  // the edge on which the reset ends cannot load a count.
+  logic chirp_clock;
+  logic length_clock;
+
+  clock_gate u_chirp_gate (
+    .clk         (clk_core),
+    .enable      (flush || abort || dispatch || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (chirp_clock)
+  );
+
+  clock_gate u_length_gate (
+    .clk         (clk_core),
+    .enable      (chirp_start || !core_reset_n),
+    .test_enable (test_mode),
+    .gated_clk   (length_clock)
+  );
+
+  always_ff @(posedge chirp_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       in_chirp <= 1'b0;
       chirp_count <= '0;
-      active_length <= 10'(MAX_CHIRP);
     end else if (flush || abort) begin
       in_chirp <= 1'b0;
       chirp_count <= '0;
     end else if (chirp_start) begin
       in_chirp <= 1'b1;
       chirp_count <= 10'd1;
-      active_length <= chirp_length;
     end else if (dispatch) begin
       in_chirp <= !last_sample;
       chirp_count <= chirp_count + 10'd1;
+    end
+  end
+
+  always_ff @(posedge length_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      active_length <= 10'(MAX_CHIRP);
+    end else begin
+      active_length <= chirp_length;
     end
   end
 

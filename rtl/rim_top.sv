@@ -229,7 +229,8 @@ module rim_top (
     .bist_read    (bist_read),
     .bist_addr    (bist_addr),
     .bist_data    (bist_data),
-    .bist_clear   (bist_clear)
+    .bist_clear   (bist_clear),
+    .test_mode    (test_mode)
   );
 
   // CHANNELS

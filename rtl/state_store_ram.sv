@@ -19,13 +19,26 @@ module state_store_ram (
   // BIST_EN AND MEN GUARD
   // Functional MEN stays low from the cycle before BIST_EN changes until the
   // cycle after it has changed, in both directions, as the macro requires.
+  // The BIST_EN stages are clocked only while BIST_EN is high or still
+  // travelling, and while rst_n is low, so that they take the reset on a
+  // clock edge even where a simulation starts in reset.
   logic macro_bist_enable;
   logic bist_enable_one_back;
   logic bist_enable_two_back;
   logic guard;
+  logic bist_clock;
   logic functional_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign guard = bist_enable || macro_bist_enable || bist_enable_one_back || bist_enable_two_back;
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (guard || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (bist_clock)
+  );
+
+  always_ff @(posedge bist_clock or negedge rst_n) begin
     if (!rst_n) begin
       macro_bist_enable <= 1'b0;
       bist_enable_one_back <= 1'b0;
@@ -37,7 +50,6 @@ module state_store_ram (
     end
   end
 
-  assign guard = bist_enable || macro_bist_enable || bist_enable_one_back || bist_enable_two_back;
   assign functional_enable = enable && !guard;
 
   // MACRO
