@@ -259,7 +259,6 @@ module rim_buffer_ctrl
   logic [5:0]  mark_read;
   logic [5:0]  mark_chirp_start;
   logic [63:0] mark_storage;
-  logic        mark_clock;
   logic        mark_write_clock;
   logic        mark_read_clock;
   logic        mark_head;
@@ -304,19 +303,28 @@ module rim_buffer_ctrl
     end
   end
 
-  clock_gate u_mark_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (test_mode),
-    .gated_clk   (mark_clock)
-  );
+  // Each row of eight marks has a gate of its own, so a push clocks only the
+  // row that it writes.
+  for (genvar row = 0; row < 8; row++) begin : g_mark_row
+    logic       row_clock;
+    logic [7:0] row_marks;
 
-  always_ff @(posedge mark_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      mark_storage <= '0;
-    end else begin
-      mark_storage[mark_write] <= mark;
+    clock_gate u_mark_gate (
+      .clk         (clk),
+      .enable      (push && mark_write[5:3] == 3'(row)),
+      .test_enable (test_mode),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        row_marks <= '0;
+      end else begin
+        row_marks[mark_write[2:0]] <= mark;
+      end
     end
+
+    assign mark_storage[8*row +: 8] = row_marks;
   end
 
   // The head is registered a cycle before its pop, because the forward filter

@@ -17,45 +17,65 @@ module rim_correlator (
 );
 
   // TEMPLATES
-  // The two templates trade places at every sample and again in its cosine
-  // phase, so the phase template holds the cosine taps in the cosine phase
-  // and the sine taps in the sine phase. It is held decoded, with at most
-  // one select set for each pair, so that the adder tree starts from a
-  // register. The trade relies on the detector's sample spacing, which
-  // never lets a sample meet a cosine phase.
+  // Both templates are held from the chirp's first sample, and a phase bit
+  // picks the cosine taps from a sample to its cosine phase and the sine taps
+  // from there to the next sample. Every sample and every cosine phase turns
+  // the phase, which relies on the detector's sample spacing never letting a
+  // sample meet a cosine phase. The selects pass one multiplexer beside the
+  // pair sums' adders, so the adder tree starts no later, and the templates
+  // are clocked once a chirp instead of twice a sample.
   logic        template_clock;
-  logic [15:0] next_template;
+  logic        phase_clock;
+  logic [15:0] cos_taps;
+  logic [15:0] sin_taps;
+  logic        use_sine;
+  logic [15:0] phase_taps;
   logic [7:0]  take_low;       // only tap 2k of pair k
   logic [7:0]  take_high;      // only tap 2k+1 of pair k
   logic [7:0]  take_pair;      // both taps of pair k
-  logic [15:0] other_template;
-
-  assign next_template = load ? cos_template : other_template;
 
   // Every clock gate in this unit also opens while rst_n is low, so its
   // registers take the reset on a clock edge even in a simulation where
   // rst_n starts low and never falls.
   clock_gate u_template_gate (
     .clk         (clk),
-    .enable      (sample_valid || cosine_phase || !rst_n),
+    .enable      (load || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (template_clock)
   );
 
   always_ff @(posedge template_clock or negedge rst_n) begin
     if (!rst_n) begin
-      take_low <= '0;
-      take_high <= '0;
-      take_pair <= '0;
-      other_template <= '0;
+      cos_taps <= '0;
+      sin_taps <= '0;
     end else begin
-      for (int k = 0; k < 8; k++) begin
-        take_low[k] <= next_template[2*k] && !next_template[2*k+1];
-        take_high[k] <= !next_template[2*k] && next_template[2*k+1];
-        take_pair[k] <= next_template[2*k] && next_template[2*k+1];
-        other_template[2*k] <= load ? sin_template[2*k] : take_low[k] || take_pair[k];
-        other_template[2*k+1] <= load ? sin_template[2*k+1] : take_high[k] || take_pair[k];
-      end
+      cos_taps <= cos_template;
+      sin_taps <= sin_template;
+    end
+  end
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (sample_valid || cosine_phase || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (phase_clock)
+  );
+
+  always_ff @(posedge phase_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      use_sine <= 1'b0;
+    end else begin
+      use_sine <= !load && !use_sine;
+    end
+  end
+
+  assign phase_taps = use_sine ? sin_taps : cos_taps;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      take_low[k] = phase_taps[2*k] && !phase_taps[2*k+1];
+      take_high[k] = !phase_taps[2*k] && phase_taps[2*k+1];
+      take_pair[k] = phase_taps[2*k] && phase_taps[2*k+1];
     end
   end
 
