@@ -1,3 +1,32 @@
+# CLOCK GATES AT THEIR BANKS
+# Each clock gate moves to the centre of the registers that it clocks, so that
+# its subtree, which toggles only while the bank loads, stays short, and the
+# trunk carries the long way. Returns the number of gates moved.
+proc rim_center_clock_gates {} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL" || $net eq ""} continue
+        set x 0
+        set y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr loads
+        }
+        if {!$loads} continue
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x / $loads - [$master getWidth] / 2}] [expr {$y / $loads}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
+
 # MACRO CLOCK PINS
 # The tree builder gives macro clock pins short branches of their own, so the
 # SRAMs were clocked about 1 ns ahead of the flops. Their clock pins are taken
@@ -18,32 +47,61 @@ proc rim_detach_macro_clocks {clock_net_name} {
     return $detached
 }
 
-# A clock net qualifies only if buffers alone lead back to the clock port, so a
-# macro never lands behind a clock gate.
-proc rim_ungated {net port} {
+# CLOCK NETS
+proc rim_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The polarity of a clock net against its port through buffers and inverters
+# alone: 0 or 1, or -1 behind anything else, so that a tap never lands behind a
+# clock gate.
+proc rim_clock_polarity {net port} {
+    set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [expr {[$bterm getName] eq $port}]
+            return [expr {[$bterm getName] eq $port ? $inverted : -1}]
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
+        set driver [rim_net_driver $net]
         if {$driver eq ""} {
-            return 0
+            return -1
         }
         set cell [$driver getInst]
-        if {![regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
-            return 0
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_inv_} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_buf_} $master]} {
+            return -1
         }
         set net [[$cell findITerm A] getNet]
         if {$net eq "NULL" || $net eq ""} {
-            return 0
+            return -1
         }
     }
-    return 0
+    return -1
+}
+
+proc rim_ungated {net port} {
+    return [expr {[rim_clock_polarity $net $port] == 0}]
+}
+
+# A clock buffer of its own: MASTER named NAME, fed from INPUT, placed at X Y
+# (dbu), driving a new clock net. Returns the buffer.
+proc rim_add_clock_buffer {master_name name input x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
 # READ REGISTERS
@@ -75,6 +133,28 @@ proc rim_read_registers {macro side} {
         }
     }
     return [dict values $registers]
+}
+
+# LAUNCH REGISTERS
+# A macro's launch registers are the registers whose outputs reach its data,
+# address and control inputs. Their clocks must lag the macro's, which holds
+# the macro's 0.37 ns hold at the fast corner.
+proc rim_launch_registers {macro} {
+    set name [rim_plain_name $macro]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
+    set registers [dict create]
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        set owner [get_cells -of_objects $pin]
+        if {[get_full_name $owner] eq $name || ![get_property $pin is_clock]} continue
+        dict set registers [get_full_name $owner] 1
+    }
+    return [dict keys $registers]
+}
+
+# The earliest clock arrival of a list of register names.
+proc rim_first_clock {names} {
+    return [tcl::mathfunc::min {*}[lmap name $names {
+        get_property [get_pins $name/CLK] arrival_max_rise}]]
 }
 
 # Each read register goes beside its DOUT pin, just outside the macro's halo,
@@ -143,7 +223,6 @@ proc rim_clock_nets {port max_fanout} {
 proc rim_hang_macro_clocks {pins port max_fanout lead_cost margin buffer_master} {
     set block [ord::get_db_block]
     set nets [rim_clock_nets $port $max_fanout]
-    set master [[ord::get_db] findMaster $buffer_master]
     set macros [dict create]
     foreach iterm $pins {
         dict lappend macros [[$iterm getInst] getName] $iterm
@@ -151,12 +230,13 @@ proc rim_hang_macro_clocks {pins port max_fanout lead_cost margin buffer_master}
     set report {}
     dict for {name macro_pins} $macros {
         set macro [[lindex $macro_pins 0] getInst]
-        set registers [concat [rim_read_registers $macro A] [rim_read_registers $macro B]]
-        if {![llength $registers]} {
-            error "[rim_plain_name $macro] has no read register"
+        set registers [lmap register [concat [rim_read_registers $macro A] [rim_read_registers $macro B]] {
+            rim_plain_name $register}]
+        set launch [rim_launch_registers $macro]
+        if {![llength $registers] || ![llength $launch]} {
+            error "[rim_plain_name $macro] has no read or no launch register"
         }
-        set target [tcl::mathfunc::min {*}[lmap register $registers {
-            get_property [get_pins [rim_plain_name $register]/CLK] arrival_max_rise}]]
+        set target [rim_first_clock [concat $registers $launch]]
         set x 0
         set y 0
         foreach iterm $macro_pins {
@@ -186,7 +266,7 @@ proc rim_hang_macro_clocks {pins port max_fanout lead_cost margin buffer_master}
             }
         }
         if {$best < 0} {
-            error "no clock net comes $margin ns before the read registers of [rim_plain_name $macro]"
+            error "no clock net comes $margin ns before the read and launch registers of [rim_plain_name $macro]"
         }
         lassign [lindex $nets $best] net driver sinks arrival
         lset nets $best 2 [expr {$sinks + 1}]
@@ -194,78 +274,215 @@ proc rim_hang_macro_clocks {pins port max_fanout lead_cost margin buffer_master}
         # A buffer of the macro's own beside its pins keeps their slew low
         # however far the tree net runs.
         set buffer_name "macro_clock_[regsub -all {[^A-Za-z0-9]+} [rim_plain_name $macro] _]"
-        set buffer [odb::dbInst_create $block $master $buffer_name]
-        set macro_net [odb::dbNet_create $block "${buffer_name}_net"]
-        $macro_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $macro_net
+        set buffer [rim_add_clock_buffer $buffer_master $buffer_name $net $x $y]
         foreach iterm $macro_pins {
-            $iterm connect $macro_net
+            $iterm connect [[$buffer findITerm X] getNet]
         }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend report [list $macro $macro_pins $registers $net $best_distance $arrival $target]
+        lappend report [list $macro $macro_pins $registers $launch $net $best_distance $arrival]
     }
     return $report
 }
 
 # The arrival at each macro clock pin against the earliest of its read
-# registers, as report lines; a pin that comes later fails the stage.
+# registers (lead) and of its launch registers (lag), as report lines; a pin
+# that comes later than either fails the stage.
 proc rim_check_macro_clocks {report} {
     set lines {}
     set late 0
     foreach entry $report {
-        lassign $entry macro macro_pins registers net distance net_arrival target
-        set target [tcl::mathfunc::min {*}[lmap register $registers {
-            get_property [get_pins [rim_plain_name $register]/CLK] arrival_max_rise}]]
+        lassign $entry macro macro_pins registers launch net distance
+        set read_first [rim_first_clock $registers]
+        set launch_first [rim_first_clock $launch]
         foreach iterm $macro_pins {
             set pin [get_pins [rim_plain_name $macro]/[[$iterm getMTerm] getName]]
             set arrival [get_property $pin arrival_max_rise]
             set slew [get_property $pin slew_max]
-            lappend lines [format "%s/%s from %s %.1f um: arrival %.3f ns, read registers from %.3f ns, lead %.3f ns, slew %.3f ns" \
-                [rim_plain_name $macro] [[$iterm getMTerm] getName] [$net getName] $distance $arrival $target [expr {$target - $arrival}] $slew]
-            if {$arrival > $target} {
+            lappend lines [format "%s/%s from %s %.1f um: arrival %.3f ns, lead %.3f ns over read registers, lag %.3f ns of launch registers, slew %.3f ns" \
+                [rim_plain_name $macro] [[$iterm getMTerm] getName] [$net getName] $distance $arrival \
+                [expr {$read_first - $arrival}] [expr {$launch_first - $arrival}] $slew]
+            if {$arrival > min($read_first, $launch_first)} {
                 incr late
             }
         }
     }
     if {$late} {
-        error "$late macro clock pins come after their read registers:\n[join $lines \n]"
+        error "$late macro clock pins come after their read or launch registers:\n[join $lines \n]"
     }
     return $lines
 }
 
-# PARTITION CLOCK PADDING
-# A partition whose clock pin the tree reaches early takes buffers in series
-# at that pin, one at a time, until it arrives within tolerance of target.
-# Returns the number of buffers added.
-proc rim_pad_clock_pin {pin_name target tolerance buffer_master max_buffers} {
+# PARTITION CLOCK TAPS
+# The tree builder leaves a partition's clock pin off its target by up to
+# 0.46 ns (u_ch2, whose pin lies 800 um beyond the hub's rows). Each pin keeps
+# the last buffer that the tree gave it, copied where that buffer also drives
+# other loads, and that buffer takes its input from the ungated tree net that
+# brings the pin nearest its target. The buffer either moves beside the net's
+# driver, so that the net gains no long wire and the hub registers behind it
+# keep their time, or, where its own wire to the pin would grow by more than
+# 15% and the pin's slew with it, stays and draws a wire from the net, which
+# costs $tap_cost ns a micron besides. Wire is counted at $wire_delay ns a
+# micron. TARGETS maps each pin to its aim; pins are taken in its order, each
+# on the timing that the ones before it left.
+proc rim_retap_clock_pins {port targets max_fanout wire_delay tap_cost} {
     set block [ord::get_db_block]
-    lassign [split $pin_name /] inst_name term_name
-    set iterm [[$block findInst $inst_name] findITerm $term_name]
-    set master [[ord::get_db] findMaster $buffer_master]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        error "$pin_name has no pin shape"
-    }
-    set added 0
-    while {[get_property [get_pins $pin_name] arrival_max_rise] < $target - $tolerance} {
-        if {$added == $max_buffers} {
-            error "$pin_name still arrives before [format %.3f [expr {$target - $tolerance}]] ns after $max_buffers buffers"
+    set report {}
+    dict for {pin_name target} $targets {
+        lassign [split $pin_name /] inst_name term_name
+        set iterm [[$block findInst $inst_name] findITerm $term_name]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            error "$pin_name has no pin shape"
         }
-        set name "clock_pad_${inst_name}_$added"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        set upstream [$iterm getNet]
-        $iterm disconnect
-        [$buffer findITerm A] connect $upstream
-        [$buffer findITerm X] connect $net
-        $iterm connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr added
-        estimate_parasitics -placement
+        set pin_net [$iterm getNet]
+        set buffer [[rim_net_driver $pin_net] getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$buffer getMaster] getName]]} {
+            error "$pin_name is not driven by a tree buffer"
+        }
+        if {[llength [$pin_net getITerms]] > 2} {
+            lassign [$buffer getLocation] x y
+            set buffer [rim_add_clock_buffer [[$buffer getMaster] getName] clock_tap_$inst_name \
+                [[$buffer findITerm A] getNet] $x $y]
+            estimate_parasitics -placement
+            $iterm disconnect
+            $iterm connect [[$buffer findITerm X] getNet]
+            set pin_net [$iterm getNet]
+        }
+
+        # The buffer's delay to the pin, less its wire's share.
+        lassign [$buffer getLocation] x y
+        set pin_wire [rim_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set delay [expr {[get_property [get_pins $pin_name] arrival_max_rise] \
+            - [get_property [get_pins [rim_plain_name $buffer]/A] arrival_max_rise] - $wire_delay * $pin_wire}]
+        set longest [expr {1.15 * max(400.0, $pin_wire)}]
+        set input [$buffer findITerm A]
+        set old_net [$input getNet]
+        set polarity [rim_clock_polarity $old_net $port]
+        set best ""
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || $net eq $pin_net || [llength [$net getITerms]] > $max_fanout} continue
+            set driver [rim_net_driver $net]
+            if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+            if {[rim_clock_polarity $net $port] != $polarity} continue
+            set arrival [get_property [get_pins [rim_plain_name [$driver getInst]]/[[$driver getMTerm] getName]] arrival_max_rise]
+            lassign [[$driver getInst] getLocation] net_x net_y
+            set moved_wire [rim_microns [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}]]
+            if {$moved_wire <= $longest} {
+                set aim [expr {$arrival + $delay + $wire_delay * $moved_wire}]
+                set cost [expr {abs($aim - $target)}]
+                set place [list $net_x $net_y]
+                set tap_wire 0.0
+            } else {
+                set tap_wire [rim_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+                set aim [expr {$arrival + $delay + $wire_delay * ($tap_wire + $pin_wire)}]
+                set cost [expr {abs($aim - $target) + $tap_cost * $tap_wire}]
+                set place [list $x $y]
+            }
+            if {$best eq "" || $cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+                set best_aim $aim
+                set best_place $place
+                set best_tap $tap_wire
+            }
+        }
+        if {$best ne $old_net} {
+            $input disconnect
+            $input connect $best
+            $buffer setLocation {*}$best_place
+            rim_prune_branch $old_net
+            estimate_parasitics -placement
+        }
+        lappend report [format "%s through %s from %s, %.0f um of tap wire, aim %.3f ns, target %.3f ns" \
+            $pin_name [rim_plain_name $buffer] [$best getName] $best_tap $best_aim $target]
     }
-    return $added
+    return $report
+}
+
+# Repair would size a tap's buffer or rebuffer its wires for the hub's paths,
+# which moves the pin off its target, so both are kept as they stand.
+proc rim_keep_clock_taps {pins} {
+    set block [ord::get_db_block]
+    foreach pin_name $pins {
+        lassign [split $pin_name /] inst_name term_name
+        set pin_net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+        set buffer [[rim_net_driver $pin_net] getInst]
+        $buffer setDoNotTouch 1
+        $pin_net setDoNotTouch 1
+        [[$buffer findITerm A] getNet] setDoNotTouch 1
+    }
+}
+
+# A tree net left without loads goes, with every buffer above it that drove
+# nothing else.
+proc rim_prune_branch {net} {
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set cell [[lindex [$net getITerms] 0] getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} break
+        set upstream [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# The mean clock arrival at a clock's own registers, blocks left out.
+proc rim_register_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} {
+        error "no register on $clock"
+    }
+    return [expr {$sum / $count}]
+}
+
+# A partition's insertion delay from its timing view (max_clock_tree_path of
+# PIN, rising), at a clock slew, between the table's points.
+proc rim_insertion_delay {lib pin slew} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices [string map [list PIN $pin] {pin\s*\(\s*"?PIN"?\s*\)}] $text where]
+            || ![regexp -start [lindex $where 0] {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} \
+            $text -> template values]} {
+        error "$lib has no max_clock_tree_path on $pin"
+    }
+    if {![regexp [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"}] $text -> index]} {
+        error "$lib has no table template $template"
+    }
+    set xs [split $index ,]
+    set ys [split $values ,]
+    for {set i 0} {$i < [llength $xs] - 2 && $slew > [lindex $xs [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $xs $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $ys $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# POWER RECOVERY
+# The cells that recovery must leave as they are: hold cells, which it would
+# take for repair buffers, and the cells on paths into SRAM inputs, whose
+# delay holds the macros' 0.37 ns hold. Cells already kept are left out.
+proc rim_recovery_exclusions {} {
+    set block [ord::get_db_block]
+    set kept [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} continue
+        if {[string match hold* [$inst getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            dict set kept [$inst getName] $inst
+        }
+    }
+    foreach macro [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+        set inputs [get_pins -of_objects [get_cells [rim_plain_name $macro]] -filter "direction == input && is_clock == 0"]
+        foreach cell [get_fanin -to $inputs -only_cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || $inst eq "" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+            dict set kept [$inst getName] $inst
+        }
+    }
+    return [dict values $kept]
 }

@@ -49,6 +49,19 @@ proc rim_read_optimization_mode {} {
     unset ::rim_test_free
     set_false_path -from [get_ports test_mode]
     set_false_path -from [get_ports rst_*_n]
+
+    # SRAM INPUT HOLD
+    # Hold into an SRAM is the thinnest at the fast corner, and the top reads it
+    # up to 0.02 ns worse than the partition does, so repair aims further there.
+    set sram_clocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            lappend sram_clocks {*}[get_pins [rim_plain_name $inst]/*CLK]
+        }
+    }
+    if {[llength $sram_clocks]} {
+        set_clock_uncertainty -hold [expr {0.05 + $::rim_sram_hold_margin}] $sram_clocks
+    }
 }
 
 # MACRO QUERIES
@@ -265,4 +278,202 @@ proc rim_open_corners {stage corners} {
         }
     }
     read_db [file join $::rim_out $stage.odb]
+}
+
+# BUFFER TREES
+# A high-fanout net, such as the synchronized reset, is split into clusters by
+# place, at most $fanout loads to a buffer at their centre, level by level
+# until $fanout loads or fewer are left, which one root buffer takes. Each level is cut into bands
+# across the loads' extent and each band into runs along it, so that clusters
+# stay square. Returns the number of levels.
+proc rim_cluster_by_place {loads fanout} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set groups [expr {int(ceil([llength $loads] / double($fanout)))}]
+    set bands [expr {max(1, min($groups, int(round(sqrt($groups * double($height) / $width)))))}]
+    set band_size [expr {$fanout * int(ceil($groups / double($bands)))}]
+    set clusters {}
+    set sorted [lsort -integer -index 2 $loads]
+    for {set start 0; set band 0} {$start < [llength $sorted]} {incr start $band_size; incr band} {
+        set run [lsort -integer -index 1 [lrange $sorted $start [expr {$start + $band_size - 1}]]]
+        if {$band % 2} {
+            set run [lreverse $run]
+        }
+        for {set first 0} {$first < [llength $run]} {incr first $fanout} {
+            lappend clusters [lrange $run $first [expr {$first + $fanout - 1}]]
+        }
+    }
+    return $clusters
+}
+
+proc rim_buffer_tree {net_name fanout leaf_master upper_master root_master prefix} {
+    set block [ord::get_db_block]
+    set root [$block findNet $net_name]
+    if {$root eq "NULL" || $root eq ""} {
+        error "rim_buffer_tree: no net $net_name"
+    }
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $iterm $x $y]
+    }
+    set level 0
+    while {[llength $loads] > $fanout} {
+        set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_master : $upper_master}]]
+        set next {}
+        set index 0
+        foreach cluster [rim_cluster_by_place $loads $fanout] {
+            set name ${prefix}_${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            set x 0
+            set y 0
+            foreach load $cluster {
+                lassign $load iterm load_x load_y
+                $iterm disconnect
+                $iterm connect $net
+                incr x $load_x
+                incr y $load_y
+            }
+            set x [expr {$x / [llength $cluster]}]
+            set y [expr {$y / [llength $cluster]}]
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr index
+        }
+        set loads $next
+        incr level
+    }
+
+    # One strong buffer at the centre of the last loads takes them from the
+    # driver, which may stand far off.
+    set master [[ord::get_db] findMaster $root_master]
+    set name ${prefix}_root
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $net
+        incr x $load_x
+        incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $root
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+
+    # Repair would size the tree's buffers down and string its own between
+    # them, so the tree is kept as built.
+    foreach inst [$block getInsts] {
+        if {[string match ${prefix}_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            [[$inst findITerm X] getNet] setDoNotTouch 1
+        }
+    }
+    return [incr level]
+}
+
+# The deepest chain of buffers and inverters from a net to its loads.
+proc rim_buffer_depth {net_name} {
+    set pending [list [list [[ord::get_db_block] findNet $net_name] 0]]
+    set deepest 0
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net depth
+        set pending [lrange $pending 1 end]
+        set deepest [expr {max($deepest, $depth)}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $deepest
+}
+
+# The net that reaches the most register reset pins, followed back through
+# buffers to the cell that drives them all.
+proc rim_reset_net {} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne ""} {
+            dict incr counts [$net getName]
+        }
+    }
+    set most 0
+    dict for {name count} $counts {
+        if {$count > $most} {
+            set net [[ord::get_db_block] findNet $name]
+            set most $count
+        }
+    }
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Takes out every buffer behind a net, so that its leaves (registers, logic
+# and inverters) join the net itself. Returns the number of buffers removed.
+proc rim_strip_buffers {net_name} {
+    set block [ord::get_db_block]
+    set root [$block findNet $net_name]
+    set pending [list $root]
+    set buffers {}
+    set leaves {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                lappend leaves $iterm
+            }
+        }
+    }
+    foreach inst $buffers {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    foreach iterm $leaves {
+        if {[$iterm getNet] ne $root} {
+            $iterm disconnect
+            $iterm connect $root
+        }
+    }
+    return [llength $buffers]
 }

@@ -11,6 +11,11 @@ buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK GATES
+rim_figure clock_gates_centred [rim_center_clock_gates]
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8, clock nets included, so leaf clusters
 # hold eight sinks at most.
@@ -43,6 +48,25 @@ report_clock_skew -clock clk_core -digits 3 >> [file join $rim_out cts_latency.r
 # REPAIR
 repair_design
 repair_timing -setup
+repair_timing -hold -hold_margin $rim_hold_margin
+detailed_placement
+
+# POWER RECOVERY
+# With setup met, cells with slack are sized down and repair buffers taken out,
+# spending the slack, and setup is then repaired back to a margin that covers
+# the loss from placement to routed wires.
+set kept [rim_recovery_exclusions]
+rim_figure recovery_kept_cells [llength $kept]
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+repair_timing -recover_power 100
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $rim_recovery_margin
 repair_timing -hold -hold_margin $rim_hold_margin
 detailed_placement
 check_placement -verbose

@@ -42,6 +42,15 @@ if {$::env(PLACE_STEP) eq "global"} {
     rim_add_spares $rim_macro_halo {} 0 [file join $rim_out spare_clusters.txt]
     rim_report_placement spared
 
+    # RESET TREE
+    # Repair buffers the synchronized reset, which reaches every register, as
+    # chains up to 27 cells deep (2.3 ns in release 3.0), so it is built here
+    # as a tree of clusters by place instead.
+    set reset_net [rim_reset_net]
+    rim_figure reset_buffers_removed [rim_strip_buffers $reset_net]
+    rim_figure reset_tree_levels [rim_buffer_tree $reset_net $rim_reset_fanout \
+        $rim_reset_leaf_buffer $rim_reset_buffer $rim_reset_root_buffer reset_tree]
+
     # REPAIR AND LEGALIZATION
     estimate_parasitics -placement
     repair_design
@@ -51,6 +60,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     global_connect
     check_placement -verbose
     rim_report_placement placed
+    rim_figure placed_reset_depth [rim_buffer_depth $reset_net]
 
     rim_save placed
     rim_save_def placed

@@ -78,6 +78,10 @@ set rim_place_density 0.62
 set rim_scan_chains 4
 set rim_scan_max_length 900
 set rim_scan_band 40.0
+set rim_reset_fanout 8
+set rim_reset_leaf_buffer sg13g2_buf_4
+set rim_reset_buffer sg13g2_buf_8
+set rim_reset_root_buffer sg13g2_buf_16
 
 # CLOCK TREE
 set rim_cts_cluster_size 8
@@ -88,6 +92,8 @@ set rim_macro_clock_lead_cost 300.0 ;# um of clock wire worth a nanosecond less 
 set rim_macro_clock_margin 0.25 ;# ns ahead of the read registers, at the tree net's driver
 set rim_macro_clock_buffer sg13g2_buf_8
 set rim_hold_margin 0.1         ;# IHP SRAM data inputs need it at the fast corner
+set rim_sram_hold_margin 0.05   ;# further at SRAM inputs, above the flat-to-partition difference
+set rim_recovery_margin 0.3     ;# ns of setup kept by power recovery
 
 # ROUTING
 set rim_min_layer Metal2

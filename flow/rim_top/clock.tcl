@@ -7,15 +7,9 @@ estimate_parasitics -placement
 
 # PARTITION INSERTION DELAY
 # The tree builder balances each partition's clock pin against the insertion
-# delay in its timing view, so the value is read here to show what it balanced.
-set channel_view [open [file join $rim_channel_out rim_channel_slow.lib]]
-set text [read $channel_view]
-close $channel_view
-# The first entry of the table is the delay at the sharpest clock edge.
-if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion]} {
-    error "the channel's slow view has no max_clock_tree_path"
-}
-rim_figure channel_insertion_ns $insertion
+# delay in its timing view. The delay grows with the slew at the pin.
+set channel_view [file join $rim_channel_out rim_channel_slow.lib]
+rim_figure channel_insertion_ns [format %.3f [rim_insertion_delay $channel_view clk_core 0.0]]
 
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8, clock nets included, so leaf clusters
@@ -30,22 +24,31 @@ set ::clock_tree_built 1
 rim_read_optimization_mode
 estimate_parasitics -placement
 
-# PARTITION CLOCK BALANCE
-# The tree builder can leave one partition's clock pin well ahead of the
-# others (0.35 ns for u_ch2 in release 3.0's first layout, which put its
-# registers 0.76 ns from the mean arrival of all registers). Such a pin takes
-# buffers in series until it arrives with the latest of the others.
-set pin_arrivals [dict create]
-foreach {key master pattern orient} $rim_channels {
-    dict set pin_arrivals $key [get_property [get_pins $key/clk_core] arrival_max_rise]
+# PARTITION CLOCK TAPS
+# Each partition's clock pin is aimed at the hub registers' mean arrival less
+# the channel's insertion delay at the pin's slew, so that the channel's
+# registers arrive with the hub's. The pin farthest off goes first, since a
+# long wire from its tap moves the others, and each pass starts from the last
+# one's arrivals and slews.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set hub_mean [rim_register_mean clk_core]
+    set misses {}
+    foreach {key master pattern orient} $rim_channels {
+        set pin [get_pins $key/clk_core]
+        set target [expr {$hub_mean - [rim_insertion_delay $channel_view clk_core [get_property $pin slew_max_rise]]}]
+        lappend misses [list $key/clk_core $target [expr {abs([get_property $pin arrival_max_rise] - $target)}]]
+    }
+    set targets [dict create]
+    foreach miss [lsort -real -decreasing -index 2 $misses] {
+        dict set targets {*}[lrange $miss 0 1]
+    }
+    foreach line [rim_retap_clock_pins clk_core $targets $rim_cts_cluster_size \
+            $rim_partition_wire_delay $rim_partition_tap_cost] {
+        puts "PARTITION CLOCK pass $pass: $line"
+    }
+    estimate_parasitics -placement
 }
-set latest [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
-set padding 0
-dict for {key arrival} $pin_arrivals {
-    incr padding [rim_pad_clock_pin $key/clk_core $latest $rim_partition_clock_tolerance \
-        $rim_partition_clock_buffer $rim_partition_clock_max_buffers]
-}
-rim_figure partition_clock_pad_buffers $padding
+rim_keep_clock_taps [dict keys $targets]
 detailed_placement
 estimate_parasitics -placement
 set report [file join $rim_out clock_latency.rpt]
@@ -61,21 +64,16 @@ check_placement -verbose
 global_connect
 
 # PARTITION CLOCK PINS
-# Arrival at each partition's clock pin plus its insertion delay, against the
-# mean arrival at the hub's own registers of the same clock.
-set hub_sum 0.0
-set hub_count 0
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock == 1"] {
-    set clocks [get_property $pin clocks]
-    if {$clocks eq "" || [get_name $clocks] ne "clk_core"} continue
-    set hub_sum [expr {$hub_sum + [get_property $pin arrival_max_rise]}]
-    incr hub_count
-}
-set hub_mean [expr {$hub_sum / max($hub_count, 1)}]
+# Arrival at each partition's clock pin plus the channel's insertion delay at
+# its slew, against the mean arrival at the hub's own registers.
+set hub_mean [rim_register_mean clk_core]
 rim_figure hub_clk_core_mean_ns [format %.3f $hub_mean]
 foreach {key master pattern orient} $rim_channels {
-    set arrival [get_property [get_pins $key/clk_core] arrival_max_rise]
-    rim_figure ${key}_clk_core_ns [format "%.3f pin, %.3f with insertion" $arrival [expr {$arrival + $insertion}]]
+    set pin [get_pins $key/clk_core]
+    set arrival [get_property $pin arrival_max_rise]
+    set insertion [rim_insertion_delay $channel_view clk_core [get_property $pin slew_max_rise]]
+    rim_figure ${key}_clk_core_ns [format "%.3f pin, %.3f with insertion, %+.3f against the hub" \
+        $arrival [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $hub_mean}]]
 }
 
 rim_report_placement cts

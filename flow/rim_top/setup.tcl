@@ -101,9 +101,8 @@ proc rim_open_top_corners {stage} {
 set rim_cts_cluster_size 8
 set rim_cts_cluster_diameter 60.0
 set rim_cts_buffer_distance 150.0
-set rim_partition_clock_tolerance 0.1    ;# ns below the latest partition clock pin
-set rim_partition_clock_buffer sg13g2_buf_4
-set rim_partition_clock_max_buffers 8
+set rim_partition_wire_delay 0.00015   ;# ns a micron of clock wire to a partition pin
+set rim_partition_tap_cost 0.0002      ;# ns a micron that a long wire from a tap costs besides
 set rim_hold_margin 0.05
 
 # GLOBAL ROUTE
