@@ -458,7 +458,7 @@ CHANNEL_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 OWN_CHECKS := $(BUILD)/owncheck
 
 .PHONY: check-top-floorplan test-check-top check-current-density test-check-current-density \
-        check-clock-hierarchy test-check-clock-hierarchy check-macro-clock test-check-macro-clock
+        power-split test-power-split check-clock-hierarchy test-check-clock-hierarchy check-macro-clock test-check-macro-clock
 
 check-top-floorplan:
 	$(PYTHON) scripts/check_top.py --def $(TOP)/final.def $(foreach lef,$(TOP_LEFS),--lef $(lef))
@@ -504,18 +504,61 @@ test-check-current-density:
 	done
 	@echo "check_current_density rejects the bad runs as expected"
 
+# Power of one level's sign-off run (RUN) by group of cells, closed against the
+# run's total. The top counts each partition with the power of CHANNEL_RUN.
+POWER_SPLIT_OUT ?= $(RUN)/power_split.txt
+
+power-split:
+	$(if $(filter rim_top rim_channel,$(LEVEL)),,$(error set LEVEL to rim_top or rim_channel))
+	$(if $(RUN),,$(error set RUN to a sign-off run folder))
+	$(PYTHON) scripts/power_split.py --run $(RUN) $(if $(filter rim_top,$(LEVEL)),--channel-run $(CHANNEL_RUN)) \
+	  > $(POWER_SPLIT_OUT) || { cat $(POWER_SPLIT_OUT); exit 1; }
+	@cat $(POWER_SPLIT_OUT)
+
+# Copies of a channel run's tables, one with a cell that no group takes and one
+# with a flop's power raised by 0.1 mW, must each fail. The untouched run must pass.
+POWER_SPLIT_CASE ?= $(BUILD)/signoff/rim_channel_125
+POWER_SPLIT_FILES := power/instances.tsv power/unannotated.txt power/power.log power/*.sdc \
+                     activity/activity.tcl layout/final.v report.json
+SPLIT_CHECKS := $(OWN_CHECKS)/power_split
+
+test-power-split:
+	@rm -rf $(SPLIT_CHECKS) && mkdir -p $(SPLIT_CHECKS)
+	@$(PYTHON) scripts/power_split.py --run $(POWER_SPLIT_CASE) > $(SPLIT_CHECKS)/good.log 2>&1 \
+	  || { echo "power_split failed the untouched run"; cat $(SPLIT_CHECKS)/good.log; exit 1; }
+	@for fault in unknown_cell closure; do \
+	  mkdir -p $(SPLIT_CHECKS)/$$fault; \
+	  (cd $(POWER_SPLIT_CASE) && cp --parents $(POWER_SPLIT_FILES) $(abspath $(SPLIT_CHECKS))/$$fault); \
+	done
+	@awk -F'\t' -v OFS='\t' '!done && $$2 == "sg13g2_nand2_1" { $$2 = "sg13g2_nand9_1"; done = 1 } { print }' \
+	  $(POWER_SPLIT_CASE)/power/instances.tsv > $(SPLIT_CHECKS)/unknown_cell/power/instances.tsv
+	@awk -F'\t' -v OFS='\t' '!done && $$2 == "sg13g2_sdfrbpq_1" { $$3 += 1e-4; $$6 += 1e-4; done = 1 } { print }' \
+	  $(POWER_SPLIT_CASE)/power/instances.tsv > $(SPLIT_CHECKS)/closure/power/instances.tsv
+	@instance=$$(awk -F'\t' '$$2 == "sg13g2_nand2_1" { print $$1; exit }' $(POWER_SPLIT_CASE)/power/instances.tsv); \
+	  if $(PYTHON) scripts/power_split.py --run $(SPLIT_CHECKS)/unknown_cell > $(SPLIT_CHECKS)/unknown_cell.log 2>&1; then \
+	    echo "power_split passed an unknown cell"; exit 1; fi; \
+	  grep -qF "FAIL class: instance $$instance has the cell sg13g2_nand9_1" $(SPLIT_CHECKS)/unknown_cell.log \
+	    || { echo "power_split did not name $$instance and its cell"; cat $(SPLIT_CHECKS)/unknown_cell.log; exit 1; }
+	@if $(PYTHON) scripts/power_split.py --run $(SPLIT_CHECKS)/closure > $(SPLIT_CHECKS)/closure.log 2>&1; then \
+	  echo "power_split passed a broken closure"; exit 1; fi
+	@grep -q "^FAIL closure" $(SPLIT_CHECKS)/closure.log \
+	  || { echo "power_split missed the broken closure"; cat $(SPLIT_CHECKS)/closure.log; exit 1; }
+	@echo "power_split rejects the unknown cell and the broken closure as expected"
+
 # Clock arrival at the registers of the top and of each channel copy, in the
-# flat timing session of the routed levels at the slow corner.
+# flat timing session of the routed levels at the slow and fast corners.
 check-clock-hierarchy:
 	@mkdir -p $(OWN_CHECKS)
-	CORNER=slow MODE=func $(LAYOUT) -log $(OWN_CHECKS)/clock_hierarchy.log scripts/check_clock_hierarchy.tcl > /dev/null \
-	  || { grep -h '^CLOCK\|Error' $(OWN_CHECKS)/clock_hierarchy.log; exit 1; }
-	@grep -h '^CLOCK' $(OWN_CHECKS)/clock_hierarchy.log
+	status=0; for corner in slow fast; do \
+	  CORNER=$$corner MODE=func $(LAYOUT) -log $(OWN_CHECKS)/clock_hierarchy_$$corner.log scripts/check_clock_hierarchy.tcl > /dev/null || status=1; \
+	  echo "$$corner corner:"; grep -h '^CLOCK\|Error' $(OWN_CHECKS)/clock_hierarchy_$$corner.log || status=1; \
+	done; exit $$status
 
-# SRAM clocks against their read registers: every SRAM clock pin of the
-# routed channel must come no later than the earliest register that its DOUT
-# pins feed, in func and bist at both corners. A lead just above the worst one
-# measured must fail that pin.
+# SRAM clocks against their read and launch registers: every SRAM clock pin
+# of the routed channel must come no later than the earliest register that its
+# DOUT pins feed, and no later than the earliest register that launches into
+# its inputs, in func and bist at both corners. A lead or a lag just above the
+# worst one measured must fail that pin.
 MACRO_CLOCK_SESSIONS := func:slow func:fast bist:slow bist:fast
 macro_clock = MODE=$(1) CORNER=$(2) $(3) $(LAYOUT) -log $(OWN_CHECKS)/$(4).log scripts/check_macro_clock.tcl > /dev/null
 
@@ -529,13 +572,20 @@ check-macro-clock:
 	  grep -h '^MACRO.*\(PASS\|FAIL\)' $(OWN_CHECKS)/macro_clock_$${mode}_$$corner.log || { echo "no result for $$session"; status=1; }; \
 	done; exit $$status
 
+# $(1) session, $(2) field of the summary line, $(3) variable, $(4) name
+define macro_clock_bad
+	@worst=$$(awk '/^MACRO $(subst :, ,$(1)) (PASS|FAIL):/ { printf "%.4f", $$$(2) + 0.0005 }' \
+	    $(OWN_CHECKS)/macro_clock_$(subst :,_,$(1)).log | head -1); \
+	  test -n "$$worst" || { echo "no worst $(4) in the macro clock check"; exit 1; }; \
+	  if $(call macro_clock,$(firstword $(subst :, ,$(1))),$(lastword $(subst :, ,$(1))),$(3)=$$worst,macro_clock_bad_$(4)); then \
+	    echo "the macro clock check passed a $(4) of $$worst ns, above the worst"; exit 1; fi; \
+	  grep -q '^MACRO $(subst :, ,$(1)) FAIL ' $(OWN_CHECKS)/macro_clock_bad_$(4).log \
+	    && echo "the macro clock check fails at a $(4) of $$worst ns, as expected"
+endef
+
 test-check-macro-clock: check-macro-clock
-	@lead=$$(awk '/^MACRO func slow (PASS|FAIL):/ { printf "%.4f", $$11 + 0.0005 }' $(OWN_CHECKS)/macro_clock_func_slow.log | head -1); \
-	  test -n "$$lead" || { echo "no worst lead in the macro clock check"; exit 1; }; \
-	  if $(call macro_clock,func,slow,MACRO_CLOCK_LEAD=$$lead,macro_clock_bad); then \
-	    echo "the macro clock check passed a lead of $$lead ns, above the worst"; exit 1; fi; \
-	  grep -q '^MACRO func slow FAIL ' $(OWN_CHECKS)/macro_clock_bad.log \
-	    && echo "the macro clock check fails at a lead of $$lead ns, as expected"
+	$(call macro_clock_bad,func:slow,11,MACRO_CLOCK_LEAD,lead)
+	$(call macro_clock_bad,func:fast,18,MACRO_CLOCK_LAG,lag)
 
 test-check-clock-hierarchy:
 	@mkdir -p $(OWN_CHECKS)
@@ -581,6 +631,11 @@ signoff:
 	done; \
 	$(MAKE) -k xcheck scan-check scan-check-final check-top-floorplan check-release-outline check-clock-hierarchy \
 	  check-macro-clock test-check-macro-clock equiv-final test-units || status=1; \
+	for grade in _125 ""; do \
+	  $(MAKE) power-split LEVEL=rim_channel RUN=$(BUILD)/signoff/rim_channel$$grade || status=1; \
+	  $(MAKE) power-split LEVEL=rim_top RUN=$(BUILD)/signoff/rim_top$$grade CHANNEL_RUN=$(BUILD)/signoff/rim_channel$$grade || status=1; \
+	done; \
+	$(MAKE) test-power-split || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel_125 CHANNEL_RUN=$(BUILD)/signoff/rim_channel_125 || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top_125 CHANNEL_RUN=$(BUILD)/signoff/rim_channel_125 || status=1; \
 	exit $$status
