@@ -569,7 +569,7 @@ check-macro-clock:
 	status=0; for session in $(MACRO_CLOCK_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  $(call macro_clock,$$mode,$$corner,,macro_clock_$${mode}_$$corner) || status=1; \
-	  grep -h '^MACRO.*\(PASS\|FAIL\)' $(OWN_CHECKS)/macro_clock_$${mode}_$$corner.log || { echo "no result for $$session"; status=1; }; \
+	  grep -h '^MACRO.*\(PASS\|FAIL\|SRAM_HOLD\)' $(OWN_CHECKS)/macro_clock_$${mode}_$$corner.log || { echo "no result for $$session"; status=1; }; \
 	done; exit $$status
 
 # $(1) session, $(2) field of the summary line, $(3) variable, $(4) name

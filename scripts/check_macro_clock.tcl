@@ -58,6 +58,10 @@ foreach macro [[ord::get_db_block] getInsts] {
             $::env(MODE) $rim_corner $verdict [get_full_name $pin] $arrival $read_first $pin_lead $launch_first $pin_lag]
     }
 }
+source scripts/sram_hold.tcl
+foreach line [rim_sram_input_hold] {
+    puts "MACRO $::env(MODE) $rim_corner $line"
+}
 if {$pins == 0} {
     puts "MACRO FAIL no SRAM clock pin found"
     incr faults

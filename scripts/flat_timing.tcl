@@ -60,6 +60,14 @@ report_checks -path_delay max -group_path_count 3 -digits 3 > $report
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
 puts [format "FLAT %-5s %-4s setup_wns %8.3f setup_tns %9.3f hold_wns %8.3f hold_tns %9.3f" $mode $corner {*}$figures]
 
+# SRAM INPUT HOLD
+source scripts/sram_hold.tcl
+if {$mode ne "shift" && $corner eq "fast"} {
+    set channel [open [file join $rim_out sram_hold_flat_${mode}_$grade.txt] w]
+    puts $channel [join [rim_sram_input_hold] \n]
+    close $channel
+}
+
 # PATH CLASSES
 if {$mode ne "shift" && $corner eq "slow"} {
     set channel [open [file join $rim_out classes_flat_${mode}_$grade.txt] w]
