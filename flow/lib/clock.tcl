@@ -220,7 +220,7 @@ proc rim_clock_nets {port max_fanout} {
     return $nets
 }
 
-proc rim_hang_macro_clocks {pins port max_fanout lead_cost margin buffer_master} {
+proc rim_hang_macro_clocks {pins port max_fanout lead_cost margin window buffer_master} {
     set block [ord::get_db_block]
     set nets [rim_clock_nets $port $max_fanout]
     set macros [dict create]
@@ -252,6 +252,9 @@ proc rim_hang_macro_clocks {pins port max_fanout lead_cost margin buffer_master}
 
         # Of the nets that come early enough, the one nearest to the pins, with
         # each nanosecond ahead of the target counted as $lead_cost um of wire.
+        # A net more than $window ns earlier than needed is taken only where
+        # no other comes, because an SRAM clocked far ahead of its channel's
+        # registers widens the spread that the top's clock check holds.
         set best -1
         for {set index 0} {$index < [llength $nets]} {incr index} {
             lassign [lindex $nets $index] net driver sinks arrival
@@ -259,6 +262,9 @@ proc rim_hang_macro_clocks {pins port max_fanout lead_cost margin buffer_master}
             lassign [[$driver getInst] getLocation] driver_x driver_y
             set distance [rim_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
             set cost [expr {$distance + $lead_cost * ($target - $arrival)}]
+            if {$arrival < $target - $margin - $window} {
+                set cost [expr {$cost + 1e6}]
+            }
             if {$best < 0 || $cost < $best_cost} {
                 set best $index
                 set best_cost $cost

@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # own, fed from a tree net that reaches it ahead of every read register of the
 # macro, so that the read path from DOUT keeps its whole cycle.
 set macro_clocks [rim_hang_macro_clocks $macro_pins clk_core $rim_cts_cluster_size \
-    $rim_macro_clock_lead_cost $rim_macro_clock_margin $rim_macro_clock_buffer]
+    $rim_macro_clock_lead_cost $rim_macro_clock_margin $rim_macro_clock_window $rim_macro_clock_buffer]
 detailed_placement
 estimate_parasitics -placement
 set channel [open [file join $rim_out clock_macros.txt] w]

@@ -90,6 +90,7 @@ set rim_cts_max_skew 0.1
 set rim_cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set rim_macro_clock_lead_cost 300.0 ;# um of clock wire worth a nanosecond less lead
 set rim_macro_clock_margin 0.25 ;# ns ahead of the read registers, at the tree net's driver
+set rim_macro_clock_window 0.15 ;# ns further ahead that a tree net may come
 set rim_macro_clock_buffer sg13g2_buf_8
 set rim_hold_margin 0.1         ;# IHP SRAM data inputs need it at the fast corner
 set rim_sram_hold_margin 0.05   ;# further at SRAM inputs, above the flat-to-partition difference

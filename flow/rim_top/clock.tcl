@@ -9,7 +9,8 @@ estimate_parasitics -placement
 # The tree builder balances each partition's clock pin against the insertion
 # delay in its timing view. The delay grows with the slew at the pin.
 set channel_view [file join $rim_channel_out rim_channel_slow.lib]
-rim_figure channel_insertion_ns [format %.3f [rim_insertion_delay $channel_view clk_core 0.0]]
+set insertion [rim_insertion_delay $channel_view clk_core 0.0]
+rim_figure channel_insertion_ns [format %.3f $insertion]
 
 # CLOCK TREE
 # IHP's Liberty allows a fanout of 8, clock nets included, so leaf clusters
@@ -24,19 +25,41 @@ set ::clock_tree_built 1
 rim_read_optimization_mode
 estimate_parasitics -placement
 
+# REPAIR
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $rim_hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
 # PARTITION CLOCK TAPS
 # Each partition's clock pin is aimed at the hub registers' mean arrival less
-# the channel's insertion delay at the pin's slew, so that the channel's
-# registers arrive with the hub's. The pin farthest off goes first, since a
-# long wire from its tap moves the others, and each pass starts from the last
-# one's arrivals and slews.
+# the channel's insertion delay, so that the channel's registers arrive with
+# the hub's. The taps come after the tree's repair, which would otherwise move
+# the trunk above them (0.13 to 0.19 ns at the slow corner in the first
+# release 4.0 layout). The pin farthest off goes first, since a long wire from
+# its tap moves the others, and each pass starts from the last one's arrivals.
+# The view's growth of insertion with slew is left out: the flat timing of that
+# layout had u_ch2, whose pin sees 0.27 ns, 0.29 ns ahead of the other copies.
+# Where a pin cannot come within $rim_partition_clock_tolerance of that aim,
+# for want of a later tap near it, the others follow it instead, since the
+# copies hold 90% of the registers and must arrive together.
+set aim [expr {[rim_register_mean clk_core] - $insertion}]
 for {set pass 1} {$pass <= 3} {incr pass} {
-    set hub_mean [rim_register_mean clk_core]
-    set misses {}
+    set arrivals {}
     foreach {key master pattern orient} $rim_channels {
-        set pin [get_pins $key/clk_core]
-        set target [expr {$hub_mean - [rim_insertion_delay $channel_view clk_core [get_property $pin slew_max_rise]]}]
-        lappend misses [list $key/clk_core $target [expr {abs([get_property $pin arrival_max_rise] - $target)}]]
+        lappend arrivals [get_property [get_pins $key/clk_core] arrival_max_rise]
+    }
+    if {$pass > 1} {
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        if {$earliest < $aim - $rim_partition_clock_tolerance} {
+            set aim $earliest
+        }
+    }
+    set misses {}
+    foreach {key master pattern orient} $rim_channels arrival $arrivals {
+        lappend misses [list $key/clk_core $aim [expr {abs($arrival - $aim)}]]
     }
     set targets [dict create]
     foreach miss [lsort -real -decreasing -index 2 $misses] {
@@ -55,23 +78,14 @@ set report [file join $rim_out clock_latency.rpt]
 report_clock_latency -digits 3 > $report
 report_clock_skew -digits 3 >> $report
 
-# REPAIR
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $rim_hold_margin
-detailed_placement
-check_placement -verbose
-global_connect
-
 # PARTITION CLOCK PINS
-# Arrival at each partition's clock pin plus the channel's insertion delay at
-# its slew, against the mean arrival at the hub's own registers.
+# Arrival at each partition's clock pin plus the channel's insertion delay,
+# against the mean arrival at the hub's own registers.
 set hub_mean [rim_register_mean clk_core]
 rim_figure hub_clk_core_mean_ns [format %.3f $hub_mean]
 foreach {key master pattern orient} $rim_channels {
     set pin [get_pins $key/clk_core]
     set arrival [get_property $pin arrival_max_rise]
-    set insertion [rim_insertion_delay $channel_view clk_core [get_property $pin slew_max_rise]]
     rim_figure ${key}_clk_core_ns [format "%.3f pin, %.3f with insertion, %+.3f against the hub" \
         $arrival [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $hub_mean}]]
 }
