@@ -375,3 +375,46 @@ The figures are those of run r12.
      - The first commit of release 3.0 applied eco/release_2_1.patch and took the locked files. The 115 MHz grade is now release 3.0's own ``rim_channel`` and ``rim_top`` sign-offs on the 3.0 layouts, and releases 2.1 and 2.0 are rebuilt from c170597 in a checkout without the later lock (README).
      - ``signoff lock`` in CI from that commit on, r12
      - closed
+
+Release 4.0
+-----------
+
+The plan of release 4.0, power recovery at 125 MHz on new base layers, was
+reviewed against the release 3.0 build and its sign-off reports, with its power
+split recomputed from the per-instance power and the workload's activity. The
+figures are those of run r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 22 8
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - V1 (high)
+     - A channel's registers are clocked 1.52 ns (slow) after its ``clk_core`` pin, and the hub's registers sit deeper than the partition pins to match. If the pins and the hub registers arrived together, the hub would move to about 1.65 ns against 3.16 ns for the 11,308 channel registers, and the clock hierarchy check (0.5 ns) would fail by about 0.9 ns.
+     - The four partition pins aim at the hub registers' mean less the channel's insertion delay at each pin's slew. Each pin keeps its tree buffer, which takes its input from the tree net that brings the pin nearest that aim, in the clock step; the post-tree padding is gone. The channel is timed over the slew range that the top delivers at its pin.
+     - the top's clock stage figures (pin against the hub), the clock hierarchy check at both corners, flat timing at both grades, r13
+     - closed
+   * - V2 (high)
+     - The five worst channel hold endpoints are SRAM inputs (+0.024 to +0.056 ns, flat +0.003 ns), where the macro's 0.37 ns hold rests on the write bank's clock lagging the macro's by 0.083 ns and on two repair inverters with setup slack. One buffer level less in the bank's gated subtree, or the inverters removed, gives -0.08 to -0.10 ns.
+     - Each SRAM clock buffer hangs on a tree net that comes ahead of the macro's launch registers as well as its read registers. Optimization adds 0.05 ns of hold margin at SRAM clock pins, and power recovery keeps hold cells and the cells on SRAM input paths out.
+     - the SRAM clock check (lead and lag, func and bist, both corners, each with a bad case), hold at every SRAM input in the channel and flat, r13
+     - closed
+   * - V3 (medium)
+     - One SRAM addition table served both grades while the timer's share moves with the period (12.479 mW at 125 MHz, 12.517 mW at 115 MHz against a count of 12.531 mW), and gating that changes the macro pins' activity moves it again.
+     - Each grade's configuration carries its own ``[power.macro_mw]``, derived by scripts/sram_addition.py from that grade's per-instance power, and derived again on the 4.0 layouts.
+     - the grid note's SRAM sum at both grades, ``power`` of all four sign-offs, r13
+     - closed
+   * - V4 (medium)
+     - The plan's split ranked the clock tree first, though 285 of its 826 cells sit behind gates shut through the workload and 220 of the 330 ungated flops never change, and its flop classes left out 271 flops.
+     - Gating first, the tree after it, and a split of our own (scripts/power_split.py) that classes every instance, closes on the run's power and counts pins without activity.
+     - ``make power-split`` on all four runs of 3.0 and 4.0 and ``test-power-split``, r13
+     - closed
+   * - V5 (medium)
+     - Four channels at 24.5 mW leave 7.0 mW for the top's own logic, 0.55 mW under release 3.0's 7.55 mW, and a gate on a reset synchronizer would keep a domain in reset after the other domain alone was reset.
+     - The top's goal is the sum, so the channel goes below 24.5 mW. Synchronizer and reset-synchronizer stages stay ungated, new gates take ``test_mode`` as test enable and BIST banks stay clocked in ``bist``.
+     - the locked bench's reset runs, the scan shift check of all 21 chains, ``power`` of ``rim_top_125``, r13
+     - closed

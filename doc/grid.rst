@@ -3,7 +3,8 @@ Power grid as built
 
 This note describes the supply grid of ``rim_channel`` and ``rim_top`` as the
 flow draws it (flow/rim_channel/pdn.tcl, flow/rim_top/pdn.tcl) and its results
-at the peak workload. Release 3.0's results are in the section "Release 3.0"
+at the peak workload. Release 4.0's results are in the section "Release 4.0",
+release 3.0's in the section "Release 3.0"
 (run r12). The tables after it are release 2.1's, from run r11, unless another
 run is named (runs/): the channel's from the sign-off of release 2.0's
 channel, which release 2.1 keeps, and the top's from the sign-off of the
@@ -15,6 +16,58 @@ spare cells of the routed release 2.0 top in signal wiring alone. None of its
 137 rerouted nets is a supply net, and the supply wiring in its DEF is the
 same as release 2.0's, so the grid, the taps and the channels are those of
 release 2.0.
+
+Release 4.0
+-----------
+
+Release 4.0 draws release 3.0's grid, straps, SRAM strips and taps again on its
+new base layers; flow/*/pdn.tcl did not change. Figures are those of run r13,
+run 1 (sign-offs at both grades, check_current_density at 125 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (r12)
+     - release 4.0 (r13 run 1)
+     - limit
+   * - power of the top, 125 MHz
+     - 111.26 mW, 103.72 mW of it in the channels
+     - 103.14 mW, 96.16 mW of it in the channels
+     - goal 105.0 mW
+   * - power of one channel, 125 MHz
+     - 25.93 mW
+     - 24.04 mW
+     - goal 24.5 mW
+   * - power of the top and of one channel, 115 MHz
+     - 109.76 and 25.60 mW
+     - 102.01 and 23.80 mW
+     -
+   * - SRAMs of one channel, 125 MHz (timer's share plus addition)
+     - 6.955 + 5.524 = 12.479 mW
+     - 6.955 + 5.576 = 12.531 mW
+     - count 12.531 mW
+   * - SRAMs of one channel, 115 MHz
+     - 12.517 mW
+     - 6.993 + 5.537 = 12.530 mW
+     - count 12.531 mW
+   * - total drop at 1.25 times, worst rail
+     - 8.16 mV (0.756%)
+     - 6.78 mV (0.628%): top 5.93 + channel 0.84 mV
+     - 2% (21.6 mV)
+   * - worst wire density, channel
+     - 21.8% (Metal1)
+     - 13.9% (Metal1, a VSS pin stub at 930.3, 547.6 um)
+     - 70%
+   * - worst density, top
+     - 11.0% (TopVia2)
+     - 24.8% (Metal1, a VSS pin stub in the hub at 1878.6, 1183.6 um); TopVia2 10.2%
+     - 70%
+
+The channel's VDD segment of release 3.0 (below) now carries less: its worst
+Metal1 figure is back at a pin stub beside a via stack, as in release 2.1. The
+top's worst is now a Metal1 stub in the hub, also read at the stub's width; we
+have not looked at what draws through it.
 
 Release 3.0
 -----------
@@ -62,8 +115,29 @@ sign-offs ``rim_channel_125`` and ``rim_top_125``, check_current_density).
 
 The channel's worst Metal1 density is on a VDD segment at (1442.25,
 1095.81) um, near the upper end of its right edge. It is the highest density
-in either level and under a third of the limit; we have not looked at what
-draws the current there.
+in either level and under a third of the limit. We located it while preparing
+release 4.0, from r12's current and voltage files, its final DEF and its
+per-instance power:
+
+- The segment is the short link from the VDD rail at y = 1096.2 um into the
+  pin stub of ``sample_first``. The rail piece starts at x = 1388.64 um, at
+  the edge of the halo of ``g_line_buffer[1]``, and its only feed is the via
+  stack under the TopMetal1 strap at x = 1454.08 to 1462.16 um, 11.8 um east
+  of the segment. The 25 cells on the 54 um of rail west of it draw 45.3 uA,
+  and all of it passes the segment.
+- Most of that current is taken by two clock tree buffers
+  (``clkbuf_6_11__f_clk_core``, a buf_8, and ``clkbuf_leaf_117_clk_core``,
+  18.4 uA together) and by the input sample registers with the buffer of
+  ``sample_valid`` (18.1 uA). No SRAM read register or SRAM clock buffer is on
+  this rail; the nearest read register is 84 um away.
+- In release 2.1 the same rail piece carried 4.1 uA, because these cells were
+  placed 50 to 170 um further west and no clock tree cell sat on it. The rise
+  from 13.1% to 21.8% is the rise in current (27.3 to 45.3 uA on the worst
+  segments of the two releases), not a narrower wire.
+- Our check takes the width of the 0.26 um pin stub for such a link, so the
+  figure overstates the rail, which carries the same current at 0.44 um and
+  12.9% of the limit. Release 2.1's 13.1% was read the same way, on a VSS
+  stub beside a via stack. The worst segment along a rail is 13.7% in r12.
 
 Channel
 -------

@@ -640,9 +640,12 @@ revision to 2. Release 2.1 adds ``OUT_CHIRPS`` at 0x09 and raises the revision
 to 3. Release 3.0 has the registers and function of release 2.1 and keeps
 revision 3. It changes only the clock and the timing. The core clock runs at
 125 MHz, and the same layouts also serve 115 MHz, the clock of every earlier
-release. Software tells releases 1.0 to 2.1 apart by ``ID`` bits 7:4, and
-release 3.0 reads as 2.1 does. With ``NUM_SLOPES`` at 3, as built, ``ID`` reads
-0x5203 in release 1.0, 0x5213 in 1.1, 0x5223 in 2.0 and 0x5233 in 2.1 and 3.0.
+release. Release 4.0 changes nothing at the ports or in the registers: every
+port, register, reset value and latency is release 3.0's, and it lowers only
+the power. Software tells releases 1.0 to 2.1 apart by ``ID`` bits 7:4, and
+releases 3.0 and 4.0 read as 2.1 does. With ``NUM_SLOPES`` at 3, as built,
+``ID`` reads 0x5203 in release 1.0, 0x5213 in 1.1, 0x5223 in 2.0 and 0x5233 in
+2.1, 3.0 and 4.0.
 
 .. list-table::
    :header-rows: 1
@@ -673,6 +676,11 @@ release 3.0 reads as 2.1 does. With ``NUM_SLOPES`` at 3, as built, ``ID`` reads
      - ``OUT_CHIRPS``
      - 115 MHz
    * - 3.0
+     - 0x5230 + ``NUM_SLOPES`` (revision 3)
+     - ``DISCARD_COUNT``
+     - ``OUT_CHIRPS``
+     - 125 MHz or 115 MHz
+   * - 4.0
      - 0x5230 + ``NUM_SLOPES`` (revision 3)
      - ``DISCARD_COUNT``
      - ``OUT_CHIRPS``

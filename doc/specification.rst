@@ -440,6 +440,99 @@ Each reset must be held for at least 200 ns, which is five ``clk_reg`` cycles.
 That covers two stages of the slowest receiving clock plus one cycle of
 uncertainty, for every synchronizer that must see it.
 
+Clock gating
+------------
+
+Every register bank that holds its value on some cycles of the peak workload
+sits behind a clock gate, the ``clock_gate`` wrapper around
+``sg13g2_slgcp_1``. Each gate's test enable is ``test_mode``, so every flop
+shifts in ``shift``, and each enable also opens while its reset is low, so a
+bank takes its reset on a clock edge in a simulation that starts in reset.
+Banks that BIST uses have BIST activity in their enables and stay clocked in
+``bist``, where ``test_mode`` is low. Synchronizer and reset-synchronizer
+stages stay on the ungated clock, because a gate on them would keep a domain
+in reset after the other domain alone was reset.
+
+The gates added in release 4.0, besides those of earlier releases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - gate
+     - opens for
+     - bank
+   * - ``u_sample_gate`` (channel)
+     - a sample or sequencer input that differs from its register
+     - the channel's input registers and ``clear`` (20 flops)
+   * - ``u_regs.u_port_gate``
+     - a register-bus input that differs from its register, a pending commit, a chirp start
+     - the channel registers' access stage (24)
+   * - ``u_bist_collar.u_collar_gate``
+     - a BIST port that differs from its register, a read, pattern or compare in flight
+     - every collar flop (23)
+   * - ``g_line_buffer[i].u_ram.u_bist_gate``, ``g_forward_store[i].u_ram.u_bist_gate``
+     - the BIST enable or a BIST read in flight
+     - the macros' BIST enable stages (4 and 3 each)
+   * - ``u_readout.u_pointer_gate``, ``u_schedule_gate``, ``u_address_gate``
+     - clear, a chirp ready, a load, a read, a change of ``rdo_ready``
+     - the readout list pointers, schedule and read address (17, 11, 11)
+   * - ``u_detector.u_tracking_gate``
+     - a sample, abort or chirp flag, or a flag or epoch still in the stages
+     - the detector's chirp tracking (14)
+   * - ``u_buffer_ctrl`` gates (15)
+     - each bank's own load or step (fill, forward, drain, queue, smoother, marks)
+     - the buffer controller's pointers, counts and flags (162)
+   * - ``u_buffer_ctrl.g_mark_row[r].u_mark_gate``
+     - a push into row r of the mark FIFO
+     - eight marks each (64)
+   * - ``g_slope[s].u_correlator.u_template_gate``, ``u_phase_gate``
+     - a chirp's first sample; a sample or a cosine phase
+     - both templates (32); the phase bit
+   * - ``u_bist.u_engine_gate``, ``u_fail_gate`` (top)
+     - a BIST start or a BIST run in progress; a failure latched or accepted
+     - the BIST engine (34) and its fail flags (20)
+   * - ``u_capture.u_read_gate``, ``u_seen_gate``
+     - a FIFO read; a drop count or blocked drop that differs from the seen copy
+     - read pointers (10); drop tracking (11)
+   * - ``u_global_regs.u_control_gate``, ``u_length_gate``
+     - a write, chirp start, commit or status event; a write of ``CHIRP_LEN``
+     - ``CTRL``, ``COMMIT``, ``STATUS`` (7); ``CHIRP_LEN`` (10)
+   * - ``u_packer.u_write_gate``, ``u_read_gate``
+     - a lane write or flush; a take or flush
+     - write and read pointers (16 and 16)
+   * - ``u_reg_port.u_access_gate``
+     - an access in progress or a captured request
+     - the port's state (9)
+   * - ``u_sequencer.u_chirp_gate``, ``u_length_gate``
+     - a flush, abort or dispatch; a chirp start
+     - chirp state and count (11); the active length (10)
+
+Banks left on the ungated clock, with their reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bank
+     - reason
+   * - reset synchronizers (``u_reset``), pointer, drop and request synchronizers (``u_capture``, ``u_reg_port``)
+     - a gate would keep a domain in reset after the other domain alone was reset
+   * - valid flags of the sample path (``sample_valid``, ``toggle``, ``u_buffer_ctrl.delay_valid``, ``u_detector.stage_valid``, ``mark_valid``, ``mark``, the valid flags of ``u_forward``, ``u_highpass``, ``u_smoother``, ``u_readout.rdo_valid``, ``u_packer.input_valid``, ``out_valid``, ``u_sequencer`` ``phase``, ``smp_valid``, ``held_valid``, ``fetched_valid``)
+     - one or a few flops that change on most cycles, where a gate costs more than it saves
+   * - ``u_detector.hit``
+     - one flop fed from the end of the correlators' adders, too late for an enable
+   * - ``u_readout.tag_valid``, ``read_pending`` of each macro wrapper
+     - one flop each with no enable that fits it, changing on up to a third of the cycles
+   * - ``u_sequencer.ring_count``
+     - changes on most cycles, and its enable would load the top's worst path
+   * - ``u_sequencer`` ``smp_first``, ``seq_last``, ``seq_abort``
+     - one-cycle pulses, whose enable would need their own values
+   * - ``u_packer.rdo_ready``, ``skid_valid``
+     - single flops whose enable needs more logic than their clock costs
+   * - ``u_regs.reset_hold``, ``u_global_regs.count_hold``
+     - they see the first clock edge after reset and open the gates behind them
+
 Modes
 -----
 
@@ -768,13 +861,22 @@ at the top gets its diode on the top's net at the channel pin.
 Releases
 --------
 
-Release 3.0 is the design described above. Its function is release 2.1's at
-every port and register, cycle for cycle, and ``ID`` still reads revision 3
-(interface note, "Changes by release"). Release 2.1's change is now in the RTL
-itself. Both levels are implemented again on new base layers for the 125 MHz
-grade, with release 2.1's outline, pins, floorplan, power grid and taps, and
-the same layouts are signed off at 115 MHz as well. Against release 2.1 only
-the clock and the timing change.
+Release 4.0 is the design described above. Its function is release 3.0's at
+every port and register, cycle for cycle, and ``ID`` still reads revision 3.
+It lowers the power at the peak workload at 125 MHz: the banks listed under
+"Clock gating" moved behind gates, the correlators hold both templates for a
+chirp instead of swapping them twice a sample, and the flow plans the reset
+tree, the clock gates' places and the partition clock taps, and recovers
+power from cells with slack. Both levels are implemented again on new base
+layers with release 3.0's outline, pins, floorplan, macro places, grid and
+taps.
+
+Release 3.0 has release 2.1's function at every port and register, cycle for
+cycle, and ``ID`` reads revision 3 (interface note, "Changes by release"). It
+took release 2.1's change into the RTL, and implemented both levels again on
+new base layers for the 125 MHz grade, with release 2.1's outline, pins,
+floorplan, power grid and taps; the same layouts are signed off at 115 MHz as
+well. Against release 2.1 only the clock and the timing changed.
 
 Release 2.0 has the function of release 1.1, which it took into the RTL, and
 its ``ID`` reads revision 2. Both levels were implemented again for new base

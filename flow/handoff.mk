@@ -50,7 +50,7 @@ $(HANDOFF)/work/rim_channel.stamp: FORCE
 	$(call stamp,$(HANDOFF_CHANNEL_INPUTS) $(HANDOFF_SCRIPTS) $(CHANNEL_SETUP) $(CHANNEL_SDC),$(HANDOFF_COMMIT) $(LAYOUT_VERSION))
 
 $(HANDOFF)/rim_channel/MANIFEST.txt: $(HANDOFF)/work/rim_channel.stamp
-	$(call handoff_level,rim_channel,antenna step,release 3.0 at 125 MHz and 115 MHz,rim_channel,$(CHANNEL),$(CHANNEL)/scan_chains.txt)
+	$(call handoff_level,rim_channel,antenna step,release 4.0 at 125 MHz and 115 MHz,rim_channel,$(CHANNEL),$(CHANNEL)/scan_chains.txt)
 
 $(HANDOFF)/work/rim_top.stamp: FORCE
 	$(call handoff_require,$(HANDOFF_TOP_INPUTS),gds-top views-top)
@@ -58,7 +58,7 @@ $(HANDOFF)/work/rim_top.stamp: FORCE
 
 # The top's constraints are checked on the channel's hand-off models.
 $(HANDOFF)/rim_top/MANIFEST.txt: $(HANDOFF)/work/rim_top.stamp $(HANDOFF)/rim_channel/MANIFEST.txt
-	$(call handoff_level,rim_top,antenna step,release 3.0 at 125 MHz and 115 MHz,rim_top,$(TOP),$(TOP)/scan_chains.txt)
+	$(call handoff_level,rim_top,antenna step,release 4.0 at 125 MHz and 115 MHz,rim_top,$(TOP),$(TOP)/scan_chains.txt)
 
 handoff: $(HANDOFF)/rim_channel/MANIFEST.txt $(HANDOFF)/rim_top/MANIFEST.txt test-handoff
 

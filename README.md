@@ -24,6 +24,19 @@ the correlator, detector hit, forward and highpass loops were retimed in the
 RTL within their cycles, each SRAM's read registers sit at its pins with its
 clock ahead of them, and the locked release 2.1 bench judged every change.
 
+**Release 4.0, in progress.** Release 4.0 is release 3.0's function at every
+port and register, implemented again with clock gating of every bank that
+holds on the peak workload, correlator templates held for a chirp, a planned
+reset tree, partition clock taps in place of the post-tree padding, and power
+recovery. A sign-off of both levels at both grades on the working build
+(runs/r13_release_4_0.rst, run 1) gave SIGNOFF PASS on all four
+configurations, the power goals included: 24.04 mW a channel and 103.14 mW
+for the top at 125 MHz (goals 24.5 and 105.0 mW). In that run our clock
+hierarchy check failed (one copy's registers 0.720 ns from the mean against
+0.5 ns), which d62b76c addresses; r13 gives run 2's result. Release 4.0 has
+had no release run from a clean checkout, so it is not signed off, and the
+figures in the table below stay release 3.0's.
+
 Earlier releases, each in a line:
 
 * Release 2.1, commit c492da9 (run r11): a metal-only ECO of the 2.0 top
