@@ -246,10 +246,33 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - 0
      - 233,941 (cell area, sign-off)
 
+   * - r13 run 1 (release 4.0)
+     - c42cc6b
+     - both levels
+     - make signoff --record; all four sign-offs pass, the clock hierarchy check fails (u_ch2 0.720 ns of 0.5)
+     - channel +0.141 (+0.329); top +1.394 (+2.037), flat +0.187 (+0.861)
+     - 0
+     - channel +0.044; top +0.092 (flat +0.086)
+     - none reported
+     - 0
+     - 384,493 channel, 234,206 top (cell area, sign-off)
+
+   * - r13 run 2 (release 4.0)
+     - d62b76c
+     - both levels
+     - make signoff --record, 125 MHz grade, sign-off at 8.000 ns (8.695 ns); every check passes
+     - channel +0.032 (+0.220); top +1.028 (+1.702), flat +0.023 (+0.697)
+     - 0
+     - channel +0.047; top +0.094 (flat +0.060)
+     - none reported
+     - 0
+     - 380,509 channel, 233,945 top (cell area, sign-off)
+
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.
 
 Records: ``r01_num_slopes.rst``, ``r02_placement.rst``, ``r03_ir_estimate.rst``,
 ``r04_top_routed.rst``, ``r05_signoff.rst``, ``r06_top_signoff.rst``,
 ``r07_make_signoff.rst``, ``r08_closure.rst``, ``r09_release_1_1.rst``,
-``r10_release_2_0.rst``, ``r11_release_2_1.rst``, ``r12_release_3_0.rst``.
+``r10_release_2_0.rst``, ``r11_release_2_1.rst``, ``r12_release_3_0.rst``,
+``r13_release_4_0.rst``.
