@@ -308,6 +308,42 @@ proc rim_cluster_by_place {loads fanout} {
     return $clusters
 }
 
+# A buffer of MASTER named NAME at the centre of LOADS (iterm x y), which it
+# drives on a net of its own. Returns its input with that centre.
+proc rim_drive_loads {master name loads} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $net
+        incr x $load_x
+        incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $x $y]
+}
+
+# One level of the tree: a buffer for each cluster of LOADS, named PREFIX_N.
+# Returns the buffers' inputs as the next level's loads.
+proc rim_cluster_buffer_loads {master prefix loads fanout} {
+    set next {}
+    set index 0
+    foreach cluster [rim_cluster_by_place $loads $fanout] {
+        lassign [rim_drive_loads $master ${prefix}_$index $cluster] buffer x y
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr index
+    }
+    return $next
+}
+
 proc rim_buffer_tree {net_name fanout leaf_master upper_master root_master prefix} {
     set block [ord::get_db_block]
     set root [$block findNet $net_name]
@@ -326,54 +362,14 @@ proc rim_buffer_tree {net_name fanout leaf_master upper_master root_master prefi
     set level 0
     while {[llength $loads] > $fanout} {
         set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_master : $upper_master}]]
-        set next {}
-        set index 0
-        foreach cluster [rim_cluster_by_place $loads $fanout] {
-            set name ${prefix}_${level}_$index
-            set buffer [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block ${name}_net]
-            set x 0
-            set y 0
-            foreach load $cluster {
-                lassign $load iterm load_x load_y
-                $iterm disconnect
-                $iterm connect $net
-                incr x $load_x
-                incr y $load_y
-            }
-            set x [expr {$x / [llength $cluster]}]
-            set y [expr {$y / [llength $cluster]}]
-            [$buffer findITerm X] connect $net
-            $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-            $buffer setPlacementStatus PLACED
-            lappend next [list [$buffer findITerm A] $x $y]
-            incr index
-        }
-        set loads $next
+        set loads [rim_cluster_buffer_loads $master ${prefix}_${level} $loads $fanout]
         incr level
     }
 
     # One strong buffer at the centre of the last loads takes them from the
     # driver, which may stand far off.
-    set master [[ord::get_db] findMaster $root_master]
-    set name ${prefix}_root
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    set x 0
-    set y 0
-    foreach load $loads {
-        lassign $load iterm load_x load_y
-        $iterm disconnect
-        $iterm connect $net
-        incr x $load_x
-        incr y $load_y
-    }
-    set x [expr {$x / [llength $loads]}]
-    set y [expr {$y / [llength $loads]}]
-    [$buffer findITerm X] connect $net
+    set buffer [lindex [rim_drive_loads [[ord::get_db] findMaster $root_master] ${prefix}_root $loads] 0]
     [$buffer findITerm A] connect $root
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
 
     # Repair would size the tree's buffers down and string its own between
     # them, so the tree is kept as built.
