@@ -22,26 +22,27 @@ Release 4.0
 
 Release 4.0 draws release 3.0's grid, straps, SRAM strips and taps again on its
 new base layers; flow/*/pdn.tcl did not change. Figures are those of run r13,
-run 1 (sign-offs at both grades, check_current_density at 125 MHz).
+run 3, the release run (sign-offs at both grades, check_current_density at
+125 MHz); run 2 gave the same, and run 1's differ where named.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 3.0 (r12)
-     - release 4.0 (r13 run 1)
+     - release 4.0 (r13 run 3)
      - limit
    * - power of the top, 125 MHz
      - 111.26 mW, 103.72 mW of it in the channels
-     - 103.14 mW, 96.16 mW of it in the channels
+     - 103.08 mW, 96.23 mW of it in the channels
      - goal 105.0 mW
    * - power of one channel, 125 MHz
      - 25.93 mW
-     - 24.04 mW
+     - 24.06 mW
      - goal 24.5 mW
    * - power of the top and of one channel, 115 MHz
      - 109.76 and 25.60 mW
-     - 102.01 and 23.80 mW
+     - 101.95 and 23.81 mW
      -
    * - SRAMs of one channel, 125 MHz (timer's share plus addition)
      - 6.955 + 5.524 = 12.479 mW
@@ -53,21 +54,25 @@ run 1 (sign-offs at both grades, check_current_density at 125 MHz).
      - count 12.531 mW
    * - total drop at 1.25 times, worst rail
      - 8.16 mV (0.756%)
-     - 6.78 mV (0.628%): top 5.93 + channel 0.84 mV
+     - 6.64 mV (0.614%): top 5.94 + channel 0.70 mV
      - 2% (21.6 mV)
    * - worst wire density, channel
      - 21.8% (Metal1)
-     - 13.9% (Metal1, a VSS pin stub at 930.3, 547.6 um)
+     - 16.2% (Metal1, a 0.235 um VSS link at 1424.6, 940.7 um; run 1: 13.9%)
      - 70%
    * - worst density, top
      - 11.0% (TopVia2)
-     - 24.8% (Metal1, a VSS pin stub in the hub at 1878.6, 1183.6 um); TopVia2 10.2%
+     - 16.2% (Metal1, a 0.26 um VDD link in the hub at 1630.6, 1610.3 um; run 1: 24.8%); TopVia2 10.2%
      - 70%
 
 The channel's VDD segment of release 3.0 (below) now carries less: its worst
-Metal1 figure is back at a pin stub beside a via stack, as in release 2.1. The
-top's worst is now a Metal1 stub in the hub, also read at the stub's width; we
-have not looked at what draws through it.
+Metal1 figure is at a short rail link, read at its width, as in release 2.1.
+The top's worst is a Metal1 link of the VDD rail in the hub, also read at its
+width. By position, the cells at its ends are two of the partition clock taps
+(``sg13g2_inv_8`` driving the pin nets of ``u_ch0`` and ``u_ch1``), the tree
+inverter that feeds them and a tree buffer; the current was not traced to
+each cell. Run 1's top figure (24.8%, a hub stub at 1878.6, 1183.6 um) was not
+examined.
 
 Release 3.0
 -----------

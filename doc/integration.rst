@@ -21,7 +21,7 @@ top in its metal layers alone and keeps release 2.0's channel. Its figures
 come from run r11. Release 3.0 implements release 2.1's function again on new
 base layers for a 125 MHz core clock; its figures are in the section
 "Release 3.0" (run r12). Release 4.0 lowers the power of release 3.0 and is
-described first (run r13); it has not yet had its release run. The sections
+described first (run r13, its release run). The sections
 after release 3.0 give release 2.1's figures where they name
 r11, and figures from r08 are release 1.0's and hold for the later releases
 where the section says so.
@@ -32,9 +32,9 @@ Release 4.0
 Release 4.0 has release 3.0's ports, registers, function and latencies (``ID``
 reads 0x5233), its outline, notch, partition places, pins, grid and taps
 (release outline check, run r13). Nothing changes for the chip's floorplan,
-supply, pins or software. Release 4.0 has not had a release run from a clean
-checkout yet; the figures are those of r13 run 1, a sign-off of both levels at
-both grades on the working build.
+supply, pins or software. Release 4.0 is commit 696bc73; the figures are those
+of its release run from a clean checkout (r13 run 3), which equal those of r13
+run 2.
 
 .. list-table::
    :header-rows: 1
@@ -43,25 +43,25 @@ both grades on the working build.
      - 125 MHz
      - 115 MHz
    * - power at the peak workload, top
-     - 103.14 mW (3.0: 111.26)
-     - 102.01 mW (3.0: 109.76)
+     - 103.08 mW (3.0: 111.26)
+     - 101.95 mW (3.0: 109.76)
    * - power of one channel
-     - 24.04 mW (3.0: 25.93)
-     - 23.80 mW (3.0: 25.60)
+     - 24.06 mW (3.0: 25.93)
+     - 23.81 mW (3.0: 25.60)
    * - top setup and hold slack, sign-off
-     - +1.394 and +0.092 ns
-     - +2.037 and +0.092 ns
+     - +1.028 and +0.094 ns
+     - +1.702 and +0.094 ns
    * - channel setup and hold slack, sign-off
-     - +0.141 and +0.044 ns
-     - +0.329 and +0.044 ns
+     - +0.032 and +0.047 ns
+     - +0.220 and +0.047 ns
    * - flat setup and hold, top with the four channel copies
-     - +0.187 and +0.086 ns
-     - +0.861 and +0.086 ns
+     - +0.023 and +0.060 ns
+     - +0.697 and +0.060 ns
    * - static drop at 1.25 times the workload
-     - 6.78 mV (0.628%)
+     - 6.64 mV (0.614%)
      - not taken
    * - current density, worst
-     - 13.9% (channel Metal1), 24.8% (top Metal1)
+     - 16.2% (channel Metal1), 16.2% (top Metal1)
      - not taken
 
 The channel's timing views now assume a clock slew at ``clk_core`` between
@@ -69,6 +69,10 @@ The channel's timing views now assume a clock slew at ``clk_core`` between
 top's tree delivers at the four pins. A chip that drives a copy of
 ``rim_channel`` itself must keep the slew at its clock pin within that range.
 The hand-off writes the 4.0 views with a manifest that names release 4.0.
+Inside the top, the registers of ``u_ch2`` are clocked about 0.3 ns ahead of
+those of the other three copies (clock hierarchy check 0.439 ns of 0.5 ns);
+the top's timing views and our flat timing include it, and nothing at the
+top's ports depends on it beyond what the views state.
 
 Release 3.0
 -----------

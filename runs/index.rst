@@ -268,6 +268,17 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - 0
      - 380,509 channel, 233,945 top (cell area, sign-off)
 
+   * - r13 run 3, release 4.0
+     - 696bc73
+     - both levels
+     - make signoff --release from a clean checkout, empty HOME; all four sign-offs and every own check pass, 48 min 51 s; figures equal run 2's
+     - channel +0.032 (+0.220); top +1.028 (+1.702), flat +0.023 (+0.697)
+     - 0
+     - channel +0.047; top +0.094 (flat +0.060)
+     - none reported
+     - 0
+     - 380,509 channel, 233,945 top (cell area, sign-off)
+
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.
 

@@ -9,9 +9,12 @@ the peak workload at 125 MHz. The goals are at most 24.5 mW a channel and
 Run 1 was ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on the working
 build at c42cc6b. All four sign-offs passed, the goals included, and of our own
 checks only the clock hierarchy check failed (below). Run 2 is the same at
-d62b76c, after the fix, and passed everything (section "Run 2"). No release run
-from a clean checkout was made for release 4.0 yet, so release 4.0 is not
-signed off. Figures are run 1's unless a line names another run. The release
+d62b76c, after the fix, and passed everything (section "Run 2"). Run 3 is the
+release run: ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean
+checkout of 696bc73 with an empty build folder and an empty HOME. It gave
+SIGNOFF PASS on all four configurations with every own check passing, and
+reproduced run 2's figures (section "Release run"), so release 4.0 is commit
+696bc73. Figures are run 1's unless a line names another run. The release
 3.0 figures come from r12 run 3 and from our power split of its four runs.
 
 Where the power went
@@ -341,8 +344,15 @@ Area and figures
 
 The top's worst current density moved to a Metal1 pin stub of the hub at
 (1878.6, 1183.6) um, 24.8% of the limit, read at the stub's 0.185 um width as
-the channel's was in 3.0 (doc/grid.rst); we have not looked at what draws
-through it.
+the channel's was in 3.0 (doc/grid.rst); what draws through it was not
+looked at. In runs 2 and 3 (the same routed DEF) the top's worst is 16.23%, on
+a 0.26 um VDD link at (1630.6, 1610.3 to 1611.0) um on the rail between two
+rows in the hub. By position, the cells at its ends are the partition clock
+taps ``clkbuf_leaf_2_clk_core`` and ``clkbuf_leaf_3_clk_core``
+(``sg13g2_inv_8``, driving the pin nets of ``u_ch0`` and ``u_ch1``), the tree
+inverter ``clkbuf_18_1__f_clk_core`` that feeds them, and the tree buffer
+``clkbuf_24_3_0_clk_core``; the current through the link was not traced to
+each cell.
 
 Equivalence, scan and reset
 ---------------------------
@@ -442,16 +452,108 @@ only). tb/README.rst gives their reasons.
 
 .. image:: ../doc/images/rim_top_4_0.png
 
+Release run (run 3)
+-------------------
+
+Run 3 was ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean
+clone of 696bc73, with an empty build folder, an empty HOME and nothing else in
+the environment but PATH, PDK_ROOT, FLOW_HOME and TMPDIR. It built both levels
+from the committed files, ran the four sign-offs at the release bars and every
+own check, and ended with exit 0 in 48 min 51 s. 696bc73 differs from run 2's
+d62b76c in one flow helper (the reset tree's cluster and root buffers), and the
+release run's sign-off figures equal run 2's to the last digit::
+
+  SIGNOFF PASS rim_channel_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rim_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rim_top_125: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS rim_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ``record`` check (one more than in runs 1 and 2) compared each run with the
+rows of runs/signoff.csv and passed. Excerpts of the run's figures and own
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 3 (release)
+   * - power, channel at 125 and 115 MHz
+     - 24.058 and 23.812 mW (goal 24.5 mW at 125 MHz)
+   * - power, top at 125 and 115 MHz
+     - 103.08 and 101.95 mW (goal 105.0 mW at 125 MHz)
+   * - setup, channel at 8.000 and 8.695 ns; hold
+     - +0.032, +0.220 ns; +0.047 ns
+   * - setup, top at 8.000 and 8.695 ns; hold
+     - +1.028, +1.702 ns; +0.094 ns
+   * - flat timing, func (our own, both netlists and SPEFs)
+     - setup +0.023 ns (125 MHz), +0.697 ns (115 MHz); hold +0.060 ns
+   * - clock hierarchy check, slow and fast
+     - pass, worst 0.439 ns (``u_ch2``) and 0.156 ns of 0.5 ns
+   * - SRAM clock check, func and bist, worst lead and lag
+     - 0.094 and 0.066 ns (slow), 0.031 and 0.018 ns (fast); SRAM input hold worst +0.060 ns at the fast corner (``g_line_buffer[2]``, ``A_DIN[28]``)
+   * - drop at 1.25 x workload
+     - 6.64 mV (0.614%): top 5.94 + channel 0.70 mV
+   * - current density, worst
+     - 16.18% channel Metal1, 16.23% top Metal1, 10.2% top TopVia2
+   * - strict antenna check, both levels
+     - worst 169.99 of 200, no gate over 90%
+   * - power split closure, four runs
+     - within 0.0001 mW of ``power_mw``
+   * - equivalence checker, routed netlists against the RTL
+     - exit 0 at both levels
+   * - coverage (top; channel)
+     - lines 99.47%, branches 98.72%; 99.51% and 99.07%
+   * - mutants (top; channel)
+     - 28/30 and 18/20 at both grades; 30/30, and 17/20 (125 MHz) and 18/20 (115 MHz)
+   * - spares, worst reach
+     - 137.9 um channel (851 spares), 138.3 um top (1,288 spares)
+   * - start utilization, channel
+     - 53.17% (17,576 cells synthesized); top 5,392 cells synthesized, 5,074 without buffers and ties
+
+The channel's ``rtl`` check proves 2,657 of 2,790 registers' next states and
+rests the other 133 on 64 random runs of 20,000 cycles, as in release 3.0;
+``make signoff`` proves both routed netlists equal to the RTL with the
+equivalence checker instead.
+
+``u_ch2``'s clock pin
+---------------------
+
+Why ``u_ch2``'s pin stays early, read on run 2's build (which the release run
+reproduced) after the release run; no flow change came of it:
+
+* At the top's clock step the four pins read 1.657, 1.648, 1.472 and
+  1.638 ns (``u_ch0`` to ``u_ch3``, slow, placement estimate); routed and
+  extracted they read 1.616, 1.612, 1.324 and 1.612 ns. The three near pins are
+  estimated within 0.04 ns; ``u_ch2``'s is 0.148 ns early of its estimate.
+* ``u_ch2``'s pin net runs 835 um from its tap inverter (``sg13g2_inv_16``
+  beside the hub) on Metal5 and TopMetal1 at the tree's double-width rule: 316
+  ohm and 0.121 pF extracted, 0.38 ohm a micron. The estimate reads the net as a
+  wire of about 1.4 ohm a micron: 0.272 ns of slew at the pin against 0.091 ns
+  routed. The layout tool's default estimate did not move when the clock wires
+  were given 0.38 ohm a micron or the net a Metal5-to-TopMetal1 layer range
+  (both tried on the clock step's database).
+* No tree net of the inverter's polarity lies within 800 um of the pin that
+  arrives later than its present one, and the nets of the other polarity there
+  are its own branch. A tap that brings ``u_ch2`` to the hub's aim takes the
+  18th level at the hub, about 1,850 um of wire away, whose driver is an
+  ``sg13g2_inv_1`` that already drives the other three taps.
+
+So "the four partition pins arrive together" holds for ``u_ch0``, ``u_ch1``
+and ``u_ch3``; ``u_ch2`` arrives 0.29 ns ahead of them routed. A fix needs
+the tap step to judge long pin nets with a wire model calibrated on the routed
+top (or on the global route), and a tap from the hub's later levels with its
+driver sized for the added load.
+
 What is thin or unchecked
 -------------------------
 
-* Release 4.0 has no release run from a clean checkout yet.
-* Setup at 125 MHz is thin in run 2: +0.032 ns in the channel's sign-off and
+* Setup at 125 MHz is thin in runs 2 and 3: +0.032 ns in the channel's sign-off and
   +0.023 ns flat, both on the correlator accumulate (3.0: +0.242 and
   +0.245 ns).
-* ``u_ch2`` is 0.3 ns ahead of the other copies (clock check 0.439 ns of 0.5).
+* ``u_ch2`` is 0.3 ns ahead of the other copies (clock check 0.439 ns of 0.5);
+  section "``u_ch2``'s clock pin".
 * The SRAM clocks' lead and lag at the fast corner are 0.031 and 0.018 ns in
-  run 2; hold at the SRAM inputs is repaired with its own margin and reads
+  runs 2 and 3; hold at the SRAM inputs is repaired with its own margin and reads
   +0.060 ns flat at worst.
 * The gains of gate centring and recovery are placement-stage estimates on
   release 3.0's activity, not sign-off figures.

@@ -8,39 +8,35 @@ and smoothed backward over the stored chirp. It is built in IHP SG13G2 for a 125
 clock, and the same layouts are signed off at 115 MHz: one partition,
 `rim_channel` with five SRAM macros, placed four times under `rim_top`.
 
-![rim_top, release 3.0](doc/images/rim_top_3_0.png)
+![rim_top, release 4.0](doc/images/rim_top_4_0.png)
 
-**Status: signed off, release 3.0.** Release 3.0 is commit 13eb392: one
+**Status: signed off, release 4.0.** Release 4.0 is commit 696bc73: one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it built both
 levels and gave SIGNOFF PASS on `rim_channel_125`, `rim_top_125` (clk_core at
-8.000 ns) and `rim_channel`, `rim_top` (8.695 ns) at the release bars, with
-every one of our own checks passing (runs/r12_release_3_0.rst, run 3). Every
-figure below comes from run r12 unless it names another.
+8.000 ns) and `rim_channel`, `rim_top` (8.695 ns) at the release bars, the
+power goals included, with every one of our own checks passing
+(runs/r13_release_4_0.rst, run 3). Every figure below comes from run r13 run 3
+unless it names another.
 
-Release 3.0 is release 2.1's function, unchanged at every port and register
-(`ID` reads 0x5233), implemented again on new base layers with release 2.1's
-outline, pins, floorplan, grid and taps. Only the clock and timing differ:
-the correlator, detector hit, forward and highpass loops were retimed in the
-RTL within their cycles, each SRAM's read registers sit at its pins with its
-clock ahead of them, and the locked release 2.1 bench judged every change.
+Release 4.0 is release 3.0's function, unchanged at every port and register
+(`ID` reads 0x5233), implemented again on new base layers with release 3.0's
+outline, pins, floorplan, macro places, grid and taps, for less power at the
+peak workload at 125 MHz: 24.06 mW a channel and 103.08 mW for the top (goals
+24.5 and 105.0 mW; release 3.0: 25.93 and 111.26 mW). The levers were clock
+gating of every bank that holds, correlator templates held for a chirp, clock
+gates placed at their banks' centres, power recovery after the tree, a planned
+reset tree, and partition clock taps in place of the post-tree padding. The
+locked release 2.1 bench judged every RTL change.
 
-**Release 4.0, in progress.** Release 4.0 is release 3.0's function at every
-port and register, implemented again with clock gating of every bank that
-holds on the peak workload, correlator templates held for a chirp, a planned
-reset tree, partition clock taps in place of the post-tree padding, and power
-recovery. A sign-off of both levels at both grades on the working build
-(runs/r13_release_4_0.rst, run 1) gave SIGNOFF PASS on all four
-configurations, the power goals included: 24.04 mW a channel and 103.14 mW
-for the top at 125 MHz (goals 24.5 and 105.0 mW). In that run our clock
-hierarchy check failed (one copy's registers 0.720 ns from the mean against
-0.5 ns). Run 2 at d62b76c, with the fix, passed every sign-off and every own
-check: 24.06 mW a channel and 103.1 mW for the top at 125 MHz, setup
-+0.032 ns in the channel and +0.023 ns flat, hold +0.047 and +0.060 ns.
-Release 4.0 has had no release run from a clean checkout, so it is not signed
-off, and the figures in the table below stay release 3.0's.
+Known weakness: the partition clock pins of `u_ch0`, `u_ch1` and `u_ch3`
+arrive together at the hub's aim, but `u_ch2`'s arrives 0.29 ns ahead of them
+(clock hierarchy check 0.439 ns of 0.5 ns); setup at 125 MHz is thin
+(+0.032 ns in the channel, +0.023 ns flat). The run record gives the causes.
 
 Earlier releases, each in a line:
 
+* Release 3.0, commit 13eb392 (run r12): the 125 MHz grade; channel setup
+  +0.242 ns, top +1.245 ns, flat hold +0.003 ns, 111.26 mW, 0.756% drop.
 * Release 2.1, commit c492da9 (run r11): a metal-only ECO of the 2.0 top
   adding `OUT_CHIRPS`; top setup +1.019 ns, hold +0.093 ns, 105.78 mW, 0.67%
   drop, no cell added.
@@ -61,31 +57,32 @@ commit 60910f4. RTL freeze was declared at commit d08f09c.
 
 ## Targets and results
 
-| target | specification | measured (release 3.0) | run |
+| target | specification | measured (release 4.0) | run |
 |---|---|---|---|
-| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.242 (+0.430) ns; top +1.245 (+1.762) ns; flat +0.245 (+0.919) ns, figures at 8.695 ns in brackets | r12 |
-| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.024 ns; top +0.099 ns; flat +0.003 ns | r12 |
-| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.04 ns flat | r12 |
-| throughput | at most 2.0 core cycles per sample | 2.000 | bench `capacity`, r12 |
-| outline | release 2.1's; goals 2,045,000 and 15,140,000 um2 | 4754.88 x 3167.64 um with 2.1's notch and 226 pins; channel 1524.96 x 1334.34 um with 2.1's 110 pins; 2,034,820 and 15,061,700 um2 | r12 |
-| channel size | ceiling 36,000 cells; start utilization at most 53.5% | 17,806 synthesized; 53.26% at the start of placement (53.77% with spares) | r12 |
-| top own logic | ceiling 20,000 cells | 5,376 synthesized, 5,083 without buffers and ties | r12 |
-| spare cells | within 150 um of every row | worst 137.8 um (channel), 139.2 um (top); 851 and 1,288 spares | r12 |
-| plain channels between partitions | at most 30 um | 30.00 um (check_top) | r12 |
-| supply taps | five per rail on TopMetal2, tap edge only | 5 + 5 on the top edge (check_top) | r12 |
-| power at the peak workload | | 25.93 mW a channel, 111.26 mW in all at 125 MHz; 109.76 mW at 115 MHz | r12 |
-| static IR drop at 1.25 x peak workload (125 MHz) | 2% per rail | 0.756% (top 6.40 mV + channel 1.76 mV) | r12 |
-| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 21.8% (channel Metal1), 11.0% (top TopVia2) | r12 |
-| antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.5 of 200 at both levels | r12 |
-| DRC, LVS | clean | 0 markers and LVS pass at both levels | r12 |
-| equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r12 |
-| verification | self-checking bench | 12 runs at 8.000 ns; lines 99.8%, branches 99.8% (top), 100% and 100% (channel); mutants 27/30 and 19/20 (top), 29/30 and 18/20 (channel) | r12 |
+| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.032 (+0.220) ns; top +1.028 (+1.702) ns; flat +0.023 (+0.697) ns, figures at 8.695 ns in brackets | r13 |
+| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.047 ns; top +0.094 ns; flat +0.060 ns (SRAM inputs: +0.060 ns flat at worst) | r13 |
+| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.77 ns flat | r13 |
+| throughput | at most 2.0 core cycles per sample | 2.000 | bench `capacity`, r13 |
+| outline | release 3.0's (2.1's); goals 2,045,000 and 15,140,000 um2 | 4754.88 x 3167.64 um with 2.1's notch and 226 pins; channel 1524.96 x 1334.34 um with 2.1's 110 pins; 2,034,815 and 15,061,748 um2 | r13 |
+| channel size | ceiling 36,000 cells; start utilization at most 53.5% | 17,576 synthesized; 53.17% at the start of placement | r13 |
+| top own logic | ceiling 20,000 cells | 5,392 synthesized, 5,074 without buffers and ties | r13 |
+| spare cells | within 150 um of every row | worst 137.9 um (channel), 138.3 um (top); 851 and 1,288 spares | r13 |
+| plain channels between partitions | at most 30 um | 30.00 um (check_top) | r13 |
+| supply taps | five per rail on TopMetal2, tap edge only | 5 + 5 on the top edge (check_top) | r13 |
+| power at the peak workload | at most 24.5 mW a channel and 105.0 mW in all at 125 MHz | 24.06 mW a channel, 103.08 mW in all at 125 MHz; 23.81 and 101.95 mW at 115 MHz (release 3.0: 25.93 and 111.26 mW) | r13 |
+| static IR drop at 1.25 x peak workload (125 MHz) | 2% per rail | 0.614% (top 5.94 mV + channel 0.70 mV) | r13 |
+| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 16.2% (channel Metal1), 16.2% (top Metal1), 10.2% (top TopVia2) | r13 |
+| antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.99 of 200 at both levels | r13 |
+| DRC, LVS | clean | 0 markers and LVS pass at both levels | r13 |
+| equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r13 |
+| verification | self-checking bench | 12 runs at 8.000 ns; lines 99.5%, branches 98.7% (top), 99.5% and 99.1% (channel); mutants 28/30 and 18/20 (top), 30/30 and 17/20 (channel, 18/20 at 8.695 ns) | r13 |
 
 ## What is closed and what is open
 
 Closed: the specification and the interface note with both speed grades, the
 review table (doc/design_review.rst, every finding closed by its test or run,
-U1 to U5 for release 3.0), the integration notes (doc/integration.rst), the
+U1 to U5 for release 3.0, V1 to V5 for release 4.0, V1 with the weakness
+below), the integration notes (doc/integration.rst), the
 note on the grid as built (doc/grid.rst), the bit-exact reference model with
 its unit tests, the RTL of both levels, the locked self-checking bench with a
 stuck-bit fault in one macro of each type during BIST and the unit bench of
@@ -96,18 +93,24 @@ each from its own RC corner with an SDC per mode for each grade, flat timing
 across the hierarchy at both RC corners and both grades, equivalence of both
 routed netlists with the RTL, the scan shift check of all 21 chains and the
 chain check, the four-state reset check, the strict antenna check of every
-level, the spare reports, the SRAM clock check, and our own floorplan,
-outline, current density and clock checks.
+level, the spare reports, the SRAM clock check with lead and lag and the hold
+at every SRAM input, the power split by group (`make power-split`), and our own
+floorplan, outline, current density and clock hierarchy checks.
 
 Open, and left to the chip: metal fill and density (not drawn and not checked
 here; the sign-off does not ask for them, and density windows cross the
 block's edge). Still listed: the mutants that survive, with their reasons in
-tb/README.rst. The sign-off's `rtl` check of the channel is not a full proof:
-134 of its 9,976 compare points (`half_low` bits of the first slope's
+tb/README.rst, with the branches that the locked bench no longer reaches in
+the gated RTL. The sign-off's `rtl` check of the channel is not a full proof:
+133 of its 9,913 compare points (`half_low` bits of the first slope's
 correlator) rest on 20,000 random cycles; `make signoff` proves both routed
 netlists equal to the RTL with the equivalence checker instead (only exit 0
-passes). Flat hold at the fast corner is +0.003 ns, on a forward store's data
-input in two copies; the channel's own sign-off reads +0.024 ns there. A
+passes). `u_ch2`'s clock pin arrives 0.29 ns ahead of the other three
+partition pins (routed, slow corner), because the layout tool's estimate
+reads its 835 um pin net, routed on Metal5 and TopMetal1, about four times too
+resistive, and no later tree net lies near it (runs/r13_release_4_0.rst).
+Setup at 125 MHz is +0.032 ns in the channel and +0.023 ns flat, on the
+correlator accumulate. A
 register write and a discard cannot meet in one cycle at the ports, so that
 outcome of `DISCARD_COUNT` rests on the unit bench alone. The router's
 extractor reads the channel's worst path slower than the sign-off's, so the
