@@ -404,6 +404,125 @@ proc rim_retap_clock_pins {port targets max_fanout wire_delay tap_cost} {
     return $report
 }
 
+# ONE TAP NET FOR THE PARTITION PINS
+# The tree net that most of PINS take their tap buffers from (the driver of
+# each pin's net). Ties go to the earlier pin in PINS.
+proc rim_common_tap_net {pins} {
+    set block [ord::get_db_block]
+    set counts [dict create]
+    foreach pin_name $pins {
+        set net [[[rim_tap_buffer $pin_name] findITerm A] getNet]
+        dict incr counts [$net getName]
+    }
+    set best ""
+    dict for {name count} $counts {
+        if {$best eq "" || $count > $best_count} {
+            set best $name
+            set best_count $count
+        }
+    }
+    return [$block findNet $best]
+}
+
+# The buffer or inverter that drives a pin's net.
+proc rim_tap_buffer {pin_name} {
+    set block [ord::get_db_block]
+    lassign [split $pin_name /] inst_name term_name
+    set pin_net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    set buffer [[rim_net_driver $pin_net] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$buffer getMaster] getName]]} {
+        error "$pin_name is not driven by a tree buffer"
+    }
+    return $buffer
+}
+
+# Moves the tap buffer of each pin in PINS onto NET, beside NET's driver (the
+# detailed placer then finds it a site), and prunes the branch that it leaves.
+# A tap keeps its polarity, so NET must have the polarity of the net it leaves.
+proc rim_share_tap_net {port pins net} {
+    lassign [[[rim_net_driver $net] getInst] getLocation] x y
+    set report {}
+    foreach pin_name $pins {
+        set buffer [rim_tap_buffer $pin_name]
+        set input [$buffer findITerm A]
+        set old_net [$input getNet]
+        if {$old_net eq $net} continue
+        if {[rim_clock_polarity $old_net $port] != [rim_clock_polarity $net $port]} {
+            error "$pin_name: [$net getName] has the other polarity than [$old_net getName]"
+        }
+        set old_name [$old_net getName]
+        $input disconnect
+        $input connect $net
+        $buffer setLocation $x $y
+        rim_prune_branch $old_net
+        lappend report "$pin_name through [rim_plain_name $buffer] moves from $old_name to [$net getName]"
+    }
+    estimate_parasitics -placement
+    return $report
+}
+
+# Sizes the driver of the shared tap NET, within its kind (inverter or buffer,
+# x1 to x16), for the pins' aim: the partition's registers, at the pin's
+# arrival plus the insertion delay that the partition's timing VIEW gives at
+# the pin's slew, against the hub registers' mean arrival. Each size is judged
+# by the pins whose own wire is under REACH um, since the placement estimate of
+# a longer pin net is not to be trusted (r13: 0.15 ns off at 835 um), and a
+# size whose slew at NET's loads passes MAX_SLEW is not taken.
+proc rim_size_tap_driver {port pins net view reach max_slew} {
+    set driver [[rim_net_driver $net] getInst]
+    if {![regexp {^(sg13g2_(?:inv|buf)_)[0-9]+$} [[$driver getMaster] getName] -> family]} {
+        error "[$driver getName] is no inverter or buffer"
+    }
+    set near {}
+    foreach pin_name $pins {
+        lassign [split $pin_name /] inst_name term_name
+        lassign [[[[ord::get_db_block] findInst $inst_name] findITerm $term_name] getAvgXY] found pin_x pin_y
+        lassign [[rim_tap_buffer $pin_name] getLocation] x y
+        if {[rim_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] < $reach} {
+            lappend near $pin_name
+        }
+    }
+    if {![llength $near]} {
+        error "no partition pin lies within $reach um of its tap"
+    }
+    set report {}
+    set best ""
+    foreach size {1 2 4 8 16} {
+        set master [[ord::get_db] findMaster $family$size]
+        if {$master eq "NULL" || $master eq ""} continue
+        $driver swapMaster $master
+        estimate_parasitics -placement
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins [rim_plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        set sum 0.0
+        foreach pin_name $near {
+            set pin [get_pins $pin_name]
+            set term [lindex [split $pin_name /] end]
+            set sum [expr {$sum + [get_property $pin arrival_max_rise] \
+                + [rim_insertion_delay $view $term [get_property $pin slew_max_rise]]}]
+        }
+        set hub [rim_register_mean $port]
+        set miss [expr {$sum / [llength $near] - $hub}]
+        lappend report [format "%s%d: near partitions' registers %+.3f ns against the hub's %.3f ns, slew %.3f ns at the taps" \
+            $family $size $miss $hub $slew]
+        if {$slew <= $max_slew && ($best eq "" || abs($miss) < abs($best_miss))} {
+            set best $master
+            set best_miss $miss
+        }
+    }
+    if {$best eq ""} {
+        error "no size of [$driver getName] keeps the slew at its taps within $max_slew ns"
+    }
+    $driver swapMaster $best
+    estimate_parasitics -placement
+    lappend report "[$driver getName] takes [$best getName]"
+    return $report
+}
+
 # Repair would size a tap's buffer or rebuffer its wires for the hub's paths,
 # which moves the pin off its target, so both are kept as they stand.
 proc rim_keep_clock_taps {pins} {

@@ -71,7 +71,30 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     estimate_parasitics -placement
 }
-rim_keep_clock_taps [dict keys $targets]
+
+# ONE TAP NET
+# The passes leave u_ch2, whose pin lies 800 um from the hub's rows, on a tap
+# of its own. Routed, that left it 0.29 ns ahead of the other copies (r13): the
+# estimate reads its long pin net, which the router lays on Metal5 and
+# TopMetal1, about four times too resistive, so no tap chosen by the estimate
+# holds for it. The four pins therefore share one tap net, the one that most of
+# them took: the copies share the tree down to their tap buffers, each beside
+# the net's driver, and differ only by their own pin wires (u_ch2's 1,850 um
+# of Metal5 and TopMetal1 adds about 0.09 ns at its pin and, by its slew,
+# 0.07 ns inside the channel, slow and routed, in a trial on run 2's
+# placement). The driver is then sized for the aim, judged on
+# the near pins, whose estimate held within 0.04 ns of the routed arrival, and
+# with the channel's insertion delay at each pin's own slew.
+set pins [dict keys $targets]
+set tap_net [rim_common_tap_net $pins]
+foreach line [rim_share_tap_net clk_core $pins $tap_net] {
+    puts "PARTITION CLOCK shared: $line"
+}
+foreach line [rim_size_tap_driver clk_core $pins $tap_net $channel_view \
+        $rim_partition_estimate_reach $rim_partition_tap_slew] {
+    puts "PARTITION CLOCK driver: $line"
+}
+rim_keep_clock_taps $pins
 detailed_placement
 estimate_parasitics -placement
 set report [file join $rim_out clock_latency.rpt]
@@ -79,15 +102,18 @@ report_clock_latency -digits 3 > $report
 report_clock_skew -digits 3 >> $report
 
 # PARTITION CLOCK PINS
-# Arrival at each partition's clock pin plus the channel's insertion delay,
-# against the mean arrival at the hub's own registers.
+# Arrival at each partition's clock pin plus the channel's insertion delay at
+# the pin's slew, against the mean arrival at the hub's own registers. The
+# estimate of u_ch2's long pin net is not to be trusted (see above).
 set hub_mean [rim_register_mean clk_core]
 rim_figure hub_clk_core_mean_ns [format %.3f $hub_mean]
 foreach {key master pattern orient} $rim_channels {
     set pin [get_pins $key/clk_core]
     set arrival [get_property $pin arrival_max_rise]
-    rim_figure ${key}_clk_core_ns [format "%.3f pin, %.3f with insertion, %+.3f against the hub" \
-        $arrival [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $hub_mean}]]
+    set slew [get_property $pin slew_max_rise]
+    set registers [expr {$arrival + [rim_insertion_delay $channel_view clk_core $slew]}]
+    rim_figure ${key}_clk_core_ns [format "%.3f pin at %.3f slew, %.3f with insertion, %+.3f against the hub" \
+        $arrival $slew $registers [expr {$registers - $hub_mean}]]
 }
 
 rim_report_placement cts
