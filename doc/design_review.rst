@@ -382,8 +382,8 @@ Release 4.0
 The plan of release 4.0, power recovery at 125 MHz on new base layers, was
 reviewed against the release 3.0 build and its sign-off reports, with its power
 split recomputed from the per-instance power and the workload's activity. The
-figures are those of run r13; release 4.0 is commit 696bc73, signed off by its
-release run (r13 run 3).
+figures are those of run r13; release 4.0 is commit a63655e, signed off by its
+release run (r13 run 5).
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +396,9 @@ release run (r13 run 3).
      - status
    * - V1 (high)
      - A channel's registers are clocked 1.52 ns (slow) after its ``clk_core`` pin, and the hub's registers sit deeper than the partition pins to match. If the pins and the hub registers arrived together, the hub would move to about 1.65 ns against 3.16 ns for the 11,308 channel registers, and the clock hierarchy check (0.5 ns) would fail by about 0.9 ns.
-     - The four partition pins aim at the hub registers' mean less the channel's insertion delay at each pin's slew. Each pin keeps its tree buffer, which takes its input from the tree net that brings the pin nearest that aim, in the clock step; the post-tree padding is gone. The channel is timed over the slew range that the top delivers at its pin.
-     - the top's clock stage figures (pin against the hub), the clock hierarchy check at both corners, flat timing at both grades, r13 runs 2 and 3 (check passes at 0.439 ns; ``u_ch2`` still 0.29 ns ahead of the other copies, cause in the r13 section "``u_ch2``'s clock pin")
-     - closed for the padding, the slew range and the clock check (release run, r13 run 3); open for ``u_ch2``, whose pin is not yet balanced with the other three
+     - The four partition pins aim at the hub registers' mean less the channel's insertion delay at each pin's slew. In the clock step each pin keeps its tree buffer, the four buffers then share one tree net, each beside its driver, and the driver is sized for the aim; the post-tree padding is gone. The channel is timed over the slew range that the top delivers at its pin.
+     - the top's clock stage figures (pin against the hub), the clock hierarchy check at both corners, flat timing at both grades, r13 runs 2 to 5 (release: check passes at 0.256 ns; ``u_ch2``'s registers 0.16 ns after the other copies' at the slow corner, 0.10 ns at the fast one, from its 1,850 um pin net)
+     - closed (release run, r13 run 5), with ``u_ch2``'s residual 0.16 ns listed as a weakness
    * - V2 (high)
      - The five worst channel hold endpoints are SRAM inputs (+0.024 to +0.056 ns, flat +0.003 ns), where the macro's 0.37 ns hold rests on the write bank's clock lagging the macro's by 0.083 ns and on two repair inverters with setup slack. One buffer level less in the bank's gated subtree, or the inverters removed, gives -0.08 to -0.10 ns.
      - Each SRAM clock buffer hangs on a tree net that comes ahead of the macro's launch registers as well as its read registers. Optimization adds 0.05 ns of hold margin at SRAM clock pins, and power recovery keeps hold cells and the cells on SRAM input paths out.

@@ -22,19 +22,19 @@ Release 4.0
 
 Release 4.0 draws release 3.0's grid, straps, SRAM strips and taps again on its
 new base layers; flow/*/pdn.tcl did not change. Figures are those of run r13,
-run 3, the release run (sign-offs at both grades, check_current_density at
-125 MHz); run 2 gave the same, and run 1's differ where named.
+run 5, the release run (sign-offs at both grades, check_current_density at
+125 MHz); runs 1 to 3 differ where named.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 3.0 (r12)
-     - release 4.0 (r13 run 3)
+     - release 4.0 (r13 run 5)
      - limit
    * - power of the top, 125 MHz
      - 111.26 mW, 103.72 mW of it in the channels
-     - 103.08 mW, 96.23 mW of it in the channels
+     - 103.04 mW, 96.23 mW of it in the channels
      - goal 105.0 mW
    * - power of one channel, 125 MHz
      - 25.93 mW
@@ -42,7 +42,7 @@ run 3, the release run (sign-offs at both grades, check_current_density at
      - goal 24.5 mW
    * - power of the top and of one channel, 115 MHz
      - 109.76 and 25.60 mW
-     - 101.95 and 23.81 mW
+     - 101.92 and 23.81 mW
      -
    * - SRAMs of one channel, 125 MHz (timer's share plus addition)
      - 6.955 + 5.524 = 12.479 mW
@@ -62,17 +62,19 @@ run 3, the release run (sign-offs at both grades, check_current_density at
      - 70%
    * - worst density, top
      - 11.0% (TopVia2)
-     - 16.2% (Metal1, a 0.26 um VDD link in the hub at 1630.6, 1610.3 um; run 1: 24.8%); TopVia2 10.2%
+     - 18.7% (Metal1, a 0.44 um VDD rail segment in the hub at 1656.7, 1610.3 um; runs 2 and 3: 16.2%, run 1: 24.8%); TopVia2 10.2%
      - 70%
 
 The channel's VDD segment of release 3.0 (below) now carries less: its worst
 Metal1 figure is at a short rail link, read at its width, as in release 2.1.
-The top's worst is a Metal1 link of the VDD rail in the hub, also read at its
-width. By position, the cells at its ends are two of the partition clock taps
-(``sg13g2_inv_8`` driving the pin nets of ``u_ch0`` and ``u_ch1``), the tree
-inverter that feeds them and a tree buffer; the current was not traced to
-each cell. Run 1's top figure (24.8%, a hub stub at 1878.6, 1183.6 um) was not
-examined.
+The top's worst is a segment of the VDD rail in the hub, on the row that holds
+the partition clock taps. In runs 2 and 3 it was a short link at 1630.6,
+1610.3 um among the taps of ``u_ch0`` and ``u_ch1`` (``sg13g2_inv_8``) and the
+tree inverter that feeds them; in run 5 that row also holds ``u_ch2``'s tap
+(``sg13g2_inv_16``, driving 1,850 um of pin net) and the tap net's driver, now
+an ``sg13g2_inv_4``, and the worst moved 26 um east along the rail. The cells
+are named by position; the current was not traced to each. Run 1's top figure
+(24.8%, a hub stub at 1878.6, 1183.6 um) was not examined.
 
 Release 3.0
 -----------

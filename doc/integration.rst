@@ -32,9 +32,8 @@ Release 4.0
 Release 4.0 has release 3.0's ports, registers, function and latencies (``ID``
 reads 0x5233), its outline, notch, partition places, pins, grid and taps
 (release outline check, run r13). Nothing changes for the chip's floorplan,
-supply, pins or software. Release 4.0 is commit 696bc73; the figures are those
-of its release run from a clean checkout (r13 run 3), which equal those of r13
-run 2.
+supply, pins or software. Release 4.0 is commit a63655e; the figures are those
+of its release run from a clean checkout (r13 run 5).
 
 .. list-table::
    :header-rows: 1
@@ -43,14 +42,14 @@ run 2.
      - 125 MHz
      - 115 MHz
    * - power at the peak workload, top
-     - 103.08 mW (3.0: 111.26)
-     - 101.95 mW (3.0: 109.76)
+     - 103.04 mW (3.0: 111.26)
+     - 101.92 mW (3.0: 109.76)
    * - power of one channel
      - 24.06 mW (3.0: 25.93)
      - 23.81 mW (3.0: 25.60)
    * - top setup and hold slack, sign-off
-     - +1.028 and +0.094 ns
-     - +1.702 and +0.094 ns
+     - +1.216 and +0.092 ns
+     - +1.890 and +0.092 ns
    * - channel setup and hold slack, sign-off
      - +0.032 and +0.047 ns
      - +0.220 and +0.047 ns
@@ -61,7 +60,7 @@ run 2.
      - 6.64 mV (0.614%)
      - not taken
    * - current density, worst
-     - 16.2% (channel Metal1), 16.2% (top Metal1)
+     - 16.2% (channel Metal1), 18.7% (top Metal1)
      - not taken
 
 The channel's timing views now assume a clock slew at ``clk_core`` between
@@ -69,8 +68,9 @@ The channel's timing views now assume a clock slew at ``clk_core`` between
 top's tree delivers at the four pins. A chip that drives a copy of
 ``rim_channel`` itself must keep the slew at its clock pin within that range.
 The hand-off writes the 4.0 views with a manifest that names release 4.0.
-Inside the top, the registers of ``u_ch2`` are clocked about 0.3 ns ahead of
-those of the other three copies (clock hierarchy check 0.439 ns of 0.5 ns);
+Inside the top, the registers of ``u_ch2`` are clocked 0.16 ns after those of
+the other three copies at the slow corner and 0.10 ns at the fast one (clock
+hierarchy check 0.256 ns of 0.5 ns);
 the top's timing views and our flat timing include it, and nothing at the
 top's ports depends on it beyond what the views state.
 

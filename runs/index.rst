@@ -268,7 +268,7 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - 0
      - 380,509 channel, 233,945 top (cell area, sign-off)
 
-   * - r13 run 3, release 4.0
+   * - r13 run 3, release run of 696bc73
      - 696bc73
      - both levels
      - make signoff --release from a clean checkout, empty HOME; all four sign-offs and every own check pass, 48 min 51 s; figures equal run 2's
@@ -278,6 +278,28 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - none reported
      - 0
      - 380,509 channel, 233,945 top (cell area, sign-off)
+
+   * - r13 run 4
+     - 1c9878f
+     - top
+     - the four partition pins on one tap net; signoff run --record of rim_top_125 and rim_top (a63655e); both pass, clock hierarchy check 0.256 ns
+     - top +1.216 (+1.890), flat +0.023 (+0.697)
+     - 0
+     - top +0.092 (flat +0.060)
+     - none reported
+     - 0
+     - 233,755 top (cell area, sign-off)
+
+   * - r13 run 5, release 4.0
+     - a63655e
+     - both levels
+     - make signoff --release from a clean checkout, empty HOME; all four sign-offs and every own check pass, 49 min 11 s
+     - channel +0.032 (+0.220); top +1.216 (+1.890), flat +0.023 (+0.697)
+     - 0
+     - channel +0.047; top +0.092 (flat +0.060)
+     - none reported
+     - 0
+     - 380,509 channel, 233,755 top (cell area, sign-off)
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.

@@ -13,8 +13,11 @@ d62b76c, after the fix, and passed everything (section "Run 2"). Run 3 is the
 release run: ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean
 checkout of 696bc73 with an empty build folder and an empty HOME. It gave
 SIGNOFF PASS on all four configurations with every own check passing, and
-reproduced run 2's figures (section "Release run"), so release 4.0 is commit
-696bc73. Figures are run 1's unless a line names another run. The release
+reproduced run 2's figures (section "Release run (run 3)"). Run 4 then gave
+the four partition clock pins one tap net (1c9878f) and recorded the top's
+sign-off figures again (a63655e). Run 5 is the release run of a63655e, which
+passed everything, so release 4.0 is commit a63655e (section "Release run
+(run 5)"). Figures are run 1's unless a line names another run. The release
 3.0 figures come from r12 run 3 and from our power split of its four runs.
 
 Where the power went
@@ -538,11 +541,148 @@ reproduced) after the release run; no flow change came of it:
   18th level at the hub, about 1,850 um of wire away, whose driver is an
   ``sg13g2_inv_1`` that already drives the other three taps.
 
-So "the four partition pins arrive together" holds for ``u_ch0``, ``u_ch1``
-and ``u_ch3``; ``u_ch2`` arrives 0.29 ns ahead of them routed. A fix needs
-the tap step to judge long pin nets with a wire model calibrated on the routed
-top (or on the global route), and a tap from the hub's later levels with its
-driver sized for the added load.
+So in runs 1 to 3 "the four partition pins arrive together" held for
+``u_ch0``, ``u_ch1`` and ``u_ch3``; ``u_ch2`` arrived 0.29 ns ahead of them
+routed. The global-route estimate was no better guide: it read ``u_ch2`` at
+1.311 ns, close to routed, but the other three 0.13 ns early.
+
+Run 4: one tap net for the partition pins (1c9878f)
+---------------------------------------------------
+
+Trials on run 2's placed and clock-tree top (the ``inv_1`` and ``inv_2`` rows
+below, edited by hand; the last row is the flow's own step), each routed and
+extracted, moved
+``u_ch2``'s tap inverter onto the net that the other three taps share
+(``clknet_18_1__f_clk_core``), beside its driver, and pruned the branch that it
+left. That net's driver, an ``sg13g2_inv_1`` from the tree builder, then
+decides where all four land. Routed, slow corner, pin arrivals in ns (the hub
+mean less the channel's 1.545 ns insertion is the aim):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap net driver
+     - hub mean
+     - ``u_ch0``, ``u_ch1``, ``u_ch3``
+     - ``u_ch2``, its slew
+     - slew on the tap net
+   * - run 2, ``u_ch2`` on its own tap
+     - 3.135
+     - 1.612 to 1.616
+     - 1.324, 0.091
+     - 0.406
+   * - shared, ``sg13g2_inv_1``
+     - 3.163
+     - 1.785 to 1.795
+     - 1.912, 0.307 (over the 0.27 ns that the channel is timed for)
+     - not read
+   * - shared, ``sg13g2_inv_2``
+     - 3.117
+     - 1.550 to 1.553
+     - 1.645, 0.239
+     - 0.340
+   * - shared, ``sg13g2_inv_4`` (the flow, 1c9878f)
+     - 3.066
+     - 1.437 to 1.441
+     - 1.537, 0.225
+     - 0.175
+
+The flow now does this in the top's clock step (flow/rim_top/clock.tcl, "ONE
+TAP NET"): after the per-pin passes, the four tap buffers take the net that
+most of them took, each beside its driver (rim_share_tap_net), and the
+driver is sized within its kind, x1 to x16, for the near partitions'
+registers, their pin arrival plus the channel view's insertion delay at the
+pin's slew, against the hub mean, with at most 0.25 ns of slew at its loads
+(rim_size_tap_driver). Pins more than 500 um from their tap are left out of
+that judgement, since the estimate of a longer pin net is not to be trusted.
+The step's log, on run 2's placement::
+
+  PARTITION CLOCK driver: sg13g2_inv_1: near partitions' registers +0.292 ns against the hub's 3.171 ns, slew 0.657 ns at the taps
+  PARTITION CLOCK driver: sg13g2_inv_2: near partitions' registers +0.098 ns against the hub's 3.112 ns, slew 0.332 ns at the taps
+  PARTITION CLOCK driver: sg13g2_inv_4: near partitions' registers +0.008 ns against the hub's 3.084 ns, slew 0.172 ns at the taps
+  PARTITION CLOCK driver: sg13g2_inv_8: near partitions' registers -0.025 ns against the hub's 3.074 ns, slew 0.102 ns at the taps
+  PARTITION CLOCK driver: sg13g2_inv_16: near partitions' registers -0.008 ns against the hub's 3.079 ns, slew 0.072 ns at the taps
+  PARTITION CLOCK driver: clkbuf_18_1__f_clk_core takes sg13g2_inv_4
+
+``inv_2`` came nearest the aim routed, but with 0.34 ns of slew on a clock
+net; the bound keeps it out. Each copy's registers against the hub mean,
+routed (pin arrival plus the view's insertion at the pin's slew), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - slow: ``u_ch0``, ``u_ch1``, ``u_ch3``; ``u_ch2``
+     - fast: the same
+     - clock hierarchy check, worst (slow; fast)
+   * - runs 2 and 3
+     - +0.087 to +0.094; -0.214
+     - +0.029 to +0.031; -0.070
+     - 0.439; 0.156 ns
+   * - run 4
+     - -0.036 to -0.029; +0.126
+     - -0.019 to -0.018; +0.085
+     - 0.256; 0.110 ns
+
+The copies now stand 0.16 ns apart at the slow corner against 0.30 ns, with
+``u_ch2`` behind the others instead of ahead; at the fast corner they stand
+0.10 ns apart either way. What is left is ``u_ch2``'s own 1,850 um pin net:
+about 0.09 ns of wire at its pin, and 0.07 ns more inside the channel from its
+0.225 ns slew. Flat timing (+0.023 and +0.697 ns setup, +0.060 ns hold), the
+SRAM clock check and the strict antenna check (169.99 of 200) read as in
+run 2.
+
+Run 4 recorded the top's rows of runs/signoff.csv (a63655e) with ``signoff
+run --record`` of ``rim_top_125`` and ``rim_top`` on the working build of
+1c9878f, beside the channel's rows of run 2, whose layout did not change. Both
+passed with 30 checks: setup +1.216 ns (8.000 ns) and +1.890 ns (8.695 ns),
+hold +0.092 ns, 103.04 and 101.92 mW.
+
+Release run (run 5)
+-------------------
+
+Run 5 was ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean
+clone of a63655e, as run 3, and ended with exit 0 in 49 min 11 s::
+
+  SIGNOFF PASS rim_channel_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rim_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rim_top_125: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS rim_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The channel's figures equal runs 2 and 3 to the last digit, and the top's equal
+run 4's. Where they differ from run 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 3 (696bc73)
+     - run 5 (a63655e, release 4.0)
+   * - power, top at 125 and 115 MHz
+     - 103.08 and 101.95 mW
+     - 103.04 and 101.92 mW
+   * - setup, top at 8.000 and 8.695 ns; hold
+     - +1.028, +1.702 ns; +0.094 ns
+     - +1.216, +1.890 ns; +0.092 ns
+   * - top cell area
+     - 233,945 um2
+     - 233,755 um2
+   * - clock hierarchy check, worst (slow; fast)
+     - 0.439 ns (``u_ch2``); 0.156 ns
+     - 0.256 ns (``u_ch3``); 0.110 ns (``u_ch2``)
+   * - copies' insertion, slow: ``u_ch0``, ``u_ch1``, ``u_ch3``; ``u_ch2``; the hub
+     - 3.213 to 3.220; 2.912; 3.135 ns
+     - 3.020 to 3.027; 3.185; 3.066 ns
+   * - current density, top, worst
+     - 16.23% Metal1
+     - 18.73% Metal1, a 0.44 um VDD rail segment at (1656.7, 1610.3) um on the row of the partition clock taps
+
+Flat timing (+0.023 and +0.697 ns setup, +0.060 ns hold, +19.64 ns in
+shift), the SRAM clock check and SRAM input hold, the drop (6.64 mV, 0.614%),
+the strict antenna check (169.99 of 200 at both levels), the spares, the
+equivalence checker (exit 0 at both levels), coverage and the mutants'
+counts and survivors read as in run 3. The power split closes within
+0.0001 mW on all four runs.
 
 What is thin or unchecked
 -------------------------
@@ -550,8 +690,11 @@ What is thin or unchecked
 * Setup at 125 MHz is thin in runs 2 and 3: +0.032 ns in the channel's sign-off and
   +0.023 ns flat, both on the correlator accumulate (3.0: +0.242 and
   +0.245 ns).
-* ``u_ch2`` is 0.3 ns ahead of the other copies (clock check 0.439 ns of 0.5);
-  section "``u_ch2``'s clock pin".
+* ``u_ch2``'s registers come 0.16 ns after the other copies' at the slow
+  corner and 0.10 ns after at the fast one (release 4.0, run 5), from its own
+  1,850 um pin net; before run 4 they came 0.30 ns ahead (section "``u_ch2``'s
+  clock pin" and run 4). The choice of the shared tap net's driver rests on
+  the placement estimate of the three near pins.
 * The SRAM clocks' lead and lag at the fast corner are 0.031 and 0.018 ns in
   runs 2 and 3; hold at the SRAM inputs is repaired with its own margin and reads
   +0.060 ns flat at worst.

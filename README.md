@@ -10,28 +10,32 @@ clock, and the same layouts are signed off at 115 MHz: one partition,
 
 ![rim_top, release 4.0](doc/images/rim_top_4_0.png)
 
-**Status: signed off, release 4.0.** Release 4.0 is commit 696bc73: one
+**Status: signed off, release 4.0.** Release 4.0 is commit a63655e: one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it built both
 levels and gave SIGNOFF PASS on `rim_channel_125`, `rim_top_125` (clk_core at
 8.000 ns) and `rim_channel`, `rim_top` (8.695 ns) at the release bars, the
 power goals included, with every one of our own checks passing
-(runs/r13_release_4_0.rst, run 3). Every figure below comes from run r13 run 3
-unless it names another.
+(runs/r13_release_4_0.rst, run 5). Every figure below comes from run r13 run 5
+unless it names another. An earlier release run of commit 696bc73 (run 3)
+passed as well; a63655e differs from it in the partition clock taps of the
+top and in the top's recorded figures.
 
 Release 4.0 is release 3.0's function, unchanged at every port and register
 (`ID` reads 0x5233), implemented again on new base layers with release 3.0's
 outline, pins, floorplan, macro places, grid and taps, for less power at the
-peak workload at 125 MHz: 24.06 mW a channel and 103.08 mW for the top (goals
+peak workload at 125 MHz: 24.06 mW a channel and 103.04 mW for the top (goals
 24.5 and 105.0 mW; release 3.0: 25.93 and 111.26 mW). The levers were clock
 gating of every bank that holds, correlator templates held for a chirp, clock
 gates placed at their banks' centres, power recovery after the tree, a planned
-reset tree, and partition clock taps in place of the post-tree padding. The
-locked release 2.1 bench judged every RTL change.
+reset tree, and one shared tap net for the four partition clock pins in place
+of the post-tree padding. The locked release 2.1 bench judged every RTL
+change.
 
-Known weakness: the partition clock pins of `u_ch0`, `u_ch1` and `u_ch3`
-arrive together at the hub's aim, but `u_ch2`'s arrives 0.29 ns ahead of them
-(clock hierarchy check 0.439 ns of 0.5 ns); setup at 125 MHz is thin
-(+0.032 ns in the channel, +0.023 ns flat). The run record gives the causes.
+Known weaknesses: the registers of `u_ch0`, `u_ch1` and `u_ch3` arrive within
+0.04 ns of the hub's, but `u_ch2`'s, behind a 1,850 um pin net, come 0.16 ns
+after the other copies' at the slow corner and 0.10 ns at the fast one (clock
+hierarchy check 0.256 ns of 0.5 ns); setup at 125 MHz is thin (+0.032 ns in
+the channel, +0.023 ns flat). The run record gives the causes.
 
 Earlier releases, each in a line:
 
@@ -59,9 +63,9 @@ commit 60910f4. RTL freeze was declared at commit d08f09c.
 
 | target | specification | measured (release 4.0) | run |
 |---|---|---|---|
-| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.032 (+0.220) ns; top +1.028 (+1.702) ns; flat +0.023 (+0.697) ns, figures at 8.695 ns in brackets | r13 |
-| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.047 ns; top +0.094 ns; flat +0.060 ns (SRAM inputs: +0.060 ns flat at worst) | r13 |
-| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.77 ns flat | r13 |
+| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.032 (+0.220) ns; top +1.216 (+1.890) ns; flat +0.023 (+0.697) ns, figures at 8.695 ns in brackets | r13 |
+| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.047 ns; top +0.092 ns; flat +0.060 ns (SRAM inputs: +0.060 ns flat at worst) | r13 |
+| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.64 ns flat | r13 |
 | throughput | at most 2.0 core cycles per sample | 2.000 | bench `capacity`, r13 |
 | outline | release 3.0's (2.1's); goals 2,045,000 and 15,140,000 um2 | 4754.88 x 3167.64 um with 2.1's notch and 226 pins; channel 1524.96 x 1334.34 um with 2.1's 110 pins; 2,034,815 and 15,061,748 um2 | r13 |
 | channel size | ceiling 36,000 cells; start utilization at most 53.5% | 17,576 synthesized; 53.17% at the start of placement | r13 |
@@ -69,9 +73,9 @@ commit 60910f4. RTL freeze was declared at commit d08f09c.
 | spare cells | within 150 um of every row | worst 137.9 um (channel), 138.3 um (top); 851 and 1,288 spares | r13 |
 | plain channels between partitions | at most 30 um | 30.00 um (check_top) | r13 |
 | supply taps | five per rail on TopMetal2, tap edge only | 5 + 5 on the top edge (check_top) | r13 |
-| power at the peak workload | at most 24.5 mW a channel and 105.0 mW in all at 125 MHz | 24.06 mW a channel, 103.08 mW in all at 125 MHz; 23.81 and 101.95 mW at 115 MHz (release 3.0: 25.93 and 111.26 mW) | r13 |
+| power at the peak workload | at most 24.5 mW a channel and 105.0 mW in all at 125 MHz | 24.06 mW a channel, 103.04 mW in all at 125 MHz; 23.81 and 101.92 mW at 115 MHz (release 3.0: 25.93 and 111.26 mW) | r13 |
 | static IR drop at 1.25 x peak workload (125 MHz) | 2% per rail | 0.614% (top 5.94 mV + channel 0.70 mV) | r13 |
-| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 16.2% (channel Metal1), 16.2% (top Metal1), 10.2% (top TopVia2) | r13 |
+| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 16.2% (channel Metal1), 18.7% (top Metal1), 10.2% (top TopVia2) | r13 |
 | antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.99 of 200 at both levels | r13 |
 | DRC, LVS | clean | 0 markers and LVS pass at both levels | r13 |
 | equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r13 |
@@ -105,10 +109,12 @@ the gated RTL. The sign-off's `rtl` check of the channel is not a full proof:
 133 of its 9,913 compare points (`half_low` bits of the first slope's
 correlator) rest on 20,000 random cycles; `make signoff` proves both routed
 netlists equal to the RTL with the equivalence checker instead (only exit 0
-passes). `u_ch2`'s clock pin arrives 0.29 ns ahead of the other three
-partition pins (routed, slow corner), because the layout tool's estimate
-reads its 835 um pin net, routed on Metal5 and TopMetal1, about four times too
-resistive, and no later tree net lies near it (runs/r13_release_4_0.rst).
+passes). `u_ch2`'s registers come 0.16 ns after those of the other three
+copies (routed, slow corner): its pin lies 800 um from the hub, and its
+1,850 um pin net from the shared tap adds wire delay and slew that the other
+pins do not see; the layout tool's estimate reads such a net, routed on Metal5
+and TopMetal1, about four times too resistive, so the tap step cannot balance
+it (runs/r13_release_4_0.rst, runs 4 and 5).
 Setup at 125 MHz is +0.032 ns in the channel and +0.023 ns flat, on the
 correlator accumulate. A
 register write and a discard cannot meet in one cycle at the ports, so that
