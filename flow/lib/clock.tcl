@@ -8,20 +8,14 @@ proc rim_center_clock_gates {} {
         if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
         if {$net eq "NULL" || $net eq ""} continue
-        set x 0
-        set y 0
-        set loads 0
+        set loads {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lassign [[$iterm getInst] getLocation] load_x load_y
-            incr x $load_x
-            incr y $load_y
-            incr loads
+            if {![$iterm isOutputSignal]} {
+                lappend loads [[$iterm getInst] getLocation]
+            }
         }
-        if {!$loads} continue
-        set master [$inst getMaster]
-        $inst setLocation [expr {$x / $loads - [$master getWidth] / 2}] [expr {$y / $loads}]
-        $inst setPlacementStatus PLACED
+        if {![llength $loads]} continue
+        rim_place_at_centre $inst $loads
         incr moved
     }
     return $moved
@@ -85,8 +79,26 @@ proc rim_clock_polarity {net port} {
     return -1
 }
 
-proc rim_ungated {net port} {
-    return [expr {[rim_clock_polarity $net $port] == 0}]
+# The clock nets of POLARITY against PORT (0 for ungated) with room under the
+# fanout limit, each with its driver, its sinks and the driver's arrival.
+proc rim_clock_nets {port max_fanout {polarity 0}} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr sinks
+            }
+        }
+        if {$driver eq "" || $sinks >= $max_fanout || [rim_clock_polarity $net $port] != $polarity} continue
+        set arrival [get_property [get_pins [rim_plain_name [$driver getInst]]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lappend nets [list $net $driver $sinks $arrival]
+    }
+    return $nets
 }
 
 # A clock buffer of its own: MASTER named NAME, fed from INPUT, placed at X Y
@@ -198,28 +210,7 @@ proc rim_place_read_registers {halo} {
 # Each macro clock pin hangs on an ungated clock net with room under the
 # fanout limit whose driver's arrival comes before every read register of that
 # port, so that the read path keeps its full cycle and hold into the macro
-# gains. Returns the report
-# lines: pin, net, distance and both arrivals.
-proc rim_clock_nets {port max_fanout} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set sinks 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                incr sinks
-            }
-        }
-        if {$driver eq "" || $sinks >= $max_fanout || ![rim_ungated $net $port]} continue
-        set arrival [get_property [get_pins [rim_plain_name [$driver getInst]]/[[$driver getMTerm] getName]] arrival_max_rise]
-        lappend nets [list $net $driver $sinks $arrival]
-    }
-    return $nets
-}
-
+# gains. Returns the report lines: pin, net, distance and both arrivals.
 proc rim_hang_macro_clocks {pins port max_fanout lead_cost margin window buffer_master} {
     set block [ord::get_db_block]
     set nets [rim_clock_nets $port $max_fanout]
@@ -318,6 +309,30 @@ proc rim_check_macro_clocks {report} {
 }
 
 # PARTITION CLOCK TAPS
+# A partition pin by its name (u_ch0/clk_core).
+proc rim_pin_iterm {pin_name} {
+    lassign [split $pin_name /] inst_name term_name
+    return [[[ord::get_db_block] findInst $inst_name] findITerm $term_name]
+}
+
+# The mean of a pin's shapes (dbu).
+proc rim_pin_location {pin_name} {
+    lassign [[rim_pin_iterm $pin_name] getAvgXY] found x y
+    if {!$found} {
+        error "$pin_name has no pin shape"
+    }
+    return [list $x $y]
+}
+
+# The buffer or inverter that drives a pin's net.
+proc rim_tap_buffer {pin_name} {
+    set buffer [[rim_net_driver [[rim_pin_iterm $pin_name] getNet]] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$buffer getMaster] getName]]} {
+        error "$pin_name is not driven by a tree buffer"
+    }
+    return $buffer
+}
+
 # The tree builder leaves a partition's clock pin off its target by up to
 # 0.46 ns (u_ch2, whose pin lies 800 um beyond the hub's rows). Each pin keeps
 # the last buffer that the tree gave it, copied where that buffer also drives
@@ -330,28 +345,20 @@ proc rim_check_macro_clocks {report} {
 # micron. TARGETS maps each pin to its aim; pins are taken in its order, each
 # on the timing that the ones before it left.
 proc rim_retap_clock_pins {port targets max_fanout wire_delay tap_cost} {
-    set block [ord::get_db_block]
     set report {}
     dict for {pin_name target} $targets {
-        lassign [split $pin_name /] inst_name term_name
-        set iterm [[$block findInst $inst_name] findITerm $term_name]
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        if {!$found} {
-            error "$pin_name has no pin shape"
-        }
+        set iterm [rim_pin_iterm $pin_name]
+        lassign [rim_pin_location $pin_name] pin_x pin_y
         set pin_net [$iterm getNet]
-        set buffer [[rim_net_driver $pin_net] getInst]
-        if {![regexp {^sg13g2_(buf|inv)_} [[$buffer getMaster] getName]]} {
-            error "$pin_name is not driven by a tree buffer"
-        }
+        set buffer [rim_tap_buffer $pin_name]
         if {[llength [$pin_net getITerms]] > 2} {
             lassign [$buffer getLocation] x y
-            set buffer [rim_add_clock_buffer [[$buffer getMaster] getName] clock_tap_$inst_name \
+            set buffer [rim_add_clock_buffer [[$buffer getMaster] getName] clock_tap_[[$iterm getInst] getName] \
                 [[$buffer findITerm A] getNet] $x $y]
-            estimate_parasitics -placement
             $iterm disconnect
             $iterm connect [[$buffer findITerm X] getNet]
             set pin_net [$iterm getNet]
+            estimate_parasitics -placement
         }
 
         # The buffer's delay to the pin, less its wire's share.
@@ -364,12 +371,9 @@ proc rim_retap_clock_pins {port targets max_fanout wire_delay tap_cost} {
         set old_net [$input getNet]
         set polarity [rim_clock_polarity $old_net $port]
         set best ""
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || $net eq $pin_net || [llength [$net getITerms]] > $max_fanout} continue
-            set driver [rim_net_driver $net]
-            if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
-            if {[rim_clock_polarity $net $port] != $polarity} continue
-            set arrival [get_property [get_pins [rim_plain_name [$driver getInst]]/[[$driver getMTerm] getName]] arrival_max_rise]
+        foreach candidate [rim_clock_nets $port $max_fanout $polarity] {
+            lassign $candidate net driver sinks arrival
+            if {$net eq $pin_net || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
             lassign [[$driver getInst] getLocation] net_x net_y
             set moved_wire [rim_microns [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}]]
             if {$moved_wire <= $longest} {
@@ -424,18 +428,6 @@ proc rim_common_tap_net {pins} {
     return [$block findNet $best]
 }
 
-# The buffer or inverter that drives a pin's net.
-proc rim_tap_buffer {pin_name} {
-    set block [ord::get_db_block]
-    lassign [split $pin_name /] inst_name term_name
-    set pin_net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    set buffer [[rim_net_driver $pin_net] getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$buffer getMaster] getName]]} {
-        error "$pin_name is not driven by a tree buffer"
-    }
-    return $buffer
-}
-
 # Moves the tap buffer of each pin in PINS onto NET, beside NET's driver (the
 # detailed placer then finds it a site), and prunes the branch that it leaves.
 # A tap keeps its polarity, so NET must have the polarity of the net it leaves.
@@ -457,7 +449,6 @@ proc rim_share_tap_net {port pins net} {
         rim_prune_branch $old_net
         lappend report "$pin_name through [rim_plain_name $buffer] moves from $old_name to [$net getName]"
     }
-    estimate_parasitics -placement
     return $report
 }
 
@@ -475,8 +466,7 @@ proc rim_size_tap_driver {port pins net view reach max_slew} {
     }
     set near {}
     foreach pin_name $pins {
-        lassign [split $pin_name /] inst_name term_name
-        lassign [[[[ord::get_db_block] findInst $inst_name] findITerm $term_name] getAvgXY] found pin_x pin_y
+        lassign [rim_pin_location $pin_name] pin_x pin_y
         lassign [[rim_tap_buffer $pin_name] getLocation] x y
         if {[rim_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] < $reach} {
             lappend near $pin_name
@@ -518,7 +508,6 @@ proc rim_size_tap_driver {port pins net view reach max_slew} {
         error "no size of [$driver getName] keeps the slew at its taps within $max_slew ns"
     }
     $driver swapMaster $best
-    estimate_parasitics -placement
     lappend report "[$driver getName] takes [$best getName]"
     return $report
 }
@@ -526,13 +515,10 @@ proc rim_size_tap_driver {port pins net view reach max_slew} {
 # Repair would size a tap's buffer or rebuffer its wires for the hub's paths,
 # which moves the pin off its target, so both are kept as they stand.
 proc rim_keep_clock_taps {pins} {
-    set block [ord::get_db_block]
     foreach pin_name $pins {
-        lassign [split $pin_name /] inst_name term_name
-        set pin_net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-        set buffer [[rim_net_driver $pin_net] getInst]
+        set buffer [rim_tap_buffer $pin_name]
         $buffer setDoNotTouch 1
-        $pin_net setDoNotTouch 1
+        [[rim_pin_iterm $pin_name] getNet] setDoNotTouch 1
         [[$buffer findITerm A] getNet] setDoNotTouch 1
     }
 }
@@ -566,8 +552,24 @@ proc rim_register_mean {clock} {
 }
 
 # A partition's insertion delay from its timing view (max_clock_tree_path of
-# PIN, rising), at a clock slew, between the table's points.
+# PIN, rising), at a clock slew, between the table's points. Each table is
+# read once a session and kept by view and pin, so a view rewritten later in
+# the same session is not seen.
+set ::rim_insertion_tables [dict create]
+
 proc rim_insertion_delay {lib pin slew} {
+    if {![dict exists $::rim_insertion_tables $lib $pin]} {
+        dict set ::rim_insertion_tables $lib $pin [rim_read_insertion_table $lib $pin]
+    }
+    lassign [dict get $::rim_insertion_tables $lib $pin] xs ys
+    for {set i 0} {$i < [llength $xs] - 2 && $slew > [lindex $xs [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $xs $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $ys $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# The slew index and insertion values of PIN's max_clock_tree_path in LIB.
+proc rim_read_insertion_table {lib pin} {
     set channel [open $lib]
     set text [read $channel]
     close $channel
@@ -579,12 +581,7 @@ proc rim_insertion_delay {lib pin slew} {
     if {![regexp [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"}] $text -> index]} {
         error "$lib has no table template $template"
     }
-    set xs [split $index ,]
-    set ys [split $values ,]
-    for {set i 0} {$i < [llength $xs] - 2 && $slew > [lindex $xs [expr {$i + 1}]]} {incr i} {}
-    lassign [lrange $xs $i [expr {$i + 1}]] x0 x1
-    lassign [lrange $ys $i [expr {$i + 1}]] y0 y1
-    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    return [list [split $index ,] [split $values ,]]
 }
 
 # POWER RECOVERY

@@ -308,26 +308,36 @@ proc rim_cluster_by_place {loads fanout} {
     return $clusters
 }
 
+# Places INST at the mean of POINTS (x y, dbu), centred across it with its
+# bottom edge on it. Returns the mean, rounded down to whole dbu.
+proc rim_place_at_centre {inst points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        lassign $point point_x point_y
+        incr x $point_x
+        incr y $point_y
+    }
+    set x [expr {$x / [llength $points]}]
+    set y [expr {$y / [llength $points]}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    return [list $x $y]
+}
+
 # A buffer of MASTER named NAME at the centre of LOADS (iterm x y), which it
 # drives on a net of its own. Returns its input with that centre.
 proc rim_drive_loads {master name loads} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]
-    set x 0
-    set y 0
     foreach load $loads {
-        lassign $load iterm load_x load_y
+        lassign $load iterm
         $iterm disconnect
         $iterm connect $net
-        incr x $load_x
-        incr y $load_y
     }
-    set x [expr {$x / [llength $loads]}]
-    set y [expr {$y / [llength $loads]}]
     [$buffer findITerm X] connect $net
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
+    lassign [rim_place_at_centre $buffer [lmap load $loads {lrange $load 1 2}]] x y
     return [list $buffer $x $y]
 }
 

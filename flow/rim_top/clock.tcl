@@ -42,23 +42,11 @@ global_connect
 # its tap moves the others, and each pass starts from the last one's arrivals.
 # The view's growth of insertion with slew is left out: the flat timing of that
 # layout had u_ch2, whose pin sees 0.27 ns, 0.29 ns ahead of the other copies.
-# Where a pin cannot come within $rim_partition_clock_tolerance of that aim,
-# for want of a later tap near it, the others follow it instead, since the
-# copies hold 90% of the registers and must arrive together.
 set aim [expr {[rim_register_mean clk_core] - $insertion}]
 for {set pass 1} {$pass <= 3} {incr pass} {
-    set arrivals {}
-    foreach {key master pattern orient} $rim_channels {
-        lappend arrivals [get_property [get_pins $key/clk_core] arrival_max_rise]
-    }
-    if {$pass > 1} {
-        set earliest [tcl::mathfunc::min {*}$arrivals]
-        if {$earliest < $aim - $rim_partition_clock_tolerance} {
-            set aim $earliest
-        }
-    }
     set misses {}
-    foreach {key master pattern orient} $rim_channels arrival $arrivals {
+    foreach {key master pattern orient} $rim_channels {
+        set arrival [get_property [get_pins $key/clk_core] arrival_max_rise]
         lappend misses [list $key/clk_core $aim [expr {abs($arrival - $aim)}]]
     }
     set targets [dict create]
@@ -69,7 +57,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             $rim_partition_wire_delay $rim_partition_tap_cost] {
         puts "PARTITION CLOCK pass $pass: $line"
     }
-    estimate_parasitics -placement
 }
 
 # ONE TAP NET

@@ -103,7 +103,6 @@ set rim_cts_cluster_diameter 60.0
 set rim_cts_buffer_distance 150.0
 set rim_partition_wire_delay 0.00015   ;# ns a micron of clock wire to a partition pin
 set rim_partition_tap_cost 0.0002      ;# ns a micron that a long wire from a tap costs besides
-set rim_partition_clock_tolerance 0.05 ;# ns off the aim that a partition pin may stay
 set rim_partition_estimate_reach 500.0 ;# um of pin wire within which the estimate is trusted
 set rim_partition_tap_slew 0.25      ;# ns at the shared tap net's loads, slow corner
 set rim_hold_margin 0.05
