@@ -75,3 +75,60 @@ endef
 # from their own models without timing, and the SRAMs from their functional
 # models.
 SIMULATE_4STATE = poppy sim -nospecify -DFUNCTIONAL
+
+# RELEASE EQUIVALENCE
+# One unit of the RTL against its release 3.0 source, from reset. eqcheck takes
+# only a netlist as candidate, so gatesyn maps the current unit, and that
+# netlist is proved first against the current RTL (the synthesis leg) and then
+# against release 3.0's (the release leg), under the same job settings.
+# Modules in RELEASE_BOXES stay black boxes in all three, one for each set of
+# parameters, and are compared at their pins. The kit clock gates are read as
+# cells, eqcheck's default. Each leg appends its exit code, seconds and
+# verdict line to the unit's result file, and a leg that fails stops nothing.
+release_job = { echo "input_paths:"; \
+	  echo "  - ['$(1)/reference.v', '$(1)/reference.v.boxes']"; \
+	  echo "  - ['net/netlist.v', '$(1)/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(RELEASE_UNIT)'"; \
+	  echo "verilog_design2_top: '$(RELEASE_UNIT)'"; \
+	  echo "liberty_files: [$(call equiv_quoted,$(RELEASE_LIBS))]"; \
+	  echo "mode: reset"; \
+	  echo "reset: {$(RELEASE_RESETS)}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "clock: [$(call equiv_quoted,$(RELEASE_CLOCKS))]"; \
+	  echo "constants: {$(RELEASE_CONSTANTS)}"; \
+	  echo "race: $(RELEASE_RACE)"; \
+	  echo "control_rule: $(RELEASE_CONTROL_RULE)"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  $(if $(2),echo "hints: ['net/stages']";) \
+	  echo "budget_wall_s: $(RELEASE_BUDGET)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: '$(1).json'"; \
+	  echo "log_file: '$(1)_eqcheck.log'"; } > $(RELEASE_DIR)/$(1).yaml
+
+release_leg = start=$$(date +%s.%N); \
+	  (cd "$$(realpath $(RELEASE_DIR))" && eqcheck --config $(2).yaml > $(2).log 2>&1); code=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	  verdict=$$(grep -h 'Verdict:' $(RELEASE_DIR)/$(2).log | tail -1 | sed 's/.*Verdict: //'); \
+	  printf '%s\t%s\t%s\t%s\t%s\n' $(1) $(RELEASE_UNIT) $$code $$seconds "$${verdict:-no verdict}" >> $(RELEASE_DIR)/result.new
+
+define release_equivalence
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/old $(RELEASE_DIR)/new $(RELEASE_DIR)/net
+	gatesyn ref --top $(RELEASE_UNIT) $(foreach lib,$(RELEASE_LIBS),--lib $(lib)) $(foreach box,$(RELEASE_BOXES),--blackbox $(box)) $(if $(RELEASE_BOXES),--boxes-by-parameters) \
+	  -o $(RELEASE_DIR)/old/reference.v $(RELEASE_OLD_RTL) > $(RELEASE_DIR)/old.log 2>&1 \
+	  || { tail -20 $(RELEASE_DIR)/old.log; exit 1; }
+	gatesyn ref --top $(RELEASE_UNIT) $(foreach lib,$(RELEASE_LIBS),--lib $(lib)) $(foreach box,$(RELEASE_BOXES),--blackbox $(box)) $(if $(RELEASE_BOXES),--boxes-by-parameters) \
+	  -o $(RELEASE_DIR)/new/reference.v $(RELEASE_NEW_RTL) > $(RELEASE_DIR)/new.log 2>&1 \
+	  || { tail -20 $(RELEASE_DIR)/new.log; exit 1; }
+	gatesyn --top $(RELEASE_UNIT) $(foreach lib,$(RELEASE_LIBS),--lib $(lib)) $(foreach box,$(RELEASE_BOXES),--blackbox $(box)) $(if $(RELEASE_BOXES),--boxes-by-parameters) \
+	  --threads $(THREADS) --same-polarity \
+	  --stages $(RELEASE_DIR)/net/stages -o $(RELEASE_DIR)/net/netlist.v $(RELEASE_NEW_RTL) > $(RELEASE_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(RELEASE_DIR)/synth.log; exit 1; }
+	@$(call release_job,new,hints)
+	@$(call release_job,old,)
+	@rm -f $(RELEASE_DIR)/result.new
+	@$(call release_leg,synthesis,new)
+	@$(call release_leg,release,old)
+	@mv $(RELEASE_DIR)/result.new $@
+	@cat $@
+endef
