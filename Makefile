@@ -596,6 +596,169 @@ test-check-clock-hierarchy:
 	  || { echo "the clock check missed the delayed copy"; grep -h '^CLOCK\|Error' $(OWN_CHECKS)/clock_hierarchy_bad.log; exit 1; }
 	@echo "the clock check rejects the delayed copy as expected"
 
+# RELEASE 3.0 COMPARISON
+# Release 4.0 claims release 3.0's function at every port. Release 3.0's
+# sources come from its commit into the build folder. Every unit that changed
+# with its ports kept is proved equal to its release 3.0 source from reset,
+# and both releases of the top run side by side under the bench.
+RELEASE_3_0 := 13eb392
+COMPARE := $(BUILD)/compare
+OLD_RTL_DIR := $(COMPARE)/release_3_0/rtl
+old_rtl_files = $(sort $(wildcard $(OLD_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(OLD_RTL_DIR)/*.sv)))
+
+$(OLD_RTL_DIR)/files.txt:
+	rm -rf $(OLD_RTL_DIR) && mkdir -p $(OLD_RTL_DIR)
+	git ls-tree --name-only $(RELEASE_3_0) rtl/ > $@.new
+	for file in $$(cat $@.new); do git show $(RELEASE_3_0):$$file > $(OLD_RTL_DIR)/$$(basename $$file) || exit 1; done
+	mv $@.new $@
+
+# UNIT EQUIVALENCE
+# Each unit is proved with test_mode held low, because in scan test every gate
+# is open and a bank that release 3.0 loaded on a condition loads on every
+# edge. rim_bist_collar and rim_bist_ctrl gained a test_mode port in release
+# 4.0, so they are proved inside rim_channel and rim_top. rim_channel is
+# proved with its units as black boxes, each of them proved on its own or
+# unchanged since release 3.0, and rim_top with the four channels boxed. A
+# flat rim_channel found no answer in 1800 s.
+#
+# In rim_readout, rim_buffer_ctrl and rim_capture a reset that ends on a clock
+# edge lets a gated bank load on that edge, where release 3.0 held it. These
+# units and the detector (no answer in 900 s otherwise) are proved with such
+# an edge taken as settled (race: hold), because the reset synchronizers end
+# every reset after an edge and the timing checks hold recovery and removal.
+# The top, whose resets pass through those synchronizers, needs no such
+# setting.
+RELEASE_UNITS := line_buffer_ram state_store_ram rim_channel_regs rim_correlator rim_detector rim_readout \
+                 rim_buffer_ctrl rim_global_regs rim_packer rim_sequencer rim_capture rim_reg_port rim_channel rim_top
+RELEASE_RESULTS := $(foreach unit,$(RELEASE_UNITS),$(COMPARE)/equivalence/$(unit)/result.txt)
+
+# The correlator alone differs from release 3.0 at its ports: release 3.0
+# takes a template load only with a sample or a cosine phase, release 4.0
+# on any load. The detector drives load as a sample with its first flag, so
+# the difference cannot reach the detector, whose proof covers it there.
+RELEASE_DIFFERENT := rim_correlator
+
+$(COMPARE)/equivalence/%/result.txt: RELEASE_DIR = $(COMPARE)/equivalence/$*
+$(COMPARE)/equivalence/%/result.txt: RELEASE_UNIT = $*
+$(COMPARE)/equivalence/%/result.txt: RELEASE_OLD_RTL = $(old_rtl_files)
+$(COMPARE)/equivalence/%/result.txt: RELEASE_NEW_RTL = $(RTL_FILES)
+$(COMPARE)/equivalence/%/result.txt: RELEASE_LIBS = $(STDCELL_SLOW) $(SRAM_SLOW)
+$(COMPARE)/equivalence/%/result.txt: RELEASE_CLOCKS = clk
+$(COMPARE)/equivalence/%/result.txt: RELEASE_RESETS = rst_n: 0
+$(COMPARE)/equivalence/%/result.txt: RELEASE_CONSTANTS = test_mode: 0
+$(COMPARE)/equivalence/%/result.txt: RELEASE_RACE = free
+$(COMPARE)/equivalence/%/result.txt: RELEASE_CONTROL_RULE = on
+$(COMPARE)/equivalence/%/result.txt: RELEASE_BUDGET = 1800
+$(COMPARE)/equivalence/%/result.txt: RELEASE_BOXES =
+
+$(foreach unit,rim_global_regs rim_packer rim_sequencer,$(COMPARE)/equivalence/$(unit)/result.txt): RELEASE_CLOCKS = clk_core
+$(foreach unit,rim_global_regs rim_packer rim_sequencer,$(COMPARE)/equivalence/$(unit)/result.txt): RELEASE_RESETS = core_reset_n: 0
+$(foreach unit,rim_readout rim_buffer_ctrl rim_detector,$(COMPARE)/equivalence/$(unit)/result.txt): RELEASE_RACE = hold
+
+$(COMPARE)/equivalence/rim_capture/result.txt: RELEASE_CLOCKS = clk_core clk_adc
+$(COMPARE)/equivalence/rim_capture/result.txt: RELEASE_RESETS = core_reset_n: 0, adc_reset_n: 0
+$(COMPARE)/equivalence/rim_capture/result.txt: RELEASE_RACE = hold
+$(COMPARE)/equivalence/rim_capture/result.txt: RELEASE_CONTROL_RULE = off
+$(COMPARE)/equivalence/rim_reg_port/result.txt: RELEASE_CLOCKS = clk_core clk_reg
+$(COMPARE)/equivalence/rim_reg_port/result.txt: RELEASE_RESETS = core_reset_n: 0, reg_reset_n: 0
+$(COMPARE)/equivalence/rim_reg_port/result.txt: RELEASE_CONTROL_RULE = off
+$(COMPARE)/equivalence/rim_channel/result.txt: RELEASE_CLOCKS = clk_core
+$(COMPARE)/equivalence/rim_channel/result.txt: RELEASE_RESETS = rst_core_n: 0
+$(COMPARE)/equivalence/rim_channel/result.txt: RELEASE_CONSTANTS = test_mode: 0, scan_en: 0
+$(COMPARE)/equivalence/rim_channel/result.txt: RELEASE_BOXES = line_buffer_ram state_store_ram rim_channel_regs rim_detector \
+  rim_readout rim_buffer_ctrl rim_highpass rim_forward rim_smoother
+$(COMPARE)/equivalence/rim_top/result.txt: RELEASE_CLOCKS = clk_core clk_adc clk_reg
+$(COMPARE)/equivalence/rim_top/result.txt: RELEASE_RESETS = rst_core_n: 0, rst_adc_n: 0, rst_reg_n: 0
+$(COMPARE)/equivalence/rim_top/result.txt: RELEASE_CONSTANTS = test_mode: 0, scan_en: 0
+$(COMPARE)/equivalence/rim_top/result.txt: RELEASE_CONTROL_RULE = off
+$(COMPARE)/equivalence/rim_top/result.txt: RELEASE_BOXES = rim_channel
+
+# A release 4.0 packer whose write gate misses the flush must fail the release leg.
+BAD_PACKER_DIR := $(COMPARE)/equivalence/bad_rim_packer
+
+$(BAD_PACKER_DIR)/rim_packer.sv: rtl/rim_packer.sv
+	@mkdir -p $(dir $@)
+	sed 's/((|lane_write) || flush || !core_reset_n)/((|lane_write) || !core_reset_n)/' $< > $@
+	@! cmp -s $< $@ || { echo "the bad copy of rim_packer.sv was not made"; exit 1; }
+
+$(BAD_PACKER_DIR)/result.txt: RELEASE_UNIT = rim_packer
+$(BAD_PACKER_DIR)/result.txt: RELEASE_DIR = $(BAD_PACKER_DIR)/run
+$(BAD_PACKER_DIR)/result.txt: RELEASE_NEW_RTL = $(filter-out rtl/rim_packer.sv,$(RTL_FILES)) $(BAD_PACKER_DIR)/rim_packer.sv
+$(BAD_PACKER_DIR)/result.txt: RELEASE_CLOCKS = clk_core
+$(BAD_PACKER_DIR)/result.txt: RELEASE_RESETS = core_reset_n: 0
+
+$(RELEASE_RESULTS): $(COMPARE)/equivalence/%/result.txt: $(OLD_RTL_DIR)/files.txt $(RTL_FILES)
+	$(release_equivalence)
+
+$(BAD_PACKER_DIR)/result.txt: $(OLD_RTL_DIR)/files.txt $(BAD_PACKER_DIR)/rim_packer.sv
+	$(release_equivalence)
+
+# Every leg must exit 0, but for the release leg of a unit in
+# RELEASE_DIFFERENT, which must exit 1. Exit 2 is no answer, never a pass.
+compare-release-3-0: $(RELEASE_RESULTS) $(BAD_PACKER_DIR)/result.txt
+	@cat $(RELEASE_RESULTS) > $(COMPARE)/equivalence/summary.tsv
+	@awk -F'\t' -v different=" $(RELEASE_DIFFERENT) " ' \
+	  { expected = ($$1 == "release" && index(different, " " $$2 " ")) ? 1 : 0; \
+	    printf "%-10s %-17s exit %s %8s s  %s\n", $$1, $$2, $$3, $$4, substr($$5, 1, 60); \
+	    if ($$3 != expected) { print "FAIL " $$1 " leg of " $$2 ": exit " $$3 ", expected " expected; failed = 1 } } \
+	  END { exit failed }' $(COMPARE)/equivalence/summary.tsv
+	@awk -F'\t' '$$1 == "release" && $$3 == 1 { found = 1 } END { exit !found }' $(BAD_PACKER_DIR)/result.txt \
+	  || { echo "the release leg passed a packer whose write gate misses the flush"; exit 1; }
+	@echo "the release leg rejects the bad packer as expected"
+
+# LOCKSTEP
+# A wrapper named rim_top holds release 4.0's top and release 3.0's, each with
+# its modules renamed, and hands release 4.0's outputs to the bench. Release
+# 4.0 keeps the name rim_pkg, which the bench imports. The wrapper compares
+# every output on every edge of the three clocks once the resets have acted.
+# The bench's twelve runs go first as the bench runs them, then from random
+# start states, then with extra random resets, which the bench itself cannot
+# follow. A release 3.0 copy that holds reg_rdata after the acknowledge
+# (tests/lockstep/held_read_data.patch) must fail the comparison.
+LOCKSTEP := $(COMPARE)/lockstep
+LOCKSTEP_SEEDS ?= 11 12 13
+LOCKSTEP_RESET_SEEDS ?= 21 22 23
+LOCKSTEP_RESETS ?= 4
+LOCKSTEP_BAD_RUN ?= regs
+NEW_RENAMED := $(LOCKSTEP)/release_4_0
+OLD_RENAMED := $(LOCKSTEP)/release_3_0
+HELD_RENAMED := $(LOCKSTEP)/held_read_data
+
+$(NEW_RENAMED)/files.txt: $(RTL_FILES) scripts/rename_modules.py
+	rm -rf $(NEW_RENAMED)
+	$(PYTHON) scripts/rename_modules.py --prefix release4_ --keep rim_pkg --out $(NEW_RENAMED) $(RTL_FILES)
+	ls $(NEW_RENAMED)/*.sv > $@
+
+$(OLD_RENAMED)/files.txt: $(OLD_RTL_DIR)/files.txt scripts/rename_modules.py
+	rm -rf $(OLD_RENAMED)
+	$(PYTHON) scripts/rename_modules.py --prefix release3_ --out $(OLD_RENAMED) $(old_rtl_files)
+	ls $(OLD_RENAMED)/*.sv > $@
+
+$(HELD_RENAMED)/files.txt: $(OLD_RTL_DIR)/files.txt tests/lockstep/held_read_data.patch scripts/rename_modules.py
+	rm -rf $(HELD_RENAMED) && mkdir -p $(HELD_RENAMED)/source
+	cp $(old_rtl_files) $(HELD_RENAMED)/source
+	patch -s -p1 -d $(HELD_RENAMED)/source < tests/lockstep/held_read_data.patch
+	$(PYTHON) scripts/rename_modules.py --prefix release3_ --out $(HELD_RENAMED)/rtl $(HELD_RENAMED)/source/*.sv
+	ls $(HELD_RENAMED)/rtl/*.sv > $@
+
+lockstep = LOCKSTEP_DIR=$(LOCKSTEP)/$(1) NEW_RTL=$(NEW_RENAMED) OLD_RTL=$(2) JOBS=$(THREADS) $(3) scripts/lockstep.sh
+
+compare-lockstep: $(NEW_RENAMED)/files.txt $(OLD_RENAMED)/files.txt $(HELD_RENAMED)/files.txt
+	@status=0; \
+	$(call lockstep,releases,$(OLD_RENAMED),SEEDS=fixed) || status=1; \
+	$(call lockstep,releases,$(OLD_RENAMED),SEEDS="$(LOCKSTEP_SEEDS)") || status=1; \
+	$(call lockstep,releases,$(OLD_RENAMED),SEEDS="$(LOCKSTEP_RESET_SEEDS)" RESETS=$(LOCKSTEP_RESETS)) || status=1; \
+	if $(call lockstep,held_read_data,$(HELD_RENAMED)/rtl,SEEDS=fixed RUNS=$(LOCKSTEP_BAD_RUN)) > $(LOCKSTEP)/held_read_data.log 2>&1; then \
+	  cat $(LOCKSTEP)/held_read_data.log; echo "the lockstep comparison passed a release 3.0 copy that holds reg_rdata"; status=1; \
+	elif grep -q 'LOCKSTEP FAIL at .* reg_rdata is' $(LOCKSTEP)/held_read_data.log; then \
+	  echo "the lockstep comparison rejects the copy that holds reg_rdata as expected"; \
+	else \
+	  cat $(LOCKSTEP)/held_read_data.log; echo "the copy that holds reg_rdata failed, but not at reg_rdata"; status=1; \
+	fi; \
+	exit $$status
+
+.PHONY: compare-release-3-0 compare-lockstep
+
 # SIGN-OFF
 # Both levels from synthesis to GDS with their hand-off views, spare reports
 # and pictures, the sign-off command on each level at both grades (the
@@ -630,7 +793,7 @@ signoff:
 	  $(MAKE) -k spare-report check-scan-chains picture-spares LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) -k xcheck scan-check scan-check-final check-top-floorplan check-release-outline check-clock-hierarchy \
-	  check-macro-clock test-check-macro-clock equiv-final test-units || status=1; \
+	  check-macro-clock test-check-macro-clock equiv-final test-units compare-release-3-0 compare-lockstep || status=1; \
 	for grade in _125 ""; do \
 	  $(MAKE) power-split LEVEL=rim_channel RUN=$(BUILD)/signoff/rim_channel$$grade || status=1; \
 	  $(MAKE) power-split LEVEL=rim_top RUN=$(BUILD)/signoff/rim_top$$grade CHANNEL_RUN=$(BUILD)/signoff/rim_channel$$grade || status=1; \

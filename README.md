@@ -146,6 +146,8 @@ constraint checks must reject). Other targets:
     make spare-report LEVEL=rim_top # spare count, area, tie fanout, reach and port cover
     make antenna-strict-top         # strict antenna check at 90% (antenna-strict-channel for the channel)
     make equiv-final                # routed netlists of both levels against the RTL
+    make compare-release-3-0        # each changed unit, the channel and the top proved against release 3.0
+    make compare-lockstep           # releases 4.0 and 3.0 side by side under the bench, every output on every edge
     tb/run.sh [RUN ...]             # bench runs at the period of $DESIGN (designs/rim_top_125.json)
     python3 model/make_cases.py     # regenerate tests/cases from the model
 
