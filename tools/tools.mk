@@ -132,3 +132,8 @@ define release_equivalence
 	@mv $(RELEASE_DIR)/result.new $@
 	@cat $@
 endef
+
+# BENCH RUNS
+# The testbench in the same four-state simulation, one thread a run. Its RTL
+# and SRAM models carry no timescale of their own, so they take the bench's.
+SIMULATE_BENCH = $(SIMULATE_4STATE) --threads 1 --build-threads 1 --timescale 1ns/1ps
