@@ -29,7 +29,7 @@ SRAM_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: all signoff ci ci-model ci-function test-units ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
+.PHONY: all signoff ci ci-model ci-function test-units test-open-gates ci-early xcheck scan-check scan-check-final synth-channel floorplan-channel pdn-channel global-channel place-channel \
         timing-channel early-channel check-channel ci-flow equiv-channel abstract-channel \
         synth-top floorplan-top pdn-top global-top place-top timing-top early-top check-top \
         test-check-floorplan clean-channel clean-top FORCE
@@ -40,9 +40,10 @@ all: place-channel place-top
 # The README's test command: the model's own tests, the sign-off command's
 # function checks at both levels (coverage too, now that the RTL is frozen),
 # the channel flow through placement with its checks, equivalence of that
-# flow's netlist, the early sign-off runs and the global registers' unit bench.
+# flow's netlist, the early sign-off runs, the global registers' unit bench
+# and the bench with its clock gates held open.
 ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy \
-    test-antenna-strict test-units test-spare-report test-check-scan-spares test-check-constrained-spares
+    test-antenna-strict test-units test-open-gates test-spare-report test-check-scan-spares test-check-constrained-spares
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -83,6 +84,60 @@ endef
 
 test-units:
 	$(call unit_test,,$(UNIT))
+
+# OPEN CLOCK GATES
+# Every run of the bench, in the simulator, with the kit's clock gate and
+# again with tb/cells/sg13g2_slgcp_1_open.sv, which holds open each gate
+# whose bank keeps its own hold: 8 in the top and 17 in each channel. Every
+# run must pass both times and print the same port trace, which shows that
+# none of those enables leaves out a cycle in which its bank must load, on
+# this traffic. The other gates load their banks whenever they pass a clock,
+# so their enables are the function itself. A gate model that loses a clock
+# edge must fail the target:
+# make test-open-gates GATE_MODEL=tests/cases/open_gates/sg13g2_slgcp_1.sv
+OPEN_GATES := $(BUILD)/open_gates
+GATE_MODEL ?= tb/cells/sg13g2_slgcp_1.sv
+OPEN_GATE_MODEL ?= tb/cells/sg13g2_slgcp_1_open.sv
+OPEN_GATE_COUNT := 76
+BENCH_DESIGN := designs/rim_top_125.json
+bench_field = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(1))' $(BENCH_DESIGN))
+BENCH_RUNS = $(call bench_field," ".join(run.split("=")[1] for run in d["bench"]["plusargs"]))
+BENCH_PERIOD = $(call bench_field,next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk_core"))
+BENCH_SRAM := tb/sram/sram_fault_pkg.sv \
+              tb/sram/RM_IHPSG13_2P_512x32_c2_bm_bist.sv $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_FILES = $(BENCH_SRAM) $(call bench_field," ".join(d["files"] + d["bench"]["files"]))
+
+# $(1) clock gate model, $(2) folder of the logs
+define bench_runs
+	@mkdir -p $(2)
+	@for run in $(BENCH_RUNS); do \
+	  $(SIMULATE_BENCH) $(1) $(BENCH_FILES) --top rim_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(2)/$$run.log 2>&1; \
+	done
+endef
+
+bench_passed = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)
+
+test-open-gates:
+	@rm -rf $(OPEN_GATES)
+	$(call bench_runs,$(GATE_MODEL),$(OPEN_GATES)/gated)
+	$(call bench_runs,$(OPEN_GATE_MODEL),$(OPEN_GATES)/open)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  for build in gated open; do \
+	    $(call bench_passed,$(OPEN_GATES)/$$build/$$run.log) \
+	      || { echo "$$run fails with the $$build clock gates: $$(grep -m 1 -E 'BENCH FAIL|Error|ERROR' $(OPEN_GATES)/$$build/$$run.log)"; status=1; }; \
+	  done; \
+	  held=$$(grep -c '^note: clock gate held open' $(OPEN_GATES)/open/$$run.log); \
+	  gated=$$(grep '^TRACE' $(OPEN_GATES)/gated/$$run.log); \
+	  open=$$(grep '^TRACE' $(OPEN_GATES)/open/$$run.log); \
+	  if [ "$$held" -ne $(OPEN_GATE_COUNT) ]; then \
+	    echo "$$run: $$held clock gates held open, expected $(OPEN_GATE_COUNT)"; status=1; \
+	  elif [ -z "$$gated" ] || [ "$$gated" != "$$open" ]; then \
+	    echo "$$run: the port traces differ (gated $${gated:-none}, open $${open:-none})"; status=1; \
+	  else \
+	    echo "$$run: the same port trace with $$held clock gates held open"; \
+	  fi; \
+	done; exit $$status
 
 ci-early: early-channel early-top
 	signoff run signoff/rim_channel_125.toml --early $(CHANNEL)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early_channel
@@ -793,7 +848,7 @@ signoff:
 	  $(MAKE) -k spare-report check-scan-chains picture-spares LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) -k xcheck scan-check scan-check-final check-top-floorplan check-release-outline check-clock-hierarchy \
-	  check-macro-clock test-check-macro-clock equiv-final test-units compare-release-3-0 compare-lockstep || status=1; \
+	  check-macro-clock test-check-macro-clock equiv-final test-units test-open-gates compare-release-3-0 compare-lockstep || status=1; \
 	for grade in _125 ""; do \
 	  $(MAKE) power-split LEVEL=rim_channel RUN=$(BUILD)/signoff/rim_channel$$grade || status=1; \
 	  $(MAKE) power-split LEVEL=rim_top RUN=$(BUILD)/signoff/rim_top$$grade CHANNEL_RUN=$(BUILD)/signoff/rim_channel$$grade || status=1; \

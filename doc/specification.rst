@@ -453,6 +453,16 @@ Banks that BIST uses have BIST activity in their enables and stay clocked in
 stages stay on the ungated clock, because a gate on them would keep a domain
 in reset after the other domain alone was reset.
 
+Where a bank keeps its value through its own logic while its enable is low,
+the gate only saves power, and opening it must change nothing at the ports.
+That is checked in simulation, because ``test_mode``, which opens every gate,
+also bypasses the reset synchronizers and is never high in function. A model
+of ``sg13g2_slgcp_1`` for simulation alone (``tb/cells/sg13g2_slgcp_1_open.sv``)
+holds every such gate open, and each run of the bench must then pass with the
+same port trace, cycle for cycle, as with the kit's gate. The other gates load
+their banks on every clock that they pass, so their enables are the function
+itself and stay as they are.
+
 The gates added in release 4.0, besides those of earlier releases:
 
 .. list-table::

@@ -20,6 +20,7 @@ DENSE_WINDOWS = 4              # exposing windows wanted per channel, slope, pha
 SHORT_STALL_CHIRPS = 30        # chirps of 64 to 68 samples at the end of the stalls run
 BIST_DRAIN_DELAY = 4           # slots from a chirp's last word to the BIST write that meets its drain
 BIST_RUN_CHIRPS = 15           # 256-sample chirps from the BIST write that lowers RUN, past the pass
+RING_CHIRPS = 10               # 64-sample chirps behind the capacity run's last long chirp
 
 
 class CaseError(Exception):
@@ -145,6 +146,24 @@ def run_workload():
     for _ in range(6):
         case.chirp(noisy_chirp(rng, 512, 6000, 24000, bursts=bursts))
     case.checks.append(lambda c, s: check_bursts_marked(c, s, bursts))
+    return case
+
+
+def run_capacity():
+    # The workload's chirps, then short chirps at once behind the last long
+    # one. With the input at one sample a period, eight of them finish their
+    # forward pass while the long chirp is smoothed, which fills the forward
+    # store ring, and the ninth writes the words that the smoother reads last.
+    case = run_workload()
+    case.name = "capacity"
+    rng = random.Random(111)
+    long_chirps = len(case.slots) // model.CHIRP_LEN_MAX
+    case.write((long_chirps - 1) * model.CHIRP_LEN_MAX + model.COMMIT_AFTER_START, model.CHIRP_LEN, 64)
+    for _ in range(RING_CHIRPS):
+        case.chirp(noisy_chirp(rng, 64, 6000, 24000))
+    lengths = [model.CHIRP_LEN_MAX] * long_chirps + [64] * RING_CHIRPS
+    case.checks.append(lambda c, s: check_lengths(c, s, lengths))
+    case.checks.append(lambda c, s: check_marked(c, s, long_chirps))
     return case
 
 
@@ -531,6 +550,14 @@ def check_bursts_marked(case, stream, bursts):
     print(f"{case.name}: every burst marked, noise alone marks at most {worst:.0%} of a chirp")
 
 
+def check_marked(case, stream, first):
+    """Every chirp from the given one on has marks in every channel."""
+    for index, chirp in enumerate(stream.chirps[first:], start=first):
+        for channel, result in enumerate(chirp.results):
+            if not any(result.marks):
+                raise CaseError(f"{case.name}: chirp {index} channel {channel} has no marks")
+
+
 def check_lengths(case, stream, lengths):
     got = [chirp.length for chirp in stream.chirps]
     if got != lengths:
@@ -834,6 +861,7 @@ def build(case):
 
 RUNS = {
     "workload": run_workload,
+    "capacity": run_capacity,
     "short_chirps": run_short_chirps,
     "frame_gap": run_frame_gap,
     "stalls": run_stalls,
@@ -845,19 +873,13 @@ RUNS = {
     "reset_adc_reg": run_reset_adc_reg,
     "reset_all": run_reset_all,
 }
-COPIES = {"capacity": "workload"}
 
 
 def main(names):
-    wanted = names or list(RUNS) + list(COPIES)
-    built = {}
-    for name in wanted:
-        source = COPIES.get(name, name)
-        if source not in built:
-            case = RUNS[source]()
-            built[source] = (case, build(case))
-            summarize(*built[source])
-        case, stream = built[source]
+    for name in names or list(RUNS):
+        case = RUNS[name]()
+        stream = build(case)
+        summarize(case, stream)
         write_case(case, stream, CASES / name)
 
 

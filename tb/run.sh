@@ -20,8 +20,9 @@ fi
 if [ -z "${bench[*]}" ]; then
   bench=(tb/*.sv)
 fi
-# The sign-off command supplies the clock gate's model itself; here it is ours.
-bench=(tb/cells/sg13g2_slgcp_1.sv "${bench[@]}")
+# The sign-off command supplies the clock gate's model itself; here it is
+# ours, or the one that GATE_MODEL names.
+bench=("${GATE_MODEL:-tb/cells/sg13g2_slgcp_1.sv}" "${bench[@]}")
 # The SRAM wrappers take the kit's core models and the fault package, as in
 # the sign-off's [[macro]] entries, with the package first.
 models=(tb/sram/sram_fault_pkg.sv
@@ -29,10 +30,15 @@ models=(tb/sram/sram_fault_pkg.sv
         tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
 # BUILD
+# With COVERAGE set, every run also writes its line coverage to NAME.dat.
+coverage=()
+if [ -n "${COVERAGE:-}" ]; then
+  coverage=(--coverage-line)
+fi
 mkdir -p "$folder"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-  -DFUNCTIONAL --x-initial unique --x-assign unique --top-module rim_tb \
-  --Mdir "$folder/obj" -o rim_tb -j 4 \
+  -DFUNCTIONAL --x-initial unique --x-assign unique --top-module rim_tb "${coverage[@]}" \
+  --Mdir "$folder/obj" -o rim_tb -j "${JOBS:-4}" \
   "${models[@]}" "${design[@]}" "${bench[@]}" > "$folder/build.log" 2>&1 \
   || { grep -m 5 '%Error' "$folder/build.log"; exit 1; }
 
@@ -44,7 +50,11 @@ fi
 status=0
 for name in "${runs[@]}"; do
   start=$(date +%s.%N)
-  "$folder/obj/rim_tb" "${start_state[@]}" +test="$name" +period_ns=$period > "$folder/$name.log" 2>&1 || true
+  coverage_file=()
+  if [ -n "${COVERAGE:-}" ]; then
+    coverage_file=(+verilator+coverage+file+"$folder/$name.dat")
+  fi
+  "$folder/obj/rim_tb" "${start_state[@]}" "${coverage_file[@]}" +test="$name" +period_ns=$period > "$folder/$name.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if [ "$(grep -v '^- ' "$folder/$name.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$folder/$name.log"; then
     printf '%-14s pass %6.1f s\n' "$name" "$seconds"
