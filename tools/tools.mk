@@ -70,6 +70,48 @@ define run_equivalence
 endef
 
 
+# MUTANT PROOFS
+# eqcheck proves a netlist (EQUIV_NETLIST) equal to the RTL reference of the
+# sources $(2) at every port, both designs taken from two ticks of reset (mode
+# reset), with test_mode and scan_en held low, so the claim covers function
+# and not scan. $(1) is the work folder. Its file verdict reads equal, differ
+# or open, and only equal passes: no answer within the budget fails as a
+# difference does.
+EQUIV_BUDGET ?= 1800
+
+define run_reset_equivalence
+	rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
+	cp -r $(EQUIV_STAGES) $(1)/stages
+	gatesyn ref --top $(EQUIV_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(1)/ref/reference.v $(2) > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; }
+	$(PYTHON) scripts/drop_ports.py $(EQUIV_NETLIST) $(1)/net/netlist.v scan_out
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/reference.v', 'ref/reference.v.boxes']"; \
+	  echo "  - ['net/netlist.v', 'ref/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(EQUIV_TOP)'"; \
+	  echo "verilog_design2_top: '$(EQUIV_TOP)'"; \
+	  echo "liberty_files: [$(call equiv_quoted,$(EQUIV_LIBS))]"; \
+	  echo "mode: reset"; \
+	  echo "reset: {$(EQUIV_RESETS)}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call equiv_quoted,$(EQUIV_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {test_mode: 0, scan_en: 0}"; \
+	  echo "hints: ['stages']"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "trace_vcd: 'difference.vcd'"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  case $$status in 0) echo equal;; 1) echo differ;; *) echo open;; esac > verdict; \
+	  grep -h 'Verdict' run.log || tail -5 run.log; exit $$status; }
+endef
+
+
 # FOUR-STATE SIMULATION
 # poppy simulates in four states from an unknown start; the kit's cells run
 # from their own models without timing, and the SRAMs from their functional
