@@ -301,6 +301,58 @@ equiv-final: $(CHANNEL)/equiv_final/pass $(TOP)/equiv_final/pass
 
 .PHONY: equiv-final
 
+# MUTANT PROOFS
+# A patch from tests/mutants/ is applied to a copy of rtl/, synthesis maps the
+# copy, and the equivalence checker proves the netlist equal to the unpatched
+# RTL at the ports from reset, then to the patched RTL, so that synthesis
+# cannot hide the change. A patch changes its module, so every instance
+# carries the mutant. A mutant that rests on the input rules that the top
+# keeps is proved at the top.
+MUTANTS := $(BUILD)/mutants
+MUTANT_PROOFS := top_6 top_24 top_106 channel_98
+MUTANT_LEVEL_top_6 := rim_channel
+MUTANT_LEVEL_top_24 := rim_top
+MUTANT_LEVEL_top_106 := rim_top
+MUTANT_LEVEL_channel_98 := rim_top
+MUTANT_LEVEL_channel_90 := rim_channel
+MUTANT_CLOCKS_rim_channel := clk_core
+MUTANT_RESETS_rim_channel := rst_core_n: 0
+MUTANT_CLOCKS_rim_top := clk_core clk_adc clk_reg
+MUTANT_RESETS_rim_top := rst_core_n: 0, rst_adc_n: 0, rst_reg_n: 0
+
+$(MUTANTS)/%/synth.v: tests/mutants/%.patch $(RTL_FILES) tools/synth.tcl
+	rm -rf $(MUTANTS)/$* && mkdir -p $(MUTANTS)/$*
+	cp -r rtl $(MUTANTS)/$*/rtl
+	patch -s -p1 -d $(MUTANTS)/$* < $<
+	DESIGN_TOP=$(MUTANT_LEVEL_$*) RESULTS_DIR=$(MUTANTS)/$* RTL_FILES="$(addprefix $(MUTANTS)/$*/,$(RTL_FILES))" \
+	LIB_FILES="$(STDCELL_SLOW) $(SRAM_SLOW)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
+	SDC_FILE=constraints/$(MUTANT_LEVEL_$*)/func.sdc \
+	$(SYNTHESIZE) > $(MUTANTS)/$*/synth.log 2>&1 || { tail -20 $(MUTANTS)/$*/synth.log; exit 1; }
+
+$(MUTANTS)/%/pass: EQUIV_TOP = $(MUTANT_LEVEL_$*)
+$(MUTANTS)/%/pass: EQUIV_LIBS = $(STDCELL_SLOW) $(SRAM_SLOW)
+$(MUTANTS)/%/pass: EQUIV_CLOCKS = $(MUTANT_CLOCKS_$(MUTANT_LEVEL_$*))
+$(MUTANTS)/%/pass: EQUIV_RESETS = $(MUTANT_RESETS_$(MUTANT_LEVEL_$*))
+$(MUTANTS)/%/pass: EQUIV_NETLIST = $(MUTANTS)/$*/synth.v
+$(MUTANTS)/%/pass: EQUIV_STAGES = $(MUTANTS)/$*/stages
+$(MUTANTS)/%/pass: $(MUTANTS)/%/synth.v
+	rm -f $@
+	$(call run_reset_equivalence,$(MUTANTS)/$*/against_rtl,$(RTL_FILES))
+	$(call run_reset_equivalence,$(MUTANTS)/$*/against_patch,$(addprefix $(MUTANTS)/$*/,$(RTL_FILES)))
+	touch $@
+
+prove-mutants: $(addsuffix /pass,$(addprefix $(MUTANTS)/,$(MUTANT_PROOFS)))
+
+# The proof must tell the detector's epoch stuck at 0, which frame_gap
+# catches, from the RTL: it has to find a difference, not run out of time.
+test-mutant-proof: $(MUTANTS)/channel_90/synth.v
+	! $(MAKE) --no-print-directory $(MUTANTS)/channel_90/pass
+	grep -qx differ $(MUTANTS)/channel_90/against_rtl/verdict
+	@echo "the proof finds the epoch mutant different from the RTL, as expected"
+
+.PRECIOUS: $(MUTANTS)/%/synth.v
+.PHONY: prove-mutants test-mutant-proof
+
 # FLOORPLAN CHECK
 # The check must reject a design that breaks the targets: a small bad DEF and
 # settings file have to fail it, with each broken target named.

@@ -21,6 +21,7 @@ SHORT_STALL_CHIRPS = 30        # chirps of 64 to 68 samples at the end of the st
 BIST_DRAIN_DELAY = 4           # slots from a chirp's last word to the BIST write that meets its drain
 BIST_RUN_CHIRPS = 15           # 256-sample chirps from the BIST write that lowers RUN, past the pass
 RING_CHIRPS = 10               # 64-sample chirps behind the capacity run's last long chirp
+TAIL_CUT_CHIRPS = 6            # one-word chirps cut right behind a chirp's last word, in frame_gap
 
 
 class CaseError(Exception):
@@ -224,6 +225,20 @@ def run_frame_gap():
     case.chirp(noisy_chirp(rng, 256, 1500, 20000))
     case.chirp(noisy_chirp(rng, 256, 1500, 20000))
     case.slots.extend(idle_slots(rng, 16))
+
+    # Short chirps back to back, each followed by a one-word chirp that the
+    # next first word cuts. Where the ADC and core clocks line up, the
+    # sequencer sends such a last word, first word and abort in consecutive
+    # periods, and the abort meets the last word in the detector's stages.
+    # Each group moves the last word by one slot against the sample periods,
+    # so that some groups line up at either clk_core period.
+    case.write(len(case.slots), model.CHIRP_LEN, 64)
+    case.slots.extend(idle_slots(rng, model.WRITE_CLEAR_AFTER))
+    for _ in range(TAIL_CUT_CHIRPS):
+        case.chirp(noisy_chirp(rng, 64, 1500, 20000))
+        case.chirp([noise(rng, 1, 1500) for _ in range(NUM_CHANNELS)])
+    case.chirp(noisy_chirp(rng, 64, 1500, 20000))
+    case.slots.extend(idle_slots(rng, 16))
     case.checks.append(check_frame_gap)
     return case
 
@@ -250,9 +265,13 @@ def run_stalls():
     # chirps, so a chirp that leaves with another's length or setting shows.
     # The first chirp of a pair has the OUTPUT_SELECT write, the second the
     # CHIRP_LEN write and the COMMIT, with 40 idle slots after it to fit them.
+    # The lengths step through 64 to 68, so two pairs with the same length
+    # and OUTPUT_SELECT lie ten pairs apart, and a chirp that waits while the
+    # next few are smoothed differs from the last of them.
+    offset = rng.randrange(5)
     lengths = []
-    for _ in range(SHORT_STALL_CHIRPS // 2):
-        lengths += [rng.randrange(64, 69)] * 2
+    for pair in range(SHORT_STALL_CHIRPS // 2):
+        lengths += [64 + (offset + pair) % 5] * 2
     case.write(9 * 512 + model.COMMIT_AFTER_START, model.CHIRP_LEN, lengths[0])
     case.slots.extend(idle_slots(rng, 1200))
     for index, length in enumerate(lengths):
@@ -565,8 +584,13 @@ def check_lengths(case, stream, lengths):
 
 
 def check_frame_gap(case, stream):
-    if len(stream.cut_chirps) != 1:
+    if len(stream.cut_chirps) != 1 + TAIL_CUT_CHIRPS:
         raise CaseError(f"{case.name}: {len(stream.cut_chirps)} cut chirps")
+    ends = {chirp.start_slot + chirp.length for chirp in stream.chirps}
+    for cut in stream.cut_chirps[1:]:
+        if len(cut.lanes[0]) != 1 or cut.start_slot not in ends or not case.slots[cut.start_slot + 1][1]:
+            raise CaseError(f"{case.name}: the cut chirp at slot {cut.start_slot} does not follow "
+                            f"a last word and meet a first word")
     if stream.discarded_words != 70:
         raise CaseError(f"{case.name}: {stream.discarded_words} late words")
     # the cut chirp must move the corner of the chirp that follows it

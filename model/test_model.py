@@ -591,3 +591,12 @@ def test_workload_check_rejects_bad_thresholds():
     case.writes = [(0, model.broadcast_address(model.THRESHOLD), 2000), (0, COMMIT, 1)]
     with pytest.raises(make_cases.CaseError, match="noise alone"):
         make_cases.build(case)
+
+
+def test_frame_gap_check_rejects_a_gap_before_a_cut():
+    case = make_cases.run_frame_gap()
+    stream = make_cases.build(case)
+    cut = stream.cut_chirps[-1].start_slot
+    case.slots[cut:cut] = make_cases.idle_slots(random.Random(1), 1)
+    with pytest.raises(make_cases.CaseError, match="does not follow"):
+        make_cases.build(case)

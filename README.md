@@ -149,6 +149,7 @@ constraint checks must reject). Other targets:
     make equiv-final                # routed netlists of both levels against the RTL
     make compare-release-3-0        # each changed unit, the channel and the top proved against release 3.0
     make compare-lockstep           # releases 4.0 and 3.0 side by side under the bench, every output on every edge
+    make prove-mutants              # proofs of the surviving mutants (tests/mutants/) against the RTL
     tb/run.sh [RUN ...]             # bench runs at the period of $DESIGN (designs/rim_top_125.json)
     make test-open-gates            # every bench run gated and with the holding gates open, same port trace
     python3 model/make_cases.py     # regenerate tests/cases from the model
