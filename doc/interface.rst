@@ -6,7 +6,9 @@ the spans where a sweeping interferer crosses the IF band, and streams the
 cleaned chirps to the range FFT. This note gives everything that can be seen at
 the ports of ``rim_top`` and of the partition ``rim_channel``, and the register
 map. It is the reference for the testbench: every number that a check needs is
-given here once.
+given here once. RIM-L, the derivative for chirps of up to 1,024 samples, has
+the same ports and registers under ``rim_top_long`` and ``rim_channel_long``
+except where its own section says.
 
 All ports are active high unless their name ends in ``_n``. Every input is
 sampled, and every output launched, on the rising edge of the clock named for
@@ -26,7 +28,7 @@ Clocks and resets
      - description
    * - ``clk_core``
      - in
-     - core clock, 125 MHz (8.000 ns) or 115 MHz (8.695 ns) by speed grade
+     - core clock, 125 MHz (8.000 ns) or 115 MHz (8.695 ns) by speed grade, RIM-L at 115 MHz only
    * - ``rst_core_n``
      - in
      - core reset, asynchronous assert
@@ -168,7 +170,8 @@ Register map
 
 Registers are 16 bits wide. Reserved bits read 0 and ignore writes. A reserved
 address reads 0 and ignores writes. All registers live in the core domain and
-are reset by ``rst_core_n`` only.
+are reset by ``rst_core_n`` only. The table gives ``rim_top``'s values, and
+RIM-L's ``CHIRP_LEN`` and ``ID`` are in its section.
 
 .. list-table::
    :header-rows: 1
@@ -425,10 +428,10 @@ Chirps and samples
 
 A chirp starts with an ADC word that has ``adc_first`` set and holds
 ``CHIRP_LEN`` words, the value being taken when that first word is dispatched.
-Lengths from 64 to 512 are legal. Output word i of a chirp carries sample i of
-each channel, computed as the specification defines it, and the last word has
-``out_last`` set. A chirp leaves complete or not at all, except when BIST starts
-(below).
+Lengths from 64 to 512 are legal in ``rim_top``. Output word i of a chirp
+carries sample i of each channel, computed as the specification defines it, and
+the last word has ``out_last`` set. A chirp leaves complete or not at all,
+except when BIST starts (below).
 
 The sequencer takes words from the capture FIFO at most one every two core
 cycles, which is every 16.0 ns at 125 MHz and every 17.39 ns at 115 MHz. At
@@ -468,15 +471,15 @@ further words are dropped, counted in ``DROP_COUNT`` and flagged in
 Output back-pressure
 ~~~~~~~~~~~~~~~~~~~~
 
-Chirps are stored in a ring of 1,536 words. With back-to-back 512-sample chirps
-and ``out_ready`` held high, the output runs 466 sample periods (932 core
-cycles) ahead of the point at which the input would overwrite a word not yet
-sent. A stall of ``out_ready`` uses up that margin, and the margin is won back
-only while the input is idle, because the output cannot run faster than the
-input. When the margin is used up, the chirp being filled is discarded whole and
-``OVERRUN`` is set, which frees one chirp's worth of margin. No word is repeated,
-lost from a chirp that is sent, or sent out of order, for any pattern of
-``out_ready``.
+In ``rim_top`` chirps are stored in a ring of 1,536 words. With back-to-back
+512-sample chirps and ``out_ready`` held high, the output runs 466 sample
+periods (932 core cycles) ahead of the point at which the input would overwrite
+a word not yet sent. A stall of ``out_ready`` uses up that margin, and the
+margin is won back only while the input is idle, because the output cannot run
+faster than the input. When the margin is used up, the chirp being filled is
+discarded whole and ``OVERRUN`` is set, which frees one chirp's worth of
+margin. No word is repeated, lost from a chirp that is sent, or sent out of
+order, for any pattern of ``out_ready``.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -508,8 +511,8 @@ pass runs. ``BIST_BUSY`` is high throughout. The chirps that a BIST start
 discards set neither ``CHIRP_CUT`` nor ``OVERRUN``, also when the same ``CTRL``
 write lowers ``RUN``. At the end, ``BIST_DONE`` is set,
 ``BIST_FAIL0`` and ``BIST_FAIL1`` hold the pass's result (cleared at each start),
-and words are discarded until the next ``adc_first``. A pass takes 5,150 core
-cycles or fewer.
+and words are discarded until the next ``adc_first``. In ``rim_top`` a pass
+takes 5,150 core cycles or fewer.
 
 Resets
 ------
@@ -616,7 +619,7 @@ so the channels stay in step.
      - March operation in this cycle, on the address below, at every macro
    * - ``bist_addr[8:0]``
      - in
-     - March address
+     - March address (``bist_addr[9:0]`` in ``rim_channel_long``)
    * - ``bist_data``
      - in
      - data background bit, written to every bit of a word and expected on read
@@ -687,3 +690,60 @@ releases 3.0 and 4.0 read as 2.1 does. With ``NUM_SLOPES`` at 3, as built,
      - 125 MHz or 115 MHz
 
 Everything else on this page holds for every release.
+
+RIM-L, the 1024-sample derivative
+---------------------------------
+
+RIM-L takes chirps of up to 1,024 samples. Its top level is ``rim_top_long``,
+with the partition ``rim_channel_long`` placed four times as ``u_ch0`` to
+``u_ch3``. Every port, register, reset value, latency and rule on this page
+holds for RIM-L as well, except for the items below. RIM-L is signed off at
+115 MHz alone, so its ``clk_core`` runs at 8.695 ns, and the stream delivers
+at most one word every two core cycles, as in ``rim_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``rim_top``
+     - ``rim_top_long``
+   * - ``clk_core``
+     - 125 MHz or 115 MHz
+     - 115 MHz
+   * - ``CHIRP_LEN`` (0x01) reset value
+     - 512
+     - 1024
+   * - ``CHIRP_LEN`` field
+     - bits 9:0
+     - bits 10:0
+   * - ``CHIRP_LEN`` clamp
+     - a write below 64 stores 64, above 512 stores 512
+     - a write below 64 stores 64, above 1024 stores 1024
+   * - legal chirp lengths
+     - 64 to 512
+     - 64 to 1,024
+   * - ``ID`` (0x07)
+     - 0x5230 + ``NUM_SLOPES`` (revision 3), 0x5233 as built
+     - 0x5280 + ``NUM_SLOPES`` (revision 8), 0x5283 as built
+   * - line-buffer ring
+     - 1,536 words
+     - 3,072 words
+   * - output margin with back-to-back longest chirps
+     - 466 sample periods (932 core cycles)
+     - 978 sample periods (1,956 core cycles)
+   * - BIST pass, ``BIST_BUSY`` high
+     - at least 5,120 core cycles
+     - at least 10,240 core cycles
+   * - BIST pass, ``BIST_DONE`` set
+     - within 5,150 core cycles (44.8 us at 115 MHz)
+     - within 10,270 core cycles (89.3 us)
+   * - partition port ``bist_addr``
+     - ``bist_addr[8:0]``
+     - ``bist_addr[9:0]``
+
+``CHIRP_LEN`` clamps the whole 16-bit value, as in ``rim_top``, so a write of
+0x0400 reads 1024 and one of 0x0800 reads 1024. The revision field tells the
+blocks apart: software reads 8 in ``ID`` bits 7:4 from RIM-L, and 0 to 3 from
+the 512-sample block's releases. RIM-L's margin is derived in the specification
+("RIM-L, the 1024-sample derivative"). The resets keep their 200 ns minimum,
+since it rests on the synchronizers alone.

@@ -8,7 +8,10 @@ band, and replaces those spans with a Kalman estimate, run forward across the
 chirp and then smoothed backward over the stored chirp. It is built in IHP
 SG13G2 as one partition, ``rim_channel``, placed four times as ``u_ch0`` to
 ``u_ch3`` under the top level ``rim_top``. The core clock is 125 MHz, and the
-same layouts are also signed off at 115 MHz.
+same layouts are also signed off at 115 MHz. RIM-L, a derivative for chirps of
+up to 1,024 samples, is built from the same sources with memories twice as
+deep. Where the two differ, a figure in this note is the 512-sample block's,
+and RIM-L's is in its own section.
 
 The ports and registers are in the interface note (doc/interface.rst). This
 note defines the function bit by bit, the pipeline, the memories, clocking,
@@ -220,12 +223,12 @@ Memories and port schedule
      - 2
      - bits 15:0 xf, bits 31:16 vf, bit 32 mark, bits 63:33 zero
 
-The three line buffers form one ring of 1,536 words; ring address r lies in
-macro r / 512 at word r mod 512. The two forward stores form a second ring of
-1,024 words in the same way. Each chirp starts in both rings where the previous
-chirp ended. A discarded chirp gives its words back, so the next chirp starts
-where the discarded one did. A core reset or ``seq_clear`` returns both rings to
-address 0.
+In ``rim_channel`` the three line buffers form one ring of 1,536 words; ring
+address r lies in macro r / 512 at word r mod 512. The two forward stores form
+a second ring of 1,024 words in the same way. Each chirp starts in both rings
+where the previous chirp ended. A discarded chirp gives its words back, so the
+next chirp starts where the discarded one did. A core reset or ``seq_clear``
+returns both rings to address 0.
 
 Every role keeps its own port and phase, so any roles can share a macro.
 
@@ -282,7 +285,7 @@ Each figure below is counted in sample periods.
      - 4
      - smoother store read to its line-buffer write
    * - Q
-     - 8
+     - 8 in ``rim_channel``
      - depth of the chirp queue between forward filter and smoother
 
 A chirp is queued for smoothing on the forward pass's last store write, with its
@@ -302,16 +305,17 @@ last read of a store word always comes at least one period before the forward
 write that reuses it, and an assertion checks this in every run.
 
 With back-to-back chirps of N samples and no stall, readout of a chirp starts
-2N + D + f + s + L periods after the fill began writing it, so the fill trails
-the readout by 1,537 - 2N - (D + f + s) - L periods. At N = 512 and L = 0 that
-is 466 periods. That margin is the output stall that back-to-back chirps can
-absorb. Readout runs at the input rate, so the margin returns only during input
-gaps. When the margin is gone, the sequencer discards the chirp being filled
-(see the interface note). The sequencer counts the words held in the ring:
-each dispatched sample adds one, each word that the packer takes from its lane
-FIFOs removes one, and a discarded chirp gives back its samples. A sample is
-not dispatched into a full ring. Since the packer takes a word after the
-readout has read it, the count is never below the true one.
+2N + D + f + s + L periods after the fill began writing it, so in
+``rim_channel`` the fill trails the readout by 1,537 - 2N - (D + f + s) - L
+periods. At N = 512 and L = 0 that is 466 periods. That margin is the output
+stall that back-to-back chirps can absorb. Readout runs at the input rate, so
+the margin returns only during input gaps. When the margin is gone, the
+sequencer discards the chirp being filled (see the interface note). The
+sequencer counts the words held in the ring: each dispatched sample adds one,
+each word that the packer takes from its lane FIFOs removes one, and a
+discarded chirp gives back its samples. A sample is not dispatched into a full
+ring. Since the packer takes a word after the readout has read it, the count is
+never below the true one.
 
 Readout and packer
 ~~~~~~~~~~~~~~~~~~
@@ -384,14 +388,15 @@ register write never falls in the cycle of a chirp start or a discard.
 BIST controller
 ~~~~~~~~~~~~~~~
 
-On ``BIST_START`` the controller asserts ``seq_clear`` and clears the fail flags
-with ``bist_clear``. After two idle cycles it raises ``bist_en``, waits two
-more, and runs March C- over the 512 addresses: up (w0); up (r0, w1); up (r1,
-w0); down (r0, w1); down (r1, w0); up (r0), one operation per cycle, 5,120 in
-all, broadcast to every collar. The collars compare each read with the
-background and keep sticky fail flags. The controller then idles two cycles,
-lowers ``bist_en``, idles two more, latches the 20 flags into ``BIST_FAIL0``
-and ``BIST_FAIL1``, sets ``BIST_DONE`` and releases ``seq_clear``.
+On ``BIST_START`` the controller asserts ``seq_clear`` and clears the fail
+flags with ``bist_clear``. After two idle cycles it raises ``bist_en``, waits
+two more, and runs March C- over the macros' addresses (512 in
+``rim_channel``): up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1,
+w0); up (r0), one operation per cycle, 5,120 in all, broadcast to every collar.
+The collars compare each read with the background and keep sticky fail flags.
+The controller then idles two cycles, lowers ``bist_en``, idles two more,
+latches the 20 flags into ``BIST_FAIL0`` and ``BIST_FAIL1``, sets ``BIST_DONE``
+and releases ``seq_clear``.
 
 Clocking and resets
 -------------------
@@ -420,11 +425,11 @@ Clocking and resets
      - ``rst_reg_n``
      - register port front end
 
-Both levels are laid out for the 125 MHz grade, and the same layouts are
-signed off at 115 MHz, the core clock of the earlier releases. The two grades
-differ only in the ``clk_core`` period of ``func`` and ``bist``. The latencies
-in this note are counted in core cycles or sample periods and are the same at
-both grades.
+Both levels of the 512-sample block are laid out for the 125 MHz grade, and the
+same layouts are signed off at 115 MHz, the core clock of the earlier releases.
+The two grades differ only in the ``clk_core`` period of ``func`` and ``bist``.
+The latencies in this note are counted in core cycles or sample periods and are
+the same at both grades.
 
 The three clocks are mutually asynchronous. Each reset is asserted
 asynchronously in its own domain and released through a two-stage
@@ -750,13 +755,13 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The five macros take 0.752 mm2 (three of 685.49 by 219.77 um and two of 784.48
-by 191.34 um). At the start of placement the channel holds its 17,041
-synthesized cells, with the flops swapped for scan flops, in 0.315 mm2. A
-starting utilization of 53% then gives a core of (0.752 + 0.315) / 0.53 =
-2.01 mm2, which we draw as 1.52 mm by 1.33 mm (1520.16 by 1326.78 um, 52.89% at
-the start of placement, run r08). The width follows from the bottom row, where
-``FS0`` and ``LB2`` together take 1.47 mm. Placement and repair bring the
+In ``rim_channel`` the five macros take 0.752 mm2 (three of 685.49 by 219.77 um
+and two of 784.48 by 191.34 um). At the start of placement the channel holds
+its 17,041 synthesized cells, with the flops swapped for scan flops, in 0.315
+mm2. A starting utilization of 53% then gives a core of (0.752 + 0.315) / 0.53
+= 2.01 mm2, which we draw as 1.52 mm by 1.33 mm (1520.16 by 1326.78 um, 52.89%
+at the start of placement, run r08). The width follows from the bottom row,
+where ``FS0`` and ``LB2`` together take 1.47 mm. Placement and repair bring the
 channel to 0.354 mm2 of cells, 54.84% of the core (run r08). The plan's 18,000
 cells of 22 um2 would have drawn the core 0.10 mm taller.
 
@@ -867,6 +872,297 @@ A scripted step then puts an antenna diode beside every input pin whose gate
 the strict check still reads above 90%, working from that check's list of
 gates, and routes only the touched nets again. A gate inside a channel copy
 at the top gets its diode on the top's net at the channel pin.
+
+RIM-L, the 1024-sample derivative
+---------------------------------
+
+RIM-L takes chirps of up to 1,024 samples. It is built from the same sources as
+the 512-sample block, with every line buffer and forward store at 1,024 words.
+The partition is ``rim_channel_long``, placed four times as ``u_ch0`` to
+``u_ch3`` under ``rim_top_long``. Clocks, modes, resets, instance names and
+port prefixes are the 512-sample block's, and so is the function: the same
+units, schedule, ports, registers and output format, one sample every two
+cycles. RIM-L is signed off at 115 MHz alone (``clk_core`` 8.695 ns) and has
+no power goal. Its throughput must stay at or below 2.0 core cycles a sample,
+measured on 1024-sample chirps.
+
+This section lists every place where RIM-L differs, and everything else in
+this note holds for both blocks. The register and port differences are in the
+interface note. The model takes the depth as a parameter
+(``model.BlockSize(1024)``), and ``model/make_cases.py --depth 1024`` writes
+RIM-L's cases.
+
+Memories
+~~~~~~~~
+
+The macros are those of the 512-sample block at twice the depth. They are
+exactly as wide, and taller by the figures below (kit LEF files).
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - ``rim_channel``
+     - RIM-L
+     - RIM-L size
+   * - line buffer ``LB0`` to ``LB2``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 by 385.37 um, 165.60 um taller
+   * - forward store ``FS0``, ``FS1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 784.48 by 336.46 um, 145.12 um taller
+
+The line-buffer ring holds 3,072 words, and ring address r lies in macro
+r / 1024 at word r mod 1024. The forward-store ring holds 2,048 words. As in
+the 512-sample block, each chirp starts in both rings where the previous one
+ended, so the two forward stores take chirps in turn only when every chirp has
+the longest length.
+
+Schedule
+~~~~~~~~
+
+D, f and s are unchanged, since none of them depends on the chirp's length.
+The depths that follow from the longest chirp are derived as for the
+512-sample block.
+
+* Chirp queue. While a 1024-sample chirp is smoothed, which takes 1,024
+  periods, a shortest chirp of 64 samples finishes its forward pass every 64
+  periods, so Q = 1024 / 64 = 16 (8 in ``rim_channel``). In the model's
+  period schedule (``model.Schedule``) a 1024-sample chirp followed by
+  64-sample chirps back to back needs exactly 16 entries, and every later
+  short chirp waits 960 periods.
+* Smoother wait. L + N is at most 1,024, by the same recurrence. The forward
+  store then holds at most 2N + L, which is at most 2,048 words. In the
+  schedule, with back-to-back 1024-sample chirps, the smoother's last read of
+  a store word comes exactly one period before the forward write that reuses
+  it, the same margin as in ``rim_channel``. A store ring one word shorter is
+  overwritten before the read.
+* Readout list. The list holds a chirp from the end of its smoothing to the
+  start of its readout. Every such chirp still occupies at least 64 words of
+  the line-buffer ring, so the list takes one entry per shortest chirp that
+  the ring can hold, 3,072 / 64 = 48 (24 in ``rim_channel``). The most that the
+  schedule fills is 47, when an output stall lets 64-sample chirps fill the
+  whole ring while the readout holds one of them.
+
+The list fills fastest behind a long chirp. A 1024-sample chirp is queued 1,066
+periods after its first word and read out from period 2,095 to 3,118. By then
+16 short chirps are smoothed and listed, one is being smoothed and 15 more wait
+in the queue. An output stall that the ring can absorb then lets the smoother
+list 31 more before the ring is full.
+
+With back-to-back chirps of N samples and no stall, the fill trails the
+readout by 3,073 - 2N - (D + f + s) - L periods, counted as for the
+512-sample block. At N = 1024 and L = 0 that is 978 periods, and at N = 512 it
+is 2,002. The schedule counts one period fewer from a readout read to the
+fill write that reuses the word, 977 (465 in ``rim_channel``), and passes a
+stall of 976 periods (464) before the ring count discards a chirp. No bench run
+measures the margin to the period, so a stall budget should take the smaller
+figures.
+
+Field widths
+~~~~~~~~~~~~
+
+Every sample index, length, ring address, macro address and BIST address
+is one bit wider in RIM-L. The mark FIFO (64 entries), the owed-mark count,
+the drain count and everything in the capture, packer, register port and
+detector keep their widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - field
+     - ``rim_channel``
+     - RIM-L
+   * - ``CHIRP_LEN`` and the chirp length at the sequencer (``chirp_length``, ``active_length``, ``chirp_count``)
+     - 10 bits
+     - 11 bits
+   * - ring count of the sequencer (``ring_count``, ``ring_released``)
+     - 11 bits
+     - 12 bits
+   * - sample index and length in the channel (``fill_index``, ``sample_index``, ``hold_length``, ``marks_received``, ``owed_at_end``, ``smoother_index``, ``smoother_length``, ``ready_length``, the readout's ``left``)
+     - 10 bits
+     - 11 bits
+   * - line-buffer ring address (``fill_address``, ``fill_start_address``, ``forward_address``, ``smoother_line_base``, ``backward1_line`` to ``backward4_line``, the readout's ``read_address``)
+     - 11 bits, macro in bits 10:9
+     - 12 bits, macro in bits 11:10
+   * - forward-store ring address (``forward_store``, ``forward_store_start``, ``forward1_store`` to ``forward3_store``, ``smoother_store_base``, ``smoother_read_address``)
+     - 10 bits, macro in bit 9
+     - 11 bits, macro in bit 10
+   * - macro word address (``line_write_address``, ``line_read_address``, ``store_address``, the wrappers' addresses)
+     - 9 bits
+     - 10 bits
+   * - BIST address (``bist_addr``, the engine's and the collar's ``address``)
+     - 9 bits, last address 511
+     - 10 bits, last address 1,023
+   * - chirp queue entry (length, smoother gain, ``OUTPUT_SELECT``)
+     - 25 bits
+     - 26 bits
+   * - chirp queue pointers and count
+     - 3 and 4 bits
+     - 4 and 5 bits
+   * - readout list entry (length, ``OUTPUT_SELECT``)
+     - 11 bits
+     - 12 bits
+   * - readout list pointers and count, slots
+     - 5 and 6 bits, 32 slots
+     - 6 and 7 bits, 64 slots
+
+The flop counts under "Clock gating" are ``rim_channel``'s and ``rim_top``'s.
+In RIM-L the banks that hold these fields, the queue and the list grow with
+them.
+
+BIST and resets
+~~~~~~~~~~~~~~~
+
+The March C- pass runs over 1,024 addresses, ten operations each, so it takes
+10,240 cycles (5,120 in ``rim_channel``). The controller's idle cycles around
+it are the same, so a pass ends 5,120 cycles later than in the 512-sample
+block. No minimum reset length changes. The 200 ns rule rests on the
+synchronizers of the three clock domains, and none of them depends on the
+depth.
+
+SRAM timing at 115 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024-word macros are slower to read, and this is the one path that the
+depth changes. The read registers sit at the macro's output pins, so the read
+path is the macro's clock-to-output time, a short wire and the register's
+setup. We take the slow corner with the 5% derate, the setup uncertainty of
+0.261 ns at 8.695 ns (0.240 ns at 8.000 ns) and a scan flop's setup of 0.33 ns
+(``sg13g2_sdfrbpq_1``). The clock-to-output time is the ``cell_rise`` table of
+the read port's ``DOUT`` arc in each macro's ``slow_1p08V_125C`` Liberty file,
+at its first point (8 ps clock slew, 0.8 fF load). The fall table is 0.11 ns
+shorter. What is left is the margin for the wire and for the read registers'
+clock arriving before the macro's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock to output, slow
+     - margin at 8.695 ns
+     - margin at 8.000 ns
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 6.555 ns
+     - 1.22 ns
+     - 0.55 ns
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 6.417 ns
+     - 1.37 ns
+     - 0.69 ns
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 7.408 ns
+     - 0.33 ns
+     - -0.35 ns
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 7.274 ns
+     - 0.47 ns
+     - -0.21 ns
+
+At a more likely point of the same tables (0.107 ns clock slew, 5.1 fF) the
+1024-word margins at 8.695 ns shrink to 0.26 and 0.40 ns. RIM-L therefore
+closes at 115 MHz only, and only with the macro's clock ahead of its read
+registers as in the 512-sample block.
+
+Each macro's clock must lead its read registers by at least the wire delay
+less the margin above, and may lead them by at most what the read registers'
+hold allows. At the fast corner the earliest output change, derated by 5%,
+must come after the register's hold of 0.10 ns (the largest in the fast table
+of the scan flop's ``D`` pin) and the 50 ps hold uncertainty. The earliest
+change is the ``cell_fall`` table's first point in each macro's
+``fast_1p32V_m55C`` file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - earliest output change, fast
+     - least lead
+     - largest lead
+   * - line buffer, 512 words
+     - 2.353 ns
+     - wire less 1.22 ns
+     - 2.09 ns
+   * - forward store, 512 words
+     - 2.316 ns
+     - wire less 1.37 ns
+     - 2.05 ns
+   * - line buffer, 1,024 words
+     - 2.684 ns
+     - wire less 0.33 ns
+     - 2.40 ns
+   * - forward store, 1,024 words
+     - 2.638 ns
+     - wire less 0.47 ns
+     - 2.36 ns
+
+The largest lead lies far above the 0.5 ns within which the clock check holds
+every register to the mean arrival, so that check sets the real limit. The
+flow's aim of 0.25 ns ahead of the read registers stays, and in RIM-L it is
+needed. With it a line-buffer read keeps 0.58 ns for its wire.
+
+The launch banks that drive the macro's inputs lag its clock. Their lag plus
+the launch path's own early delay, derated by 5%, must cover the macro's input
+hold and the 50 ps hold uncertainty. The largest fast-corner hold at clock and
+data slews up to 0.1 ns is 0.41 ns (``DIN`` and ``BM`` of the two-port macro),
+0.42 ns (``DIN`` and ``BM`` of the single-port macro) and 0.39 ns
+(``ADDR``). Less a scan flop's fastest clock to output of 0.118 ns, the lag
+and the path's early delay must together reach 0.36 ns, the rest being taken
+by the hold repair as today. At the slow corner the lag may grow up to
+8.695 - 0.261 - 0.54 - 1.05 (0.28 + d) ns for a path of delay d, where 0.54 ns
+is the largest input setup (``MEN`` and ``WEN``). The input setup and hold
+tables of the 1024-word macros equal the 512-word ones to within 0.2 ps at the
+fast corner and 4 ps at the slow corner, so the lag rule and the hold repair
+carry over from the 512-sample block unchanged.
+
+Floorplan plan
+~~~~~~~~~~~~~~
+
+The five macros take 1.320 mm2 of a channel (three of 685.49 by 385.37 um and
+two of 784.48 by 336.46 um), against 0.752 mm2 in ``rim_channel``. The figures
+below are a planning derivation. They must be derived again from
+``rim_channel_long``'s cell area at its first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells at the start of placement, first synthesis of ``rim_channel_long``
+     - not yet synthesized
+   * - standard cells assumed here (``rim_channel``'s, run r08)
+     - 0.315 mm2
+
+The deeper queue and list and the wider fields add about 560 scan flops a
+channel, 0.036 mm2 of flops before their read multiplexers, so the synthesized
+figure will be higher than the one assumed. At the same 53% starting
+utilization the core is (1.320 + 0.315) / 0.53 = 3.09 mm2, against 2.01 mm2,
+and 3.15 mm2 with the added flops alone.
+
+The top keeps ``rim_top``'s arrangement: a 3:2 outline with three partitions
+across the upper arm, ``u_ch3`` and the hub in the short arm, and the notch in
+the lower right. Its width is 3w + 0.18 mm (two 30 um channels and two 60 um
+margins) and its height 2h + 0.5 mm (the 60 um tap margin, the 30 um row gap
+and ``rim_top``'s 0.41 mm bottom margin). The 3:2 ratio then asks for
+3w + 0.18 = 1.5 (2h + 0.5), so a channel is 0.19 mm wider than it is tall.
+With wh = 3.09 mm2 the channel is about 1.85 by 1.66 mm and the top about
+5.74 by 3.83 mm.
+
+* The channel's macros fit this shape. The top row (``LB0``, ``LB1``) is
+  1.37 mm wide and the bottom row (``FS0``, ``LB2``) 1.47 mm, and the three
+  macro bands take 1.11 mm of the height, which leaves 0.55 mm for cell rows
+  between them.
+* The notch is the top's height less the tap margin, a channel and the 70 um
+  strip along its top edge, 3.83 - 0.06 - 1.66 - 0.07 = 2.03 mm.
+* The top's own logic gains only a few bits, so the hub keeps ``rim_top``'s
+  area of 0.91 by 1.75 mm, 1.59 mm2. RIM-L's hub is 2.07 mm tall, so it needs
+  0.77 mm of width. With ``rim_top``'s 45 um of gap and hub margins the short
+  arm is 0.06 + 1.85 + 0.045 + 0.77 = 2.73 mm, and the notch is 3.02 mm wide,
+  28% of the rectangle. ``rim_top`` takes a quarter, which here would give a
+  1.08 mm hub.
 
 Releases
 --------

@@ -1,3 +1,4 @@
+import argparse
 import math
 import random
 import sys
@@ -22,6 +23,11 @@ BIST_DRAIN_DELAY = 4           # slots from a chirp's last word to the BIST writ
 BIST_RUN_CHIRPS = 15           # 256-sample chirps from the BIST write that lowers RUN, past the pass
 RING_CHIRPS = 10               # 64-sample chirps behind the capacity run's last long chirp
 TAIL_CUT_CHIRPS = 6            # one-word chirps cut right behind a chirp's last word, in frame_gap
+STALL_GAP_SLOTS = 1200         # idle slots that drain the 512-sample block's ring in the stalls run
+CORE_PERIOD = 8.695            # ns, the slower grade, which sets the BIST pass in ADC slots
+ADC_PERIOD = 20.0              # ns
+
+BASE = model.BlockSize(512)
 
 
 class CaseError(Exception):
@@ -117,8 +123,9 @@ def loose_slots(lanes):
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, size=BASE):
         self.name = name
+        self.size = size
         self.slots = []
         self.writes = []
         self.checks = []
@@ -138,40 +145,43 @@ class Case:
 
 # RUNS
 
-def run_workload():
-    case = Case("workload")
+def run_workload(size=BASE):
+    case = Case("workload", size)
     rng = random.Random(101)
     case.configure(model.broadcast_address(model.THRESHOLD), WORKLOAD_THRESHOLD)
     case.configure(model.COMMIT, 1)
     bursts = []
     for _ in range(6):
-        case.chirp(noisy_chirp(rng, 512, 6000, 24000, bursts=bursts))
+        case.chirp(noisy_chirp(rng, size.chirp_max, 6000, 24000, bursts=bursts))
     case.checks.append(lambda c, s: check_bursts_marked(c, s, bursts))
     return case
 
 
-def run_capacity():
+def run_capacity(size=BASE):
     # The workload's chirps, then short chirps at once behind the last long
     # one. With the input at one sample a period, eight of them finish their
     # forward pass while the long chirp is smoothed, which fills the forward
     # store ring, and the ninth writes the words that the smoother reads last.
-    case = run_workload()
+    # RIM-L's queue holds twice as many, so the short chirps double with it.
+    case = run_workload(size)
     case.name = "capacity"
     rng = random.Random(111)
-    long_chirps = len(case.slots) // model.CHIRP_LEN_MAX
-    case.write((long_chirps - 1) * model.CHIRP_LEN_MAX + model.COMMIT_AFTER_START, model.CHIRP_LEN, 64)
-    for _ in range(RING_CHIRPS):
+    scale = size.depth // BASE.depth
+    long_chirps = len(case.slots) // size.chirp_max
+    case.write((long_chirps - 1) * size.chirp_max + model.COMMIT_AFTER_START, model.CHIRP_LEN, 64)
+    for _ in range(scale * RING_CHIRPS):
         case.chirp(noisy_chirp(rng, 64, 6000, 24000))
-    lengths = [model.CHIRP_LEN_MAX] * long_chirps + [64] * RING_CHIRPS
+    lengths = [size.chirp_max] * long_chirps + [64] * (scale * RING_CHIRPS)
     case.checks.append(lambda c, s: check_lengths(c, s, lengths))
     case.checks.append(lambda c, s: check_marked(c, s, long_chirps))
     return case
 
 
-def run_short_chirps():
-    case = Case("short_chirps")
+def run_short_chirps(size=BASE):
+    case = Case("short_chirps", size)
     rng = random.Random(303)
-    lengths = [512, 128, 128] + [64] * 8 + [100] * 3 + [512]
+    # a longest chirp followed by as many shortest ones as the chirp queue holds
+    lengths = [size.chirp_max, 128, 128] + [64] * size.queue_depth + [100] * 3 + [size.chirp_max]
     case.configure(model.CHIRP_LEN, lengths[0])
     case.configure(model.broadcast_address(model.THRESHOLD), WORKLOAD_THRESHOLD)
     case.configure(model.COMMIT, 1)
@@ -191,8 +201,8 @@ def run_short_chirps():
     return case
 
 
-def run_frame_gap():
-    case = Case("frame_gap")
+def run_frame_gap(size=BASE):
+    case = Case("frame_gap", size)
     rng = random.Random(505)
     case.configure(model.CHIRP_LEN, 256)
     case.configure(model.broadcast_address(model.THRESHOLD), WORKLOAD_THRESHOLD)
@@ -243,11 +253,11 @@ def run_frame_gap():
     return case
 
 
-def low_case(name, seed, chirps, length, marks=True):
-    case = Case(name)
+def low_case(name, seed, chirps, length, marks=True, size=BASE):
+    case = Case(name, size)
     rng = random.Random(seed)
     case.energy_limit = LOW_LIMIT
-    if length != model.CHIRP_LEN_MAX:
+    if length != size.chirp_max:
         case.configure(model.CHIRP_LEN, length)
     if marks:
         case.configure(model.broadcast_address(model.THRESHOLD), LOW_THRESHOLD)
@@ -257,8 +267,10 @@ def low_case(name, seed, chirps, length, marks=True):
     return case
 
 
-def run_stalls():
-    case = low_case("stalls", 404, 10, 512)
+def run_stalls(size=BASE):
+    longest = size.chirp_max
+    scale = size.depth // BASE.depth
+    case = low_case("stalls", 404, 10, longest, size=size)
     rng = random.Random(414)
     # After an idle gap that drains the ring, short chirps pile up behind one
     # long stall of the bench. Lengths and OUTPUT_SELECT change every two
@@ -267,13 +279,14 @@ def run_stalls():
     # CHIRP_LEN write and the COMMIT, with 40 idle slots after it to fit them.
     # The lengths step through 64 to 68, so two pairs with the same length
     # and OUTPUT_SELECT lie ten pairs apart, and a chirp that waits while the
-    # next few are smoothed differs from the last of them.
+    # next few are smoothed differs from the last of them. The short chirps
+    # and the gap grow with the readout list and the ring.
     offset = rng.randrange(5)
     lengths = []
-    for pair in range(SHORT_STALL_CHIRPS // 2):
+    for pair in range(scale * SHORT_STALL_CHIRPS // 2):
         lengths += [64 + (offset + pair) % 5] * 2
-    case.write(9 * 512 + model.COMMIT_AFTER_START, model.CHIRP_LEN, lengths[0])
-    case.slots.extend(idle_slots(rng, 1200))
+    case.write(9 * longest + model.COMMIT_AFTER_START, model.CHIRP_LEN, lengths[0])
+    case.slots.extend(idle_slots(rng, scale * STALL_GAP_SLOTS))
     for index, length in enumerate(lengths):
         start = case.chirp(low_chirp(rng, length))
         if index % 2 == 0:
@@ -284,12 +297,12 @@ def run_stalls():
             case.write(start + model.WRITE_CLEAR_BEFORE, model.CHIRP_LEN, lengths[index + 1])
         case.write(start + model.COMMIT_AFTER_START, model.COMMIT, 1)
         case.slots.extend(idle_slots(rng, 40))
-    case.checks.append(lambda c, s: check_lengths(c, s, [512] * 10 + lengths))
+    case.checks.append(lambda c, s: check_lengths(c, s, [longest] * 10 + lengths))
     return case
 
 
-def run_overflow():
-    case = Case("overflow")
+def run_overflow(size=BASE):
+    case = Case("overflow", size)
     rng = random.Random(606)
     case.energy_limit = LOW_LIMIT
     case.configure(model.CHIRP_LEN, 256)
@@ -303,8 +316,8 @@ def run_overflow():
     return case
 
 
-def run_regs():
-    case = Case("regs")
+def run_regs(size=BASE):
+    case = Case("regs", size)
     rng = random.Random(707)
     settings = {
         model.ALPHA: [4096, 6000, 2500, 9000],
@@ -363,16 +376,17 @@ def run_regs():
         (model.channel_address(3, model.BETA), 0x4000),
     ]
     writes(start, items)
+    # CHIRP_LEN above the longest chirp, 1000 in the 512-sample block
     start = chirp()
     writes(start, [(address, 0xFFFF) for address in reserved[:3]]
-           + [(model.CHIRP_LEN, 1000), (model.COMMIT, 0x1234)])
-    start = chirp(512)
+           + [(model.CHIRP_LEN, size.chirp_max + 488), (model.COMMIT, 0x1234)])
+    start = chirp(size.chirp_max)
     writes(start, [(address, 0xFFFF) for address in reserved[3:]]
            + [(model.channel_address(2, model.OUTPUT_SELECT), 0x0002),
               (model.broadcast_address(model.THRESHOLD), 0x1800),
               (model.channel_address(1, model.GUARD), 0x0000),
               (model.CHIRP_LEN, 20),
-              (model.COMMIT, 1)], length=512)
+              (model.COMMIT, 1)], length=size.chirp_max)
     start = chirp(64)
     case.write(start + model.WRITE_CLEAR_BEFORE, model.CHIRP_LEN, 256)
     start = chirp()
@@ -421,8 +435,15 @@ def run_regs():
     return case
 
 
-def run_bist():
-    case = low_case("bist", 808, 17, 256)
+def bist_extra_chirps(size):
+    # 256-sample chirps that cover the pass's growth over the 512-sample block's
+    slots = (size.bist_cycles_max - BASE.bist_cycles_max) * CORE_PERIOD / ADC_PERIOD
+    return math.ceil(slots / 256)
+
+
+def run_bist(size=BASE):
+    extra = bist_extra_chirps(size)
+    case = low_case("bist", 808, 17 + extra, 256, size=size)
     rng = random.Random(818)
     # BIST starts 100 words into the fourth chirp
     case.write(3 * 256 + 100, model.CTRL, 0x0003)
@@ -436,11 +457,11 @@ def run_bist():
 
     # and once more 100 words into a chirp with RUN lowered by the same write,
     # raised again well after the pass has ended
-    for index in range(BIST_RUN_CHIRPS):
+    for index in range(BIST_RUN_CHIRPS + extra):
         start = case.chirp(low_chirp(rng, 256))
         if index == 0:
             case.write(start + 100, model.CTRL, 0x0002)
-        if index == BIST_RUN_CHIRPS - 4:
+        if index == BIST_RUN_CHIRPS + extra - 4:
             case.write(start + 100, model.CTRL, 0x0001)
     return case
 
@@ -457,8 +478,8 @@ def corner_chirp(rng, length, amplitudes):
     return lanes
 
 
-def run_corner():
-    case = Case("corner")
+def run_corner(size=BASE):
+    case = Case("corner", size)
     rng = random.Random(909)
     case.configure(model.CHIRP_LEN, 256)
     case.configure(model.broadcast_address(model.THRESHOLD), WORKLOAD_THRESHOLD)
@@ -474,7 +495,7 @@ def run_corner():
 
 def finish_corner_boundary(case):
     """Turn the last two samples before one chirp start into the deciding pair."""
-    stream = model.Stream()
+    stream = model.Stream(depth=case.size.depth)
     stream.run(case.slots, case.writes)
     for chirp in stream.chirps[1:]:
         for channel in range(NUM_CHANNELS):
@@ -492,12 +513,12 @@ def finish_corner_boundary(case):
     raise CaseError("corner: no chirp start lies near a corner step")
 
 
-def run_reset_core():
-    return low_case("reset_core", 1010, 12, 512, marks=False)
+def run_reset_core(size=BASE):
+    return low_case("reset_core", 1010, 12, size.chirp_max, marks=False, size=size)
 
 
-def run_reset_adc_reg():
-    case = low_case("reset_adc_reg", 1111, 7, 256)
+def run_reset_adc_reg(size=BASE):
+    case = low_case("reset_adc_reg", 1111, 7, 256, size=size)
     rng = random.Random(1121)
     # an input gap for an ADC reset with no chirp in progress
     case.slots.extend(idle_slots(rng, 300))
@@ -505,15 +526,15 @@ def run_reset_adc_reg():
     return case
 
 
-def run_reset_all():
-    return low_case("reset_all", 1212, 16, 512, marks=False)
+def run_reset_all(size=BASE):
+    return low_case("reset_all", 1212, 16, size.chirp_max, marks=False, size=size)
 
 
 # CHECKS
 
 def check_regs(case, stream):
     lengths = [chirp.length for chirp in stream.chirps]
-    if lengths != [256] * 5 + [512, 64] + [256] * 3 + [512] * DENSE_CHIRPS + [256] * 5:
+    if lengths != [256] * 5 + [case.size.chirp_max, 64] + [256] * 3 + [512] * DENSE_CHIRPS + [256] * 5:
         raise CaseError(f"regs: chirp lengths {lengths}")
     sets = [tuple(s.values for s in chirp.settings) for chirp in stream.chirps]
     if len(set(sets)) < 12:
@@ -721,7 +742,7 @@ def sensitive_thresholds(case, lanes, templates, guard):
     """Per channel, the THRESHOLD at which the fewest exposed windows over
     all slopes, phases and error signs is largest, among those that mark at
     most 85% of the chirp if there are any."""
-    stream = model.Stream()
+    stream = model.Stream(depth=case.size.depth)
     stream.run(case.slots, case.writes)
     corners = [energy.start_corner() for energy in stream.energies]
     thresholds = []
@@ -867,7 +888,7 @@ def summarize(case, stream):
 # BUILD
 
 def build(case):
-    stream = model.Stream()
+    stream = model.Stream(depth=case.size.depth)
     stream.run(case.slots, case.writes)
     if stream.current is not None:
         raise CaseError(f"{case.name}: the input ends inside a chirp")
@@ -899,16 +920,23 @@ RUNS = {
 }
 
 
-def main(names):
+def main(names, depth=512, folder=CASES):
+    size = model.BlockSize(depth)
     for name in names or list(RUNS):
-        case = RUNS[name]()
+        case = RUNS[name](size)
         stream = build(case)
         summarize(case, stream)
-        write_case(case, stream, CASES / name)
+        write_case(case, stream, folder / name)
 
 
 if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="runs to write, all by default")
+    parser.add_argument("--depth", type=int, default=512, choices=sorted(model.REVISIONS),
+                        help="macro depth in words, 1024 for RIM-L")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder for the case folders")
+    arguments = parser.parse_args()
     try:
-        main(sys.argv[1:])
+        main(arguments.names, arguments.depth, arguments.out)
     except CaseError as error:
         sys.exit(f"make_cases: {error}")

@@ -19,7 +19,7 @@ CORNER_STEPS = (2048, 4096, 8192)
 ENERGY_SHIFT = 6
 
 CHIRP_LEN_MIN = 64
-CHIRP_LEN_MAX = 512
+CHIRP_LEN_MAX = 512             # rim_channel; RIM-L's is BlockSize(1024).chirp_max
 
 # (SLOPE_COS, SLOPE_SIN) reset values for s = 0 to 4
 SLOPE_RESETS = (
@@ -29,6 +29,58 @@ SLOPE_RESETS = (
     (0xD42B, 0xE817),
     (0xF42F, 0x1818),
 )
+
+
+# BLOCK SIZES
+
+# Schedule in sample periods
+FORWARD_DELAY = 40              # D
+FORWARD_WRITE = 3               # f
+SMOOTH_WRITE = 4                # s
+
+MARCH_OPERATIONS = 10           # per address, March C-
+BIST_OVERHEAD = 30              # core cycles of a pass besides the March
+REVISIONS = {512: 3, 1024: 8}   # ID bits 7:4 by macro depth
+
+
+class BlockSize:
+    """Sizes that follow the macro depth: 512 words in rim_channel, 1024 in RIM-L."""
+
+    def __init__(self, depth=512):
+        if depth not in REVISIONS:
+            raise ValueError(f"no block is built with {depth}-word macros")
+        self.depth = depth
+        self.chirp_max = depth
+        self.chirp_min = CHIRP_LEN_MIN
+        self.line_words = 3 * depth
+        self.store_words = 2 * depth
+
+        # one queue entry per shortest chirp that finishes its forward pass
+        # while a longest one is smoothed, one list entry per shortest chirp
+        # that the line-buffer ring holds
+        self.queue_depth = depth // CHIRP_LEN_MIN
+        self.list_depth = self.line_words // CHIRP_LEN_MIN
+
+        self.length_bits = self.chirp_max.bit_length()
+        self.word_bits = (depth - 1).bit_length()
+        self.line_bits = (self.line_words - 1).bit_length()
+        self.store_bits = (self.store_words - 1).bit_length()
+
+        self.revision = REVISIONS[depth]
+        self.march_cycles = MARCH_OPERATIONS * depth
+        self.bist_cycles_max = self.march_cycles + BIST_OVERHEAD
+
+    def clamp_length(self, data):
+        # The whole 16-bit value is clamped, not its low bits.
+        return max(self.chirp_min, min(self.chirp_max, data & 0xFFFF))
+
+    def id_value(self, num_slopes):
+        return 0x5200 | self.revision << 4 | num_slopes
+
+    def readout_margin(self, length, wait=0):
+        """Periods by which the fill trails the readout, counted as the
+        specification counts them, for back-to-back chirps of one length."""
+        return self.line_words + 1 - 2 * length - (FORWARD_DELAY + FORWARD_WRITE + SMOOTH_WRITE) - wait
 
 
 # ARITHMETIC
@@ -270,7 +322,7 @@ STATUS_BIST_DONE = 1 << 4
 STATUS_BIST_ERROR = 1 << 5
 STATUS_STICKY = STATUS_CAPTURE_DROP | STATUS_OVERRUN | STATUS_CHIRP_CUT | STATUS_BIST_DONE
 
-REVISION = 3
+REVISION = REVISIONS[512]
 DISCARD_COUNT_MAX = 255
 OUT_CHIRPS_MAX = 255
 
@@ -278,10 +330,11 @@ OUT_CHIRPS_MAX = 255
 class RegisterFile:
     """Register map as seen from the register port, without BIST or capture drops."""
 
-    def __init__(self, num_slopes=NUM_SLOPES):
+    def __init__(self, num_slopes=NUM_SLOPES, depth=512):
         self.num_slopes = num_slopes
+        self.size = BlockSize(depth)
         self.run = 1
-        self.chirp_length = CHIRP_LEN_MAX
+        self.chirp_length = self.size.chirp_max
         self.commit_pending = False
         self.status = 0
         self.discard_count = 0
@@ -306,8 +359,7 @@ class RegisterFile:
         if address == CTRL:
             self.run = data & 1
         elif address == CHIRP_LEN:
-            # clamped as a 16-bit value, so 0x0400 stores 512
-            self.chirp_length = max(CHIRP_LEN_MIN, min(CHIRP_LEN_MAX, data))
+            self.chirp_length = self.size.clamp_length(data)
         elif address == COMMIT:
             self.commit_pending = True
         elif address == STATUS:
@@ -335,7 +387,7 @@ class RegisterFile:
         if address in (DROP_COUNT, BIST_FAIL0, BIST_FAIL1):
             return 0
         if address == ID:
-            return 0x5200 | REVISION << 4 | self.num_slopes
+            return self.size.id_value(self.num_slopes)
         if address == DISCARD_COUNT:
             return self.discard_count
         if address == OUT_CHIRPS:
@@ -368,7 +420,7 @@ class RegisterFile:
             self.chirp_sent()
 
     def core_reset(self):
-        self.__init__(self.num_slopes)
+        self.__init__(self.num_slopes, self.size.depth)
 
     def chirp_start(self):
         if self.commit_pending:
@@ -421,8 +473,8 @@ class Stream:
     chirps that RUN or BIST would discard stay in the expected list.
     """
 
-    def __init__(self, num_slopes=NUM_SLOPES):
-        self.registers = RegisterFile(num_slopes)
+    def __init__(self, num_slopes=NUM_SLOPES, depth=512):
+        self.registers = RegisterFile(num_slopes, depth)
         self.energies = [LowBandEnergy() for _ in range(NUM_CHANNELS)]
         self.current = None
         self.chirps = []
@@ -497,6 +549,178 @@ class Stream:
         for _, (_, address, value) in pending[position:]:
             self.write_register(address, value)
         return self.chirps
+
+
+# SCHEDULE
+
+class ChirpTiming:
+    """Periods at which one chirp passes through the channel's memories."""
+
+    def __init__(self, length, first):
+        self.length = length
+        self.first = first              # period of the chirp's first word
+        self.discarded = False
+        self.fills = []                 # fill write period of each sample
+        self.line_base = 0
+        self.store_base = 0
+        self.queued = None              # the forward pass's last store write
+        self.smooth_start = None
+        self.ready = None               # the smoother's last line-buffer write
+        self.load = None
+        self.reads = []                 # readout read period of each sample
+
+    def forward_read(self, index):
+        last = self.length - 1
+        if index + FORWARD_DELAY <= last:
+            return self.fills[index + FORWARD_DELAY]
+        return self.fills[last] + index + FORWARD_DELAY - last
+
+    def wait(self):
+        # L, the periods that the chirp waits in the queue for the smoother
+        return self.smooth_start - self.queued - 1
+
+
+class ScheduleResult:
+    def __init__(self):
+        self.chirps = []
+        self.queue_needed = 0
+        self.list_needed = 0
+        self.ring_peak = 0
+        self.fill_distance = None       # least periods from a readout read to the fill that reuses the word
+        self.store_slack = None         # least periods from a smoother read to the forward write that reuses the word
+        self.forward_collisions = 0
+
+    def kept(self):
+        return [chirp for chirp in self.chirps if not chirp.discarded]
+
+    def overruns(self):
+        return sum(1 for chirp in self.chirps if chirp.discarded)
+
+
+class Schedule:
+    """Sample-period timing of one channel's rings, chirp queue and readout list.
+
+    Each phase-0 role (fill, forward read, forward write) and phase-1 role
+    (smoother read, replacement write, readout read) acts once a period, as the
+    port schedule allows. The ring count falls when the readout reads a word,
+    a few cycles before the packer takes it, so it runs slightly below the
+    sequencer's own count and the model absorbs a stall a few periods longer.
+    """
+
+    def __init__(self, depth=512, size=None):
+        self.size = size if size is not None else BlockSize(depth)
+
+    def run(self, chirps, stalls=()):
+        """chirps: (idle periods before it, length) in input order;
+        stalls: (first period, periods) in which the readout issues no read."""
+        size = self.size
+        slots = []
+        for gap, length in chirps:
+            if not size.chirp_min <= length <= size.chirp_max:
+                raise ValueError(f"chirp of {length} samples outside {size.chirp_min} to {size.chirp_max}")
+            slots.extend([None] * gap)
+            slots.extend((length, n) for n in range(length))
+        stalled = set()
+        for first, periods in stalls:
+            stalled.update(range(first, first + periods))
+
+        result = ScheduleResult()
+        ring_count = 0
+        line_next = 0
+        store_next = 0
+        current = None
+        queue = []
+        listed = []
+        smoother_free = 0
+        reading = None
+        forward_reads = set()
+        line_fills = {}
+        store_writes = {}
+        period = 0
+        while period < len(slots) or queue or listed or reading is not None or \
+                any(chirp.ready is None for chirp in result.kept()):
+
+            # INPUT AND FILL
+            slot = slots[period] if period < len(slots) else None
+            if slot is not None:
+                length, n = slot
+                if n == 0:
+                    current = ChirpTiming(length, period)
+                    current.line_base = line_next
+                    result.chirps.append(current)
+                if not current.discarded and ring_count >= size.line_words:
+                    ring_count -= len(current.fills)
+                    line_next = current.line_base
+                    current.discarded = True
+                if not current.discarded:
+                    address = (current.line_base + n) % size.line_words
+                    line_fills.setdefault(address, []).append((period, current, n))
+                    current.fills.append(period)
+                    ring_count += 1
+                    line_next = (address + 1) % size.line_words
+                    if n == length - 1:
+                        self.forward_pass(current, store_next, forward_reads, store_writes, result)
+                        store_next = (store_next + length) % size.store_words
+                        queue.append(current)
+            result.ring_peak = max(result.ring_peak, ring_count)
+
+            # CHIRP QUEUE AND SMOOTHER
+            if any(chirp.queued == period for chirp in queue):
+                waiting = sum(1 for chirp in queue if chirp.queued < period)
+                result.queue_needed = max(result.queue_needed, waiting + 1)
+            if queue and period >= smoother_free and queue[0].queued < period:
+                chirp = queue.pop(0)
+                chirp.smooth_start = period
+                chirp.ready = period + chirp.length - 1 + SMOOTH_WRITE
+                smoother_free = period + chirp.length
+                listed.append(chirp)
+
+            # READOUT LIST AND READOUT
+            if reading is None and listed and listed[0].ready < period:
+                reading = listed.pop(0)
+                reading.load = period
+            if reading is not None and period not in stalled:
+                reading.reads.append(period)
+                ring_count -= 1
+                if len(reading.reads) == reading.length:
+                    reading = None
+            if any(chirp.ready == period for chirp in listed):
+                waiting = sum(1 for chirp in listed if chirp.ready < period)
+                result.list_needed = max(result.list_needed, waiting + 1)
+
+            period += 1
+
+        self.reuse(line_fills, store_writes, result)
+        return result
+
+    def forward_pass(self, chirp, store_base, forward_reads, store_writes, result):
+        chirp.store_base = store_base
+        for index in range(chirp.length):
+            read = chirp.forward_read(index)
+            if read in forward_reads:
+                result.forward_collisions += 1
+            forward_reads.add(read)
+            address = (store_base + index) % self.size.store_words
+            store_writes.setdefault(address, []).append((read + FORWARD_WRITE, chirp, index))
+        chirp.queued = chirp.forward_read(chirp.length - 1) + FORWARD_WRITE
+
+    def reuse(self, line_fills, store_writes, result):
+        # The next write to a word must come in a later period than the last
+        # read of what it held, since writes come in phase 0 and reads in phase 1.
+        for writes in line_fills.values():
+            for (_, chirp, index), (reuse, _, _) in zip(writes, writes[1:]):
+                if chirp.discarded:
+                    continue
+                distance = reuse - chirp.reads[index]
+                if result.fill_distance is None or distance < result.fill_distance:
+                    result.fill_distance = distance
+        for writes in store_writes.values():
+            writes.sort(key=lambda write: write[0])
+            for (_, chirp, index), (reuse, _, _) in zip(writes, writes[1:]):
+                read = chirp.smooth_start + chirp.length - 1 - index
+                slack = reuse - read
+                if result.store_slack is None or slack < result.store_slack:
+                    result.store_slack = slack
 
 
 # ACCESS TIMING

@@ -600,3 +600,206 @@ def test_frame_gap_check_rejects_a_gap_before_a_cut():
     case.slots[cut:cut] = make_cases.idle_slots(random.Random(1), 1)
     with pytest.raises(make_cases.CaseError, match="does not follow"):
         make_cases.build(case)
+
+
+# RIM-L, 1024-WORD MACROS
+
+LONG = 1024
+
+
+def test_block_sizes_of_both_depths():
+    base = model.BlockSize()
+    long = model.BlockSize(LONG)
+    rows = [
+        ("chirp_max", 512, 1024),
+        ("line_words", 1536, 3072),
+        ("store_words", 1024, 2048),
+        ("queue_depth", 8, 16),
+        ("list_depth", 24, 48),
+        ("length_bits", 10, 11),
+        ("word_bits", 9, 10),
+        ("line_bits", 11, 12),
+        ("store_bits", 10, 11),
+        ("revision", 3, 8),
+        ("march_cycles", 5120, 10240),
+        ("bist_cycles_max", 5150, 10270),
+    ]
+    for name, at_512, at_1024 in rows:
+        assert (getattr(base, name), getattr(long, name)) == (at_512, at_1024), name
+    assert long.chirp_min == base.chirp_min == 64
+    assert base.id_value(3) == 0x5233 and long.id_value(3) == 0x5283
+
+
+def test_only_built_depths_are_taken():
+    for depth in (256, 768, 2048):
+        with pytest.raises(ValueError):
+            model.BlockSize(depth)
+
+
+def test_long_block_chirp_len_clamp_and_id():
+    registers = RegisterFile(depth=LONG)
+    assert registers.read(CHIRP_LEN) == 1024
+    assert registers.read(model.ID) == 0x5283
+    for written, stored in [(20, 64), (63, 64), (64, 64), (512, 512), (1000, 1000), (1024, 1024),
+                            (1025, 1024), (0x0800, 1024), (0x8000, 1024), (0xFFFF, 1024)]:
+        registers.write(CHIRP_LEN, written)
+        assert registers.read(CHIRP_LEN) == stored, written
+    registers.core_reset()
+    assert registers.read(CHIRP_LEN) == 1024 and registers.read(model.ID) == 0x5283
+    for count in (3, 4, 5):
+        assert RegisterFile(num_slopes=count, depth=LONG).read(model.ID) == 0x5280 + count
+
+
+def test_long_block_takes_chirps_of_1024_samples():
+    rng = random.Random(31)
+    samples = [rng.randrange(-3000, 3000) for _ in range(1024)]
+    long = Stream(depth=LONG)
+    long.run(word_slots(samples))
+    assert [c.length for c in long.chirps] == [1024] and long.discarded_words == 0
+    base = Stream()
+    base.run(word_slots(samples))
+    assert [c.length for c in base.chirps] == [512] and base.discarded_words == 512
+    assert long.chirps[0].words[:512] == base.chirps[0].words[:512]
+
+
+def innovation_form(highpassed, marks, alpha, beta, gain):
+    """The forward filter and smoother as the RTL computes them."""
+    p = v = 0
+    xf, vf = [], []
+    for z, marked in zip(highpassed, marks):
+        cz, bz = (0, 0) if marked else (alpha + beta, beta)
+        innovation = z - p
+        p, v = (model.sat16((((p + v) << 14) + cz * innovation + 8192) >> 14),
+                model.sat16(((v << 14) + bz * innovation + 8192) >> 14))
+        assert abs(innovation) < 1 << 17
+        xf.append(model.sat16(p - v))
+        vf.append(v)
+    xs = list(xf)
+    for n in range(len(xf) - 2, -1, -1):
+        pf = xf[n] + vf[n]
+        xs[n] = model.sat16(((xf[n] << 14) + gain * (xs[n + 1] - pf) + 8192) >> 14)
+    return xf, vf, xs
+
+
+def test_1024_sample_chirp_against_per_sample_math():
+    rng = random.Random(41)
+    raw = [rng.randrange(-4000, 4000) for _ in range(1024)]
+    for center in (100, 600, 1010):
+        make_cases.add_interferer(raw, center + 0.3, 1, 24000, 0.7)
+    raw = [model.sat16(x) for x in raw]
+    chosen = settings(threshold=6000, guard=6, alpha=5000, beta=1500, smooth_gain=11000)
+    result = model.ChirpResult(raw, 2, chosen)
+    assert 0 < sum(result.marks) < 1024 and result.marks[1023]
+
+    # highpass against its difference equation, written out again
+    a1, a2 = model.CORNERS[2]
+    y = []
+    for n, x in enumerate(raw):
+        d = x - 2 * (raw[n - 1] if n > 0 else 0) + (raw[n - 2] if n > 1 else 0)
+        y1 = y[n - 1] if n > 0 else 0
+        y2 = y[n - 2] if n > 1 else 0
+        y.append(model.sat16(((d << 14) - a1 * y1 - a2 * y2 + 8192) >> 14))
+    assert result.highpassed == y
+
+    xf, vf, xs = innovation_form(y, result.marks, 5000, 1500, 11000)
+    assert (result.xf, result.vf, result.xs) == (xf, vf, xs)
+    assert result.output == [s if m else h for h, s, m in zip(y, xs, result.marks)]
+
+    stream = Stream(depth=LONG)
+    stream.write_register(model.broadcast_address(model.THRESHOLD), 6000)
+    stream.write_register(model.broadcast_address(model.GUARD), 6)
+    stream.write_register(model.broadcast_address(model.ALPHA), 5000)
+    stream.write_register(model.broadcast_address(model.BETA), 1500)
+    stream.write_register(model.broadcast_address(model.SMOOTH_GAIN), 11000)
+    stream.write_register(COMMIT, 1)
+    # a lead-in chirp of strong low band moves the second chirp off corner 0
+    lead = [12000 if n % 2 else 12500 for n in range(1024)]
+    stream.run(word_slots(lead) + word_slots(raw))
+    second = stream.chirps[1]
+    assert second.length == 1024 and second.corners == [3] * 4
+    expected = model.ChirpResult(raw, second.corners[0], chosen).output
+    assert [model.signed16(w) for w in second.words] == expected
+
+
+def test_queue_fills_behind_the_longest_chirp():
+    for depth in (512, LONG):
+        size = model.BlockSize(depth)
+        result = model.Schedule(depth).run([(0, depth)] + [(0, 64)] * (3 * depth // 64))
+        assert result.queue_needed == size.queue_depth
+        waits = [chirp.wait() for chirp in result.kept()]
+        assert waits[0] == 0 and all(wait == depth - 64 for wait in waits[1:])
+        assert result.store_slack == 1 and result.forward_collisions == 0
+    # the chirp that leaves the long one ends its readout at period 3,118
+    long = model.Schedule(LONG).run([(0, LONG)] + [(0, 64)] * 40).kept()[0]
+    assert (long.queued, long.smooth_start, long.ready, long.load, long.reads[-1]) == \
+        (1066, 1067, 2094, 2095, 3118)
+
+
+def test_smoother_wait_is_bounded_by_depth_less_length():
+    rng = random.Random(51)
+    schedule = model.Schedule(LONG)
+    for _ in range(40):
+        chirps = [(rng.choice([0, 0, 0, rng.randrange(300)]), rng.choice([64, 64, 1024, rng.randrange(64, 1025)]))
+                  for _ in range(24)]
+        result = schedule.run(chirps)
+        kept = result.kept()
+        assert result.overruns() == 0 and result.forward_collisions == 0
+        assert result.queue_needed <= 16 and result.list_needed <= 48
+        assert result.store_slack >= 1 and result.fill_distance >= 1
+        for chirp in kept:
+            assert chirp.wait() + chirp.length <= LONG
+        for before, after in zip(kept, kept[1:]):
+            if after.first == before.first + before.length:
+                assert after.wait() + after.length == max(after.length, before.wait() + before.length)
+
+
+def test_forward_store_one_word_short_is_overwritten():
+    size = model.BlockSize(LONG)
+    assert model.Schedule(size=size).run([(0, LONG)] * 4).store_slack == 1
+    size.store_words -= 1
+    assert model.Schedule(size=size).run([(0, LONG)] * 4).store_slack <= 0
+
+
+def test_readout_list_under_a_long_stall():
+    for depth in (512, LONG):
+        size = model.BlockSize(depth)
+        result = model.Schedule(depth).run([(0, depth)] + [(0, 64)] * 200, stalls=[(2 * depth + 1200, 30000)])
+        # the ring holds list_depth shortest chirps, and the readout has taken one of them
+        assert result.list_needed == size.list_depth - 1
+        assert result.ring_peak == size.line_words
+        assert result.overruns() > 0 and result.fill_distance >= 1
+
+
+def test_readout_margin_of_back_to_back_longest_chirps():
+    assert model.BlockSize(512).readout_margin(512) == 466
+    assert model.BlockSize(LONG).readout_margin(1024) == 978
+    assert model.BlockSize(LONG).readout_margin(512) == 2002
+    schedule = model.Schedule(LONG)
+    result = schedule.run([(0, LONG)] * 8)
+    assert [chirp.load - chirp.first for chirp in result.kept()] == [2 * LONG + 47] * 8
+    # the schedule counts one period fewer than the formula
+    assert result.fill_distance == 977
+    assert schedule.run([(0, LONG)] * 10, stalls=[(4200, 976)]).overruns() == 0
+    assert schedule.run([(0, LONG)] * 10, stalls=[(4200, 977)]).overruns() == 1
+
+
+def test_cases_of_the_512_sample_block_unchanged(tmp_path):
+    for name in ("workload", "short_chirps"):
+        case = make_cases.RUNS[name]()
+        make_cases.write_case(case, make_cases.build(case), tmp_path / name)
+        paths = sorted((make_cases.CASES / name).glob("*.hex"))
+        assert len(paths) == 5
+        for path in paths:
+            assert (tmp_path / name / path.name).read_bytes() == path.read_bytes(), path
+
+
+def test_long_block_cases_fill_the_queue():
+    size = model.BlockSize(LONG)
+    case = make_cases.run_short_chirps(size)
+    stream = make_cases.build(case)
+    assert [chirp.length for chirp in stream.chirps] == [1024, 128, 128] + [64] * 16 + [100] * 3 + [1024]
+    case = make_cases.run_workload(size)
+    assert [chirp.length for chirp in make_cases.build(case).chirps] == [1024] * 6
+    case = make_cases.run_capacity(size)
+    assert [chirp.length for chirp in make_cases.build(case).chirps] == [1024] * 6 + [64] * 20
+    assert make_cases.bist_extra_chirps(size) == 9 and make_cases.bist_extra_chirps(make_cases.BASE) == 0

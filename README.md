@@ -153,6 +153,7 @@ constraint checks must reject). Other targets:
     tb/run.sh [RUN ...]             # bench runs at the period of $DESIGN (designs/rim_top_125.json)
     make test-open-gates            # every bench run gated and with the holding gates open, same port trace
     python3 model/make_cases.py     # regenerate tests/cases from the model
+    python3 model/make_cases.py --depth 1024 --out DIR   # RIM-L's cases, 1024-word memories
 
 ## Tools
 
