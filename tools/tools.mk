@@ -111,6 +111,26 @@ define run_reset_equivalence
 	  grep -h 'Verdict' run.log || tail -5 run.log; exit $$status; }
 endef
 
+# NETLIST AGAINST NETLIST
+# Identical netlists pass on cmp. Others go to eqcheck, register by register
+# (--paired, mode strict), with macros and boxed partitions compared at their
+# pins. It pairs a box whose instance path moved by its connections and lists
+# it under registers.renamed in report.json. Only exit 0 passes, so no answer
+# (exit 2) fails too.
+# $(1) work folder, $(2) top, $(3) reference netlist, $(4) netlist,
+# $(5) Liberty files, $(6) clocks
+compare_netlists = \
+	if cmp -s $(3) $(4); then echo "$(2): netlists identical"; else \
+	  rm -rf $(1) && mkdir -p $(1)/in && cp $(3) $(1)/in/reference.v && cp $(4) $(1)/in/netlist.v \
+	  && ( cd "$$(realpath $(1))" && eqcheck in/reference.v in/netlist.v --top $(2) $(foreach lib,$(5),--lib $(lib)) \
+	       --paired $(foreach clock,$(6),--clock $(clock)) --threads $(THREADS) --report report.json --log eqcheck.log \
+	       > run.log 2>&1 ) \
+	  && grep -h '^EQUIVALENT' $(1)/run.log | sed 's/^/$(2): /' \
+	  || { tail -20 $(1)/run.log; exit 1; }; \
+	fi
+
+# The comparison in $(1) ended on a difference, rather than on no answer or an error.
+netlists_unequal = grep -q '^NOT-EQUIVALENT' $(1)/run.log
 
 # FOUR-STATE SIMULATION
 # poppy simulates in four states from an unknown start; the kit's cells run
