@@ -40,10 +40,11 @@ all: place-channel place-top
 # The README's test command: the model's own tests, the sign-off command's
 # function checks at both levels (coverage too, now that the RTL is frozen),
 # the channel flow through placement with its checks, equivalence of that
-# flow's netlist, the early sign-off runs, the global registers' unit bench
-# and the bench with its clock gates held open.
+# flow's netlist, the early sign-off runs, the global registers' unit bench,
+# the bench with its clock gates held open, and synthesis of both RIM-L levels.
 ci: ci-model ci-function ci-flow equiv-channel ci-early xcheck scan-check test-check-top test-check-current-density test-check-clock-hierarchy \
-    test-antenna-strict test-units test-open-gates test-spare-report test-check-scan-spares test-check-constrained-spares
+    test-antenna-strict test-units test-open-gates test-spare-report test-check-scan-spares test-check-constrained-spares \
+    synth-channel-long synth-top-long test-compare-netlists
 
 ci-model:
 	$(PYTHON) -m pytest -q model
@@ -501,6 +502,93 @@ clean-channel:
 clean-top:
 	rm -rf $(TOP)
 
+# RIM-L SYNTHESIS
+# The 1024-sample derivative is synthesized from the same RTL and constraints,
+# into folders of its own, at 115 MHz, its only grade. Its top boxes
+# rim_channel_long with that partition's abstract views once they exist, and
+# before the partition is laid out with the box's ports alone, whose timing
+# synthesis then takes from a default budget.
+LONG_GRADE := 115
+LONG_CHANNEL := $(BUILD)/rim_channel_long
+LONG_TOP := $(BUILD)/rim_top_long
+SRAM_LONG_SLOW := $(SRAM_DIR)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LONG_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+                  $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+LONG_CHANNEL_VIEWS = $(wildcard $(LONG_CHANNEL)/rim_channel_long.lef $(LONG_CHANNEL)/rim_channel_long_slow.lib)
+
+.PHONY: synth-channel-long synth-top-long clean-long
+
+$(LONG_CHANNEL)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CHANNEL_SDC) $(SIGNOFF_SDC) $(STDCELL_SLOW) $(SRAM_LONG_SLOW),$(RTL_FILES) $(SYNTH_VERSION) $(LONG_GRADE))
+
+$(LONG_CHANNEL)/synth.v: $(LONG_CHANNEL)/synth.stamp
+	@mkdir -p $(LONG_CHANNEL)
+	rm -rf $(LONG_CHANNEL)/stages
+	DESIGN_TOP=rim_channel_long RESULTS_DIR=$(LONG_CHANNEL) RTL_FILES="$(RTL_FILES)" RIM_GRADE=$(LONG_GRADE) \
+	LIB_FILES="$(STDCELL_SLOW) $(SRAM_LONG_SLOW)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF) $(SRAM_LONG_LEFS)" \
+	SDC_FILE=constraints/rim_channel/func.sdc \
+	$(SYNTHESIZE) > $(LONG_CHANNEL)/synth.log 2>&1 || { tail -20 $(LONG_CHANNEL)/synth.log; exit 1; }
+	$(call synth_log_check,$(LONG_CHANNEL)/synth.log)
+	@grep -E '^(cells|registers|area|worst slack|total negative)' $(LONG_CHANNEL)/synth_results.rpt
+
+synth-channel-long: $(LONG_CHANNEL)/synth.v
+
+$(LONG_TOP)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(TOP_SDC) $(SIGNOFF_SDC) $(STDCELL_SLOW) $(LONG_CHANNEL_VIEWS),$(RTL_FILES) $(SYNTH_VERSION) $(LONG_GRADE))
+
+$(LONG_TOP)/synth.v: $(LONG_TOP)/synth.stamp
+	@mkdir -p $(LONG_TOP)
+	rm -rf $(LONG_TOP)/stages
+	DESIGN_TOP=rim_top_long RESULTS_DIR=$(LONG_TOP) RTL_FILES="$(RTL_FILES)" BLACKBOXES=rim_channel_long RIM_GRADE=$(LONG_GRADE) \
+	LIB_FILES="$(STDCELL_SLOW) $(filter %.lib,$(LONG_CHANNEL_VIEWS))" TECH_LEF=$(TECH_LEF) \
+	CELL_LEFS="$(CELL_LEF) $(filter %.lef,$(LONG_CHANNEL_VIEWS))" SDC_FILE=constraints/rim_top/func.sdc \
+	$(SYNTHESIZE) > $(LONG_TOP)/synth.log 2>&1 || { tail -20 $(LONG_TOP)/synth.log; exit 1; }
+	$(call synth_log_check,$(LONG_TOP)/synth.log)
+	@grep -E '^(cells|registers|area|worst slack|total negative)' $(LONG_TOP)/synth_results.rpt
+
+synth-top-long: $(LONG_TOP)/synth.v
+
+clean-long:
+	rm -rf $(LONG_CHANNEL) $(LONG_TOP)
+
+# NETLISTS AGAINST A REFERENCE
+# An RTL change that must keep a level's function is measured on the
+# synthesized netlists: each is compared with the one synthesized before the
+# change, kept in REFERENCE/rim_channel/synth.v and REFERENCE/rim_top/synth.v.
+# Identical files pass at once, others must be proved equal register by
+# register, with macros and the boxed channel compared at their pins.
+REFERENCE ?=
+COMPARE := $(BUILD)/compare
+
+ifneq ($(filter compare-netlists,$(MAKECMDGOALS)),)
+ifeq ($(REFERENCE),)
+$(error set REFERENCE to a folder of kept netlists)
+endif
+endif
+
+.PHONY: compare-netlists test-compare-netlists
+
+compare-netlists: $(CHANNEL)/synth.v $(TOP)/synth.v
+	@$(call compare_netlists,$(COMPARE)/rim_channel,rim_channel,$(REFERENCE)/rim_channel/synth.v,$(CHANNEL)/synth.v,$(STDCELL_SLOW) $(SRAM_SLOW),clk_core)
+	@$(call compare_netlists,$(COMPARE)/rim_top,rim_top,$(REFERENCE)/rim_top/synth.v,$(TOP)/synth.v,$(STDCELL_SLOW) $(abspath $(CHANNEL)/rim_channel_slow.lib),clk_core clk_adc clk_reg)
+
+# A copy of the channel's netlist with one macro's port B enable moved to its
+# port A enable must fail the comparison.
+test-compare-netlists: $(CHANNEL)/synth.v
+	@mkdir -p $(COMPARE)
+	@awk '/^  RM_IHPSG13_2P.*g_line_buffer\[0\]/ { inside = 1 } \
+	  inside && /\.A_MEN\(/ { match($$0, /\.A_MEN\([^)]*\)/); port_a = substr($$0, RSTART + 7, RLENGTH - 8) } \
+	  inside && /\.B_MEN\(/ { sub(/\.B_MEN\([^)]*\)/, ".B_MEN(" port_a ")"); inside = 0 } { print }' \
+	  $(CHANNEL)/synth.v > $(COMPARE)/rewired.v
+	@! cmp -s $(CHANNEL)/synth.v $(COMPARE)/rewired.v || { echo "the rewired netlist was not made"; exit 1; }
+	@if ( $(call compare_netlists,$(COMPARE)/bad,rim_channel,$(CHANNEL)/synth.v,$(COMPARE)/rewired.v,$(STDCELL_SLOW) $(SRAM_SLOW),clk_core) ) \
+	    > $(COMPARE)/bad.log 2>&1; then \
+	  echo "the netlist comparison passed a rewired macro enable"; exit 1; fi
+	@$(call netlists_unequal,$(COMPARE)/bad) \
+	  || { echo "the netlist comparison failed the rewired copy without finding it unequal"; tail -5 $(COMPARE)/bad.log; exit 1; }
+	@echo "the netlist comparison rejects the rewired macro enable as expected"
+
 FORCE:
 
 # RESET CHECK
@@ -709,7 +797,6 @@ test-check-clock-hierarchy:
 # with its ports kept is proved equal to its release 3.0 source from reset,
 # and both releases of the top run side by side under the bench.
 RELEASE_3_0 := 13eb392
-COMPARE := $(BUILD)/compare
 OLD_RTL_DIR := $(COMPARE)/release_3_0/rtl
 old_rtl_files = $(sort $(wildcard $(OLD_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(OLD_RTL_DIR)/*.sv)))
 

@@ -1,23 +1,26 @@
 // BIST port registers of a channel, macro BIST drive and per-macro fail flags.
-module rim_bist_collar (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         test_mode,
-  input  logic         bist_en,
-  input  logic         bist_write,
-  input  logic         bist_read,
-  input  logic [8:0]   bist_addr,
-  input  logic         bist_data,
-  input  logic         bist_clear,
-  output logic [4:0]   bist_fail,
-  output logic         bist_enable,
-  output logic         memory_enable,
-  output logic         write_enable,
-  output logic         read_enable,
-  output logic [8:0]   address,
-  output logic         pattern,
-  input  logic [95:0]  line_read_data,    // port A read registers of LB0 to LB2
-  input  logic [127:0] store_read_data    // read registers of FS0 and FS1
+module rim_bist_collar #(
+  parameter int MAX_CHIRP = rim_pkg::CHIRP_DEPTH,
+  localparam int ADDRESS_BITS = $clog2(MAX_CHIRP)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_mode,
+  input  logic                    bist_en,
+  input  logic                    bist_write,
+  input  logic                    bist_read,
+  input  logic [ADDRESS_BITS-1:0] bist_addr,
+  input  logic                    bist_data,
+  input  logic                    bist_clear,
+  output logic [4:0]              bist_fail,
+  output logic                    bist_enable,
+  output logic                    memory_enable,
+  output logic                    write_enable,
+  output logic                    read_enable,
+  output logic [ADDRESS_BITS-1:0] address,
+  output logic                    pattern,
+  input  logic [95:0]             line_read_data,  // port A read registers of LB0 to LB2
+  input  logic [127:0]            store_read_data  // read registers of FS0 and FS1
 );
 
   // COLLAR CLOCK

@@ -1,19 +1,22 @@
 // March C- engine broadcast to the BIST collars of every channel.
-module rim_bist_ctrl (
-  input  logic        clk_core,
-  input  logic        core_reset_n,
-  input  logic        start,
-  input  logic [19:0] bist_fail,         // channel 3 down to channel 0
-  output logic        done,
-  output logic [19:0] fail_flags,
-  output logic        seq_clear,
-  output logic        bist_en,
-  output logic        bist_write,
-  output logic        bist_read,
-  output logic [8:0]  bist_addr,
-  output logic        bist_data,
-  output logic        bist_clear,
-  input  logic        test_mode
+module rim_bist_ctrl #(
+  parameter int MAX_CHIRP = rim_pkg::CHIRP_DEPTH,
+  localparam int ADDRESS_BITS = $clog2(MAX_CHIRP)
+) (
+  input  logic                    clk_core,
+  input  logic                    core_reset_n,
+  input  logic                    start,
+  input  logic [19:0]             bist_fail,  // channel 3 down to channel 0
+  output logic                    done,
+  output logic [19:0]             fail_flags,
+  output logic                    seq_clear,
+  output logic                    bist_en,
+  output logic                    bist_write,
+  output logic                    bist_read,
+  output logic [ADDRESS_BITS-1:0] bist_addr,
+  output logic                    bist_data,
+  output logic                    bist_clear,
+  input  logic                    test_mode
 );
 
   localparam int ENABLE_DELAY = 2;     // idle cycles before a bist_en change
@@ -28,17 +31,17 @@ module rim_bist_ctrl (
   } bist_state_t;
 
   bist_state_t state;
-  logic [3:0]  delay;
-  logic [2:0]  element;
-  logic [8:0]  address;
-  logic        second;
-  logic        accepted;
-  logic        latch;
-  logic        march_end;
+  logic [3:0]              delay;
+  logic [2:0]              element;
+  logic [ADDRESS_BITS-1:0] address;
+  logic                    second;
+  logic                    accepted;
+  logic                    latch;
+  logic                    march_end;
 
   assign accepted = start && state == IDLE;
   assign latch = state == TRAIL && delay == 4'(LATCH_DELAY);
-  assign march_end = state == MARCH && element == 3'd5 && address == 9'd511;
+  assign march_end = state == MARCH && element == 3'd5 && address == ADDRESS_BITS'(MAX_CHIRP - 1);
   assign done = latch;
 
   // ENGINE CLOCK
@@ -139,8 +142,8 @@ module rim_bist_ctrl (
       second <= 1'b1;
     end else begin
       second <= 1'b0;
-      address <= address + 9'd1;
-      if (address == 9'd511) begin
+      address <= address + ADDRESS_BITS'(1);
+      if (address == ADDRESS_BITS'(MAX_CHIRP - 1)) begin
         element <= element + 3'd1;
       end
     end

@@ -1,73 +1,85 @@
 // Ring addresses, engine schedule and port schedule of one channel's memories.
 module rim_buffer_ctrl
   import rim_pkg::*;
-(
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         test_mode,
-  input  logic         phase_one,
-  input  logic         clear,
-  input  logic         sample_valid,
-  input  logic         sample_first,
-  input  logic         sample_last,
-  input  logic         sample_abort,
-  input  logic         highpass_valid,
-  input  logic [15:0]  highpass_sample,
-  input  logic [15:0]  raw_sample,
-  input  logic [13:0]  smooth_gain,
-  input  logic         output_select,
-  output logic         detector_valid,
-  output logic         detector_first,
-  output logic         detector_last,
-  output logic         detector_abort,
-  input  logic         mark_valid,
-  input  logic         mark,
-  output logic         forward_valid,
-  output logic         forward_first,
-  output logic [15:0]  forward_sample,
-  output logic         forward_mark,
-  input  logic         forward_out_valid,
-  input  logic [15:0]  forward_xf,
-  input  logic [15:0]  forward_vf,
-  input  logic         forward_out_mark,
-  output logic         smoother_valid,
-  output logic         smoother_first,
-  output logic [15:0]  smoother_xf,
-  output logic [15:0]  smoother_vf,
-  output logic         smoother_mark,
-  output logic [13:0]  smoother_gain,
-  input  logic         smoother_out_valid,
-  input  logic [15:0]  smoother_xs,
-  input  logic         smoother_out_mark,
-  output logic         chirp_ready,
-  output logic [9:0]   ready_length,
-  output logic         ready_output_select,
-  input  logic         readout_read,
-  input  logic [10:0]  readout_address,
-  output logic [2:0]   line_write_enable,
-  output logic [8:0]   line_write_address,
-  output logic [31:0]  line_write_data,
-  output logic [31:0]  line_write_mask,
-  output logic [2:0]   line_read_enable,
-  output logic [8:0]   line_read_address,
-  input  logic [47:0]  line_read_highpass,  // bits 15:0 of each line buffer's read register
-  output logic [1:0]   store_enable,
-  output logic         store_write,
-  output logic [8:0]   store_address,
-  output logic [63:0]  store_write_data,
-  input  logic [127:0] store_read_data
+#(
+  parameter int MAX_CHIRP = rim_pkg::CHIRP_DEPTH,
+  localparam int ADDRESS_BITS = $clog2(MAX_CHIRP),       // word of one macro
+  localparam int LENGTH_BITS = $clog2(MAX_CHIRP + 1),    // sample index and chirp length
+  localparam int LB_WORDS = 3 * MAX_CHIRP,               // line-buffer ring, three macros
+  localparam int RING_BITS = $clog2(LB_WORDS)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_mode,
+  input  logic                    phase_one,
+  input  logic                    clear,
+  input  logic                    sample_valid,
+  input  logic                    sample_first,
+  input  logic                    sample_last,
+  input  logic                    sample_abort,
+  input  logic                    highpass_valid,
+  input  logic [15:0]             highpass_sample,
+  input  logic [15:0]             raw_sample,
+  input  logic [13:0]             smooth_gain,
+  input  logic                    output_select,
+  output logic                    detector_valid,
+  output logic                    detector_first,
+  output logic                    detector_last,
+  output logic                    detector_abort,
+  input  logic                    mark_valid,
+  input  logic                    mark,
+  output logic                    forward_valid,
+  output logic                    forward_first,
+  output logic [15:0]             forward_sample,
+  output logic                    forward_mark,
+  input  logic                    forward_out_valid,
+  input  logic [15:0]             forward_xf,
+  input  logic [15:0]             forward_vf,
+  input  logic                    forward_out_mark,
+  output logic                    smoother_valid,
+  output logic                    smoother_first,
+  output logic [15:0]             smoother_xf,
+  output logic [15:0]             smoother_vf,
+  output logic                    smoother_mark,
+  output logic [13:0]             smoother_gain,
+  input  logic                    smoother_out_valid,
+  input  logic [15:0]             smoother_xs,
+  input  logic                    smoother_out_mark,
+  output logic                    chirp_ready,
+  output logic [LENGTH_BITS-1:0]  ready_length,
+  output logic                    ready_output_select,
+  input  logic                    readout_read,
+  input  logic [RING_BITS-1:0]    readout_address,
+  output logic [2:0]              line_write_enable,
+  output logic [ADDRESS_BITS-1:0] line_write_address,
+  output logic [31:0]             line_write_data,
+  output logic [31:0]             line_write_mask,
+  output logic [2:0]              line_read_enable,
+  output logic [ADDRESS_BITS-1:0] line_read_address,
+  input  logic [47:0]             line_read_highpass,  // bits 15:0 of each line buffer's read register
+  output logic [1:0]              store_enable,
+  output logic                    store_write,
+  output logic [ADDRESS_BITS-1:0] store_address,
+  output logic [63:0]             store_write_data,
+  input  logic [127:0]            store_read_data
 );
+
+  // SIZES
+  localparam int FS_WORDS = 2 * MAX_CHIRP;               // forward-store ring, two macros
+  localparam int STORE_BITS = $clog2(FS_WORDS);
+  localparam int QUEUE_DEPTH = MAX_CHIRP / MIN_CHIRP;    // chirps waiting for the smoother
 
   // RING ARITHMETIC
   // The line-buffer ring is not a power of two.
-  function automatic logic [10:0] line_next(input logic [10:0] address);
-    return address == 11'(LB_WORDS - 1) ? 11'd0 : address + 11'd1;
+  function automatic logic [RING_BITS-1:0] line_next(input logic [RING_BITS-1:0] address);
+    return address == RING_BITS'(LB_WORDS - 1) ? RING_BITS'(0) : address + RING_BITS'(1);
   endfunction
 
-  function automatic logic [10:0] line_add(input logic [10:0] address, input logic [9:0] offset);
-    logic [11:0] sum;
-    sum = {1'b0, address} + 12'(offset);
-    return sum >= 12'(LB_WORDS) ? 11'(sum - 12'(LB_WORDS)) : sum[10:0];
+  function automatic logic [RING_BITS-1:0] line_add(input logic [RING_BITS-1:0] address,
+                                                    input logic [LENGTH_BITS-1:0] offset);
+    logic [RING_BITS:0] sum;
+    sum = {1'b0, address} + (RING_BITS + 1)'(offset);
+    return sum >= (RING_BITS + 1)'(LB_WORDS) ? RING_BITS'(sum - (RING_BITS + 1)'(LB_WORDS)) : sum[RING_BITS-1:0];
   endfunction
 
   // HIGHPASS ALIGNMENT
@@ -118,25 +130,25 @@ module rim_buffer_ctrl
   end
 
   // FILL
-  logic        fill_active;
-  logic [10:0] fill_address;
-  logic [10:0] fill_start_address;
-  logic [9:0]  fill_index;             // index of the next sample
-  logic        fill_valid;
-  logic        fill_begin;
-  logic        fill_sample;
-  logic        fill_end;
-  logic        fill_abort;
-  logic [9:0]  sample_index;
-  logic        fill_clock;
-  logic        fill_start_clock;
+  logic                   fill_active;
+  logic [RING_BITS-1:0]   fill_address;
+  logic [RING_BITS-1:0]   fill_start_address;
+  logic [LENGTH_BITS-1:0] fill_index;  // index of the next sample
+  logic                   fill_valid;
+  logic                   fill_begin;
+  logic                   fill_sample;
+  logic                   fill_end;
+  logic                   fill_abort;
+  logic [LENGTH_BITS-1:0] sample_index;
+  logic                   fill_clock;
+  logic                   fill_start_clock;
 
   assign fill_valid = delay_valid[HP_LATENCY-1] && !clear;
   assign fill_begin = fill_valid && delay_first[HP_LATENCY-1];
   assign fill_sample = fill_valid && (fill_active || delay_first[HP_LATENCY-1]);
   assign fill_end = fill_sample && delay_last[HP_LATENCY-1];
   assign fill_abort = delay_abort[HP_LATENCY-1] && fill_active && !clear;
-  assign sample_index = fill_begin ? 10'd0 : fill_index;
+  assign sample_index = fill_begin ? LENGTH_BITS'(0) : fill_index;
 
   // Past clear and abort, an open fill gate means a fill sample.
   clock_gate u_fill_gate (
@@ -161,7 +173,7 @@ module rim_buffer_ctrl
     end else begin
       fill_active <= !delay_last[HP_LATENCY-1];
       fill_address <= line_next(fill_address);
-      fill_index <= sample_index + 10'd1;
+      fill_index <= sample_index + LENGTH_BITS'(1);
     end
   end
 
@@ -191,21 +203,21 @@ module rim_buffer_ctrl
   // Marks arrive in sample order. While the chirp that last ended still owes
   // marks, a mark is its own; otherwise it belongs to the chirp being filled.
   // A clear lets the owed marks run out unstored.
-  logic [5:0] marks_owed;
-  logic [9:0] marks_received;
-  logic       owed_dropped;
-  logic       mark_for_owed;
-  logic       mark_for_filling;
-  logic [9:0] received_now;
-  logic [9:0] owed_at_end;
-  logic       push;
-  logic       owed_clock;
-  logic       received_clock;
+  logic [5:0]             marks_owed;
+  logic [LENGTH_BITS-1:0] marks_received;
+  logic                   owed_dropped;
+  logic                   mark_for_owed;
+  logic                   mark_for_filling;
+  logic [LENGTH_BITS-1:0] received_now;
+  logic [LENGTH_BITS-1:0] owed_at_end;
+  logic                   push;
+  logic                   owed_clock;
+  logic                   received_clock;
 
   assign mark_for_owed = mark_valid && marks_owed != 6'd0;
   assign mark_for_filling = mark_valid && marks_owed == 6'd0;
-  assign received_now = marks_received + 10'(mark_for_filling);
-  assign owed_at_end = sample_index + 10'd1 - received_now;
+  assign received_now = marks_received + LENGTH_BITS'(mark_for_filling);
+  assign owed_at_end = sample_index + LENGTH_BITS'(1) - received_now;
   assign push = !clear && (mark_for_owed ? !owed_dropped : mark_for_filling && !fill_abort);
 
   clock_gate u_owed_gate (
@@ -340,24 +352,24 @@ module rim_buffer_ctrl
   // FORWARD SCHEDULE
   // Sample j is read while the fill writes sample j + D. After the chirp's
   // last sample the remaining D samples are read at one per period.
-  logic        forward_draining;
-  logic [5:0]  drain_left;
-  logic [10:0] forward_address;        // next line-buffer word to read
-  logic [9:0]  forward_store;          // next forward-store word to write
-  logic [9:0]  forward_store_start;
-  logic        forward_begin;
-  logic        follow_issue;
-  logic        drain_issue;
-  logic        forward_issue;
-  logic        forward_final;
-  logic [10:0] forward_read_address;
-  logic        forward_address_clock;
-  logic        forward_store_clock;
-  logic        forward_start_clock;
-  logic        drain_clock;
+  logic                  forward_draining;
+  logic [5:0]            drain_left;
+  logic [RING_BITS-1:0]  forward_address;  // next line-buffer word to read
+  logic [STORE_BITS-1:0] forward_store;    // next forward-store word to write
+  logic [STORE_BITS-1:0] forward_store_start;
+  logic                  forward_begin;
+  logic                  follow_issue;
+  logic                  drain_issue;
+  logic                  forward_issue;
+  logic                  forward_final;
+  logic [RING_BITS-1:0]  forward_read_address;
+  logic                  forward_address_clock;
+  logic                  forward_store_clock;
+  logic                  forward_start_clock;
+  logic                  drain_clock;
 
-  assign forward_begin = fill_sample && sample_index == 10'(FWD_DELAY);
-  assign follow_issue = fill_sample && sample_index >= 10'(FWD_DELAY);
+  assign forward_begin = fill_sample && sample_index == LENGTH_BITS'(FWD_DELAY);
+  assign follow_issue = fill_sample && sample_index >= LENGTH_BITS'(FWD_DELAY);
   assign drain_issue = forward_draining && !phase_one && !clear;
   assign forward_issue = follow_issue || drain_issue;
   assign forward_final = drain_issue && drain_left == 6'd1;
@@ -395,7 +407,7 @@ module rim_buffer_ctrl
     end else if (fill_abort && forward_following) begin
       forward_store <= forward_store_start;
     end else begin
-      forward_store <= forward_store + 10'd1;
+      forward_store <= forward_store + STORE_BITS'(1);
     end
   end
 
@@ -453,19 +465,19 @@ module rim_buffer_ctrl
   // One stage per sample period, loaded in phase 0: the line-buffer word is
   // in its read register in stage 1, the state leaves the filter in stage 3
   // and is written there, f = 3 periods after the read.
-  logic       forward_stage_clock;
-  logic       forward_valid_clock;
-  logic       forward1_valid;
-  logic       forward1_first;
-  logic       forward1_last;
-  logic [1:0] forward1_macro;
-  logic [9:0] forward1_store;
-  logic       forward2_valid;
-  logic       forward2_last;
-  logic [9:0] forward2_store;
-  logic       forward3_valid;
-  logic       forward3_last;
-  logic [9:0] forward3_store;
+  logic                  forward_stage_clock;
+  logic                  forward_valid_clock;
+  logic                  forward1_valid;
+  logic                  forward1_first;
+  logic                  forward1_last;
+  logic [1:0]            forward1_macro;
+  logic [STORE_BITS-1:0] forward1_store;
+  logic                  forward2_valid;
+  logic                  forward2_last;
+  logic [STORE_BITS-1:0] forward2_store;
+  logic                  forward3_valid;
+  logic                  forward3_last;
+  logic [STORE_BITS-1:0] forward3_store;
 
   clock_gate u_forward_stage_gate (
     .clk         (clk),
@@ -487,7 +499,7 @@ module rim_buffer_ctrl
     end else begin
       forward1_first <= forward_begin;
       forward1_last <= forward_final;
-      forward1_macro <= forward_read_address[10:9];
+      forward1_macro <= forward_read_address[ADDRESS_BITS +: 2];
       forward1_store <= forward_store;
       forward2_last <= forward1_last;
       forward2_store <= forward1_store;
@@ -558,13 +570,13 @@ module rim_buffer_ctrl
   // CHIRP QUEUE ENTRY
   // Gain and OUTPUT_SELECT are taken with the chirp's last sample at the
   // port, before the next chirp start can commit new values.
-  localparam int ENTRY_WIDTH = 25;
+  localparam int ENTRY_WIDTH = LENGTH_BITS + 15;         // length, gain, select
 
-  logic        hold_settings_clock;
-  logic        hold_length_clock;
-  logic [13:0] hold_gain;
-  logic        hold_select;
-  logic [9:0]  hold_length;
+  logic                   hold_settings_clock;
+  logic                   hold_length_clock;
+  logic [13:0]            hold_gain;
+  logic                   hold_select;
+  logic [LENGTH_BITS-1:0] hold_length;
 
   clock_gate u_hold_settings_gate (
     .clk         (clk),
@@ -594,7 +606,7 @@ module rim_buffer_ctrl
     if (!rst_n) begin
       hold_length <= '0;
     end else begin
-      hold_length <= sample_index + 10'd1;
+      hold_length <= sample_index + LENGTH_BITS'(1);
     end
   end
 
@@ -663,24 +675,24 @@ module rim_buffer_ctrl
   // A queued chirp starts in phase 0, so its first read comes at least one
   // period after its last forward write. Reads run from the chirp's last
   // sample down to its first, one per period in phase 1.
-  logic        smoother_active;
-  logic        smoother_fresh;
-  logic [9:0]  smoother_index;
-  logic [9:0]  smoother_store_base;
-  logic [10:0] smoother_line_base;
-  logic        smoother_issue;
-  logic        smoother_final;
-  logic [9:0]  smoother_read_address;
-  logic [10:0] smoother_line_address;
-  logic        context_clock;
-  logic [9:0]  smoother_length;
-  logic        smoother_select;
-  logic        smoother_clock;
-  logic        base_clock;
+  logic                   smoother_active;
+  logic                   smoother_fresh;
+  logic [LENGTH_BITS-1:0] smoother_index;
+  logic [STORE_BITS-1:0]  smoother_store_base;
+  logic [RING_BITS-1:0]   smoother_line_base;
+  logic                   smoother_issue;
+  logic                   smoother_final;
+  logic [STORE_BITS-1:0]  smoother_read_address;
+  logic [RING_BITS-1:0]   smoother_line_address;
+  logic                   context_clock;
+  logic [LENGTH_BITS-1:0] smoother_length;
+  logic                   smoother_select;
+  logic                   smoother_clock;
+  logic                   base_clock;
 
   assign smoother_begin = !phase_one && !smoother_active && queue_count != '0 && !clear;
   assign smoother_issue = phase_one && smoother_active && !clear;
-  assign smoother_final = smoother_issue && smoother_index == 10'd0;
+  assign smoother_final = smoother_issue && smoother_index == LENGTH_BITS'(0);
   assign smoother_read_address = smoother_store_base + smoother_index;
   assign smoother_line_address = line_add(smoother_line_base, smoother_index);
 
@@ -721,11 +733,11 @@ module rim_buffer_ctrl
     end else if (smoother_begin) begin
       smoother_active <= 1'b1;
       smoother_fresh <= 1'b1;
-      smoother_index <= queue_head[ENTRY_WIDTH-1 -: 10] - 10'd1;
+      smoother_index <= queue_head[ENTRY_WIDTH-1 -: LENGTH_BITS] - LENGTH_BITS'(1);
     end else begin
       smoother_active <= !smoother_final;
       smoother_fresh <= 1'b0;
-      smoother_index <= smoother_index - 10'd1;
+      smoother_index <= smoother_index - LENGTH_BITS'(1);
     end
   end
 
@@ -773,22 +785,22 @@ module rim_buffer_ctrl
   // One stage per sample period, loaded in phase 1: the stored state is in
   // its read register in stage 1, xs leaves the smoother in stage 3 and is
   // written in stage 4, s = 4 periods after the read.
-  logic        smoother_stage_clock;
-  logic        backward_valid_clock;
-  logic        backward1_valid;
-  logic        backward1_first;
-  logic        backward1_last;
-  logic        backward1_macro;
-  logic [10:0] backward1_line;
-  logic        backward2_valid;
-  logic        backward2_last;
-  logic [10:0] backward2_line;
-  logic        backward3_valid;
-  logic        backward3_last;
-  logic [10:0] backward3_line;
-  logic        backward4_valid;
-  logic        backward4_last;
-  logic [10:0] backward4_line;
+  logic                 smoother_stage_clock;
+  logic                 backward_valid_clock;
+  logic                 backward1_valid;
+  logic                 backward1_first;
+  logic                 backward1_last;
+  logic                 backward1_macro;
+  logic [RING_BITS-1:0] backward1_line;
+  logic                 backward2_valid;
+  logic                 backward2_last;
+  logic [RING_BITS-1:0] backward2_line;
+  logic                 backward3_valid;
+  logic                 backward3_last;
+  logic [RING_BITS-1:0] backward3_line;
+  logic                 backward4_valid;
+  logic                 backward4_last;
+  logic [RING_BITS-1:0] backward4_line;
 
   clock_gate u_smoother_stage_gate (
     .clk         (clk),
@@ -812,7 +824,7 @@ module rim_buffer_ctrl
     end else begin
       backward1_first <= smoother_fresh;
       backward1_last <= smoother_final;
-      backward1_macro <= smoother_read_address[9];
+      backward1_macro <= smoother_read_address[ADDRESS_BITS];
       backward1_line <= smoother_line_address;
       backward2_last <= backward1_last;
       backward2_line <= backward1_line;
@@ -890,33 +902,33 @@ module rim_buffer_ctrl
   // Line buffer A: fill write in phase 0, smoother write of the highpassed
   // half in phase 1. Line buffer B: forward read in phase 0, readout read in
   // phase 1. Forward store: forward write in phase 0, smoother read in phase 1.
-  logic [10:0] line_write_ring;
-  logic        line_write_valid;
-  logic [10:0] line_read_ring;
-  logic        line_read_valid;
-  logic [9:0]  store_ring;
-  logic        store_valid;
+  logic [RING_BITS-1:0]  line_write_ring;
+  logic                  line_write_valid;
+  logic [RING_BITS-1:0]  line_read_ring;
+  logic                  line_read_valid;
+  logic [STORE_BITS-1:0] store_ring;
+  logic                  store_valid;
 
   assign line_write_ring = phase_one ? backward4_line : fill_address;
   assign line_write_valid = phase_one ? smoother_write : fill_sample;
-  assign line_write_address = line_write_ring[8:0];
+  assign line_write_address = line_write_ring[ADDRESS_BITS-1:0];
   assign line_write_data = {raw_sample, phase_one ? replace_sample : highpass_sample};
   assign line_write_mask = {{16{!phase_one}}, 16'hFFFF};
 
   assign line_read_ring = phase_one ? readout_address : forward_read_address;
   assign line_read_valid = phase_one ? readout_read : forward_issue;
-  assign line_read_address = line_read_ring[8:0];
+  assign line_read_address = line_read_ring[ADDRESS_BITS-1:0];
 
   for (genvar macro = 0; macro < 3; macro++) begin : g_line_enable
-    assign line_write_enable[macro] = line_write_valid && line_write_ring[10:9] == 2'(macro);
-    assign line_read_enable[macro] = line_read_valid && line_read_ring[10:9] == 2'(macro);
+    assign line_write_enable[macro] = line_write_valid && line_write_ring[ADDRESS_BITS +: 2] == 2'(macro);
+    assign line_read_enable[macro] = line_read_valid && line_read_ring[ADDRESS_BITS +: 2] == 2'(macro);
   end
 
   assign store_ring = phase_one ? smoother_read_address : forward3_store;
   assign store_valid = phase_one ? smoother_issue : forward_write;
-  assign store_enable = {store_valid && store_ring[9], store_valid && !store_ring[9]};
+  assign store_enable = {store_valid && store_ring[ADDRESS_BITS], store_valid && !store_ring[ADDRESS_BITS]};
   assign store_write = !phase_one;
-  assign store_address = store_ring[8:0];
+  assign store_address = store_ring[ADDRESS_BITS-1:0];
   assign store_write_data = {31'd0, state_word};
 
   // SCHEDULE RULES
@@ -932,7 +944,7 @@ module rim_buffer_ctrl
     else $error("rim_buffer_ctrl: chirp not longer than the forward delay");
   marks_complete : assert property (@(posedge clk) disable iff (!rst_n) !(fill_end && marks_owed != 6'd0))
     else $error("rim_buffer_ctrl: previous chirp still owes marks at the chirp's end");
-  owed_range : assert property (@(posedge clk) disable iff (!rst_n) !(fill_end && owed_at_end > 10'd63))
+  owed_range : assert property (@(posedge clk) disable iff (!rst_n) !(fill_end && owed_at_end > LENGTH_BITS'(63)))
     else $error("rim_buffer_ctrl: more than 63 marks owed at the chirp's end");
   mark_owner : assert property (@(posedge clk) disable iff (!rst_n) !(mark_for_filling && !fill_active && !clear))
     else $error("rim_buffer_ctrl: mark with no chirp to own it");

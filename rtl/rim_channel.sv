@@ -1,38 +1,40 @@
 // One receive channel, the partition placed four times under rim_top.
 module rim_channel #(
-  parameter int NUM_SLOPES = rim_pkg::NUM_SLOPES
+  parameter int NUM_SLOPES = rim_pkg::NUM_SLOPES,
+  parameter int MAX_CHIRP = rim_pkg::CHIRP_DEPTH,
+  localparam int ADDRESS_BITS = $clog2(MAX_CHIRP)
 ) (
-  input  logic        clk_core,
-  input  logic        rst_core_n,
-  input  logic        test_mode,
+  input  logic                    clk_core,
+  input  logic                    rst_core_n,
+  input  logic                    test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic        scan_en,
-  input  logic [3:0]  scan_in,
+  input  logic                    scan_en,
+  input  logic [3:0]              scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [3:0]  scan_out,
-  input  logic        smp_valid,
-  input  logic        smp_first,
-  input  logic [15:0] smp_data,
-  input  logic        seq_last,
-  input  logic        seq_abort,
-  input  logic        seq_clear,
-  input  logic        cfg_valid,
-  input  logic        cfg_write,
-  input  logic [3:0]  cfg_addr,
-  input  logic [15:0] cfg_wdata,
-  input  logic        cfg_commit,
-  output logic [15:0] cfg_rdata,
-  output logic        rdo_valid,
-  output logic        rdo_last,
-  output logic [15:0] rdo_data,
-  input  logic        rdo_ready,
-  input  logic        bist_en,
-  input  logic        bist_write,
-  input  logic        bist_read,
-  input  logic [8:0]  bist_addr,
-  input  logic        bist_data,
-  input  logic        bist_clear,
-  output logic [4:0]  bist_fail
+  output logic [3:0]              scan_out,
+  input  logic                    smp_valid,
+  input  logic                    smp_first,
+  input  logic [15:0]             smp_data,
+  input  logic                    seq_last,
+  input  logic                    seq_abort,
+  input  logic                    seq_clear,
+  input  logic                    cfg_valid,
+  input  logic                    cfg_write,
+  input  logic [3:0]              cfg_addr,
+  input  logic [15:0]             cfg_wdata,
+  input  logic                    cfg_commit,
+  output logic [15:0]             cfg_rdata,
+  output logic                    rdo_valid,
+  output logic                    rdo_last,
+  output logic [15:0]             rdo_data,
+  input  logic                    rdo_ready,
+  input  logic                    bist_en,
+  input  logic                    bist_write,
+  input  logic                    bist_read,
+  input  logic [ADDRESS_BITS-1:0] bist_addr,
+  input  logic                    bist_data,
+  input  logic                    bist_clear,
+  output logic [4:0]              bist_fail
 );
 
   // LOCAL RESET
@@ -246,25 +248,30 @@ module rim_channel #(
   );
 
   // BUFFER CONTROL
-  logic         chirp_ready;
-  logic [9:0]   ready_length;
-  logic         ready_output_select;
-  logic         readout_read;
-  logic [10:0]  readout_address;
-  logic [2:0]   line_write_enable;
-  logic [8:0]   line_write_address;
-  logic [31:0]  line_write_data;
-  logic [31:0]  line_write_mask;
-  logic [2:0]   line_read_enable;
-  logic [8:0]   line_read_address;
-  logic [95:0]  line_read_data;
-  logic [1:0]   store_enable;
-  logic         store_write;
-  logic [8:0]   store_address;
-  logic [63:0]  store_write_data;
-  logic [127:0] store_read_data;
+  localparam int LENGTH_BITS = $clog2(MAX_CHIRP + 1);
+  localparam int RING_BITS = $clog2(3 * MAX_CHIRP);
 
-  rim_buffer_ctrl u_buffer_ctrl (
+  logic                    chirp_ready;
+  logic [LENGTH_BITS-1:0]  ready_length;
+  logic                    ready_output_select;
+  logic                    readout_read;
+  logic [RING_BITS-1:0]    readout_address;
+  logic [2:0]              line_write_enable;
+  logic [ADDRESS_BITS-1:0] line_write_address;
+  logic [31:0]             line_write_data;
+  logic [31:0]             line_write_mask;
+  logic [2:0]              line_read_enable;
+  logic [ADDRESS_BITS-1:0] line_read_address;
+  logic [95:0]             line_read_data;
+  logic [1:0]              store_enable;
+  logic                    store_write;
+  logic [ADDRESS_BITS-1:0] store_address;
+  logic [63:0]             store_write_data;
+  logic [127:0]            store_read_data;
+
+  rim_buffer_ctrl #(
+    .MAX_CHIRP (MAX_CHIRP)
+  ) u_buffer_ctrl (
     .clk                 (clk_core),
     .rst_n               (rst_n),
     .test_mode           (test_mode),
@@ -322,7 +329,9 @@ module rim_channel #(
   );
 
   // READOUT
-  rim_readout u_readout (
+  rim_readout #(
+    .MAX_CHIRP (MAX_CHIRP)
+  ) u_readout (
     .clk                 (clk_core),
     .rst_n               (rst_n),
     .test_mode           (test_mode),
@@ -341,15 +350,17 @@ module rim_channel #(
   );
 
   // BIST COLLAR
-  logic         bist_enable;
-  logic         bist_memory_enable;
-  logic         bist_write_enable;
-  logic         bist_read_enable;
-  logic [8:0]   bist_address;
-  logic         bist_pattern;
-  logic [95:0]  line_bist_data;
+  logic                    bist_enable;
+  logic                    bist_memory_enable;
+  logic                    bist_write_enable;
+  logic                    bist_read_enable;
+  logic [ADDRESS_BITS-1:0] bist_address;
+  logic                    bist_pattern;
+  logic [95:0]             line_bist_data;
 
-  rim_bist_collar u_bist_collar (
+  rim_bist_collar #(
+    .MAX_CHIRP (MAX_CHIRP)
+  ) u_bist_collar (
     .clk             (clk_core),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
@@ -370,8 +381,18 @@ module rim_channel #(
     .store_read_data (store_read_data)
   );
 
+  // MEMORY WRAPPERS
+  // Each depth has wrappers of its own, and the loops of the other depth run
+  // zero times. An if-generate would add a scope to the macro paths, on which
+  // the 512-sample layouts are keyed.
+  localparam bit LONG = MAX_CHIRP == rim_pkg::LONG_CHIRP_DEPTH;
+
+  if (MAX_CHIRP != rim_pkg::CHIRP_DEPTH && !LONG) begin : g_depth_check
+    $fatal(1, "no SRAM wrappers for a depth of %0d samples", MAX_CHIRP);
+  end
+
   // LINE BUFFERS
-  for (genvar macro = 0; macro < 3; macro++) begin : g_line_buffer
+  for (genvar macro = 0; macro < (LONG ? 0 : 3); macro++) begin : g_line_buffer
     line_buffer_ram u_ram (
       .clk                (clk_core),
       .rst_n              (rst_n),
@@ -393,9 +414,50 @@ module rim_channel #(
     );
   end
 
+  for (genvar macro = 0; macro < (LONG ? 3 : 0); macro++) begin : g_line_buffer_long
+    line_buffer_ram_long u_ram (
+      .clk                (clk_core),
+      .rst_n              (rst_n),
+      .test_mode          (test_mode),
+      .bist_enable        (bist_enable),
+      .write_enable       (line_write_enable[macro]),
+      .write_address      (line_write_address),
+      .write_data         (line_write_data),
+      .write_mask         (line_write_mask),
+      .read_enable        (line_read_enable[macro]),
+      .read_address       (line_read_address),
+      .read_data          (line_read_data[32*macro +: 32]),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write         (bist_write_enable),
+      .bist_read          (bist_read_enable),
+      .bist_address       (bist_address),
+      .bist_data          ({32{bist_pattern}}),
+      .bist_read_data     (line_bist_data[32*macro +: 32])
+    );
+  end
+
   // FORWARD STORES
-  for (genvar macro = 0; macro < 2; macro++) begin : g_forward_store
+  for (genvar macro = 0; macro < (LONG ? 0 : 2); macro++) begin : g_forward_store
     state_store_ram u_ram (
+      .clk                (clk_core),
+      .rst_n              (rst_n),
+      .test_mode          (test_mode),
+      .bist_enable        (bist_enable),
+      .enable             (store_enable[macro]),
+      .write              (store_write),
+      .address            (store_address),
+      .write_data         (store_write_data),
+      .read_data          (store_read_data[64*macro +: 64]),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write         (bist_write_enable),
+      .bist_read          (bist_read_enable),
+      .bist_address       (bist_address),
+      .bist_data          ({64{bist_pattern}})
+    );
+  end
+
+  for (genvar macro = 0; macro < (LONG ? 2 : 0); macro++) begin : g_forward_store_long
+    state_store_ram_long u_ram (
       .clk                (clk_core),
       .rst_n              (rst_n),
       .test_mode          (test_mode),

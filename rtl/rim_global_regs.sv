@@ -1,28 +1,31 @@
 // Global registers of the core domain.
 module rim_global_regs
   import rim_pkg::*;
-(
-  input  logic        clk_core,
-  input  logic        core_reset_n,
-  input  logic        access_valid,
-  input  logic        access_write,
-  input  logic [3:0]  access_address,
-  input  logic [15:0] access_wdata,
-  output logic [15:0] access_rdata,
-  input  logic [7:0]  drop_count,
-  input  logic        drop_event,
-  input  logic        overrun,
-  input  logic        chirp_cut,
-  input  logic        chirp_start,
-  input  logic        chirp_sent,
-  input  logic        bist_busy,
-  input  logic        bist_done,
-  input  logic [19:0] bist_fail_flags,
-  output logic        run,
-  output logic [9:0]  chirp_length,
-  output logic        bist_start,
-  output logic        cfg_commit,
-  input  logic        test_mode
+#(
+  parameter int MAX_CHIRP = rim_pkg::CHIRP_DEPTH,
+  localparam int LENGTH_BITS = $clog2(MAX_CHIRP + 1)
+) (
+  input  logic                   clk_core,
+  input  logic                   core_reset_n,
+  input  logic                   access_valid,
+  input  logic                   access_write,
+  input  logic [3:0]             access_address,
+  input  logic [15:0]            access_wdata,
+  output logic [15:0]            access_rdata,
+  input  logic [7:0]             drop_count,
+  input  logic                   drop_event,
+  input  logic                   overrun,
+  input  logic                   chirp_cut,
+  input  logic                   chirp_start,
+  input  logic                   chirp_sent,
+  input  logic                   bist_busy,
+  input  logic                   bist_done,
+  input  logic [19:0]            bist_fail_flags,
+  output logic                   run,
+  output logic [LENGTH_BITS-1:0] chirp_length,
+  output logic                   bist_start,
+  output logic                   cfg_commit,
+  input  logic                   test_mode
 );
 
   localparam logic [3:0] CTRL = 4'd0;
@@ -36,7 +39,8 @@ module rim_global_regs
   localparam logic [3:0] DISCARD_COUNT = 4'd8;
   localparam logic [3:0] OUT_CHIRPS = 4'd9;
 
-  localparam logic [3:0] REVISION = 4'd3;
+  // The revision field also tells the depths apart: 3 at 512 samples, 8 at 1024.
+  localparam logic [3:0] REVISION = MAX_CHIRP == 1024 ? 4'd8 : 4'd3;
   localparam logic [15:0] ID_VALUE = {8'h52, REVISION, 4'(NUM_SLOPES)};
 
   logic write;
@@ -75,15 +79,15 @@ module rim_global_regs
   end
 
   // CHIRP_LEN
-  logic [9:0] length_clamped;
+  logic [LENGTH_BITS-1:0] length_clamped;
 
   always_comb begin
     if (access_wdata < 16'(MIN_CHIRP)) begin
-      length_clamped = 10'(MIN_CHIRP);
+      length_clamped = LENGTH_BITS'(MIN_CHIRP);
     end else if (access_wdata > 16'(MAX_CHIRP)) begin
-      length_clamped = 10'(MAX_CHIRP);
+      length_clamped = LENGTH_BITS'(MAX_CHIRP);
     end else begin
-      length_clamped = access_wdata[9:0];
+      length_clamped = access_wdata[LENGTH_BITS-1:0];
     end
   end
 
@@ -98,7 +102,7 @@ module rim_global_regs
 
   always_ff @(posedge length_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      chirp_length <= 10'(MAX_CHIRP);
+      chirp_length <= LENGTH_BITS'(MAX_CHIRP);
     end else if (write && access_address == CHIRP_LEN) begin
       chirp_length <= length_clamped;
     end
@@ -212,7 +216,7 @@ module rim_global_regs
   always_comb begin
     case (access_address)
       CTRL:          access_rdata = {15'd0, run};
-      CHIRP_LEN:     access_rdata = {6'd0, chirp_length};
+      CHIRP_LEN:     access_rdata = 16'(chirp_length);
       COMMIT:        access_rdata = {15'd0, commit_pending};
       STATUS:        access_rdata = {10'd0, bist_error, sticky[3], bist_busy, sticky[2:0]};
       DROP_COUNT:    access_rdata = {8'd0, drop_count};

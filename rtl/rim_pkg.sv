@@ -2,14 +2,12 @@
 package rim_pkg;
 
   // SIZE
+  // Modules take the chirp depth in samples as their parameter MAX_CHIRP,
+  // and every memory size and index width follows from it.
   localparam int NUM_SLOPES = 3;
-  localparam int MAX_CHIRP = 512;
+  localparam int CHIRP_DEPTH = 512;         // rim_top, rim_channel
+  localparam int LONG_CHIRP_DEPTH = 1024;   // rim_top_long, rim_channel_long
   localparam int MIN_CHIRP = 64;
-
-  // MEMORIES
-  localparam int LB_WORDS = 1536;     // line-buffer ring, three macros
-  localparam int FS_WORDS = 1024;     // forward-store ring, two macros
-  localparam int QUEUE_DEPTH = 8;     // chirps waiting for the smoother
 
   // SCHEDULE, in sample periods
   localparam int FWD_DELAY = 40;      // D: fill to forward-filter read

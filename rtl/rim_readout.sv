@@ -1,22 +1,28 @@
 // Readout of cleaned chirps from the line-buffer ring, one sample per period.
 module rim_readout
   import rim_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        phase_one,
-  input  logic        clear,
-  input  logic        chirp_ready,
-  input  logic [9:0]  ready_length,
-  input  logic        ready_output_select,
-  output logic        read,
-  output logic [10:0] read_address,
-  input  logic [95:0] line_read_data,
-  input  logic        rdo_ready,
-  output logic        rdo_valid,
-  output logic        rdo_last,
-  output logic [15:0] rdo_data
+#(
+  parameter int MAX_CHIRP = rim_pkg::CHIRP_DEPTH,
+  localparam int ADDRESS_BITS = $clog2(MAX_CHIRP),       // word of one macro
+  localparam int LENGTH_BITS = $clog2(MAX_CHIRP + 1),    // chirp length
+  localparam int LB_WORDS = 3 * MAX_CHIRP,               // line-buffer ring, three macros
+  localparam int RING_BITS = $clog2(LB_WORDS)
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+  input  logic                   phase_one,
+  input  logic                   clear,
+  input  logic                   chirp_ready,
+  input  logic [LENGTH_BITS-1:0] ready_length,
+  input  logic                   ready_output_select,
+  output logic                   read,
+  output logic [RING_BITS-1:0]   read_address,
+  input  logic [95:0]            line_read_data,
+  input  logic                   rdo_ready,
+  output logic                   rdo_valid,
+  output logic                   rdo_last,
+  output logic [15:0]            rdo_data
 );
 
   // CHIRP LIST
@@ -28,7 +34,7 @@ module rim_readout
   localparam int LIST_BITS = $clog2(LIST_DEPTH);
   localparam int LIST_SLOTS = 2 ** LIST_BITS;
 
-  logic [10:0]          list_entry [LIST_SLOTS];
+  logic [LENGTH_BITS:0] list_entry [LIST_SLOTS];  // length, select
   logic [LIST_BITS-1:0] list_write;
   logic [LIST_BITS-1:0] list_read;
   logic [LIST_BITS:0]   list_count;
@@ -49,7 +55,7 @@ module rim_readout
       .gated_clk   (slot_clock)
     );
 
-    logic [10:0] entry;
+    logic [LENGTH_BITS:0] entry;
 
     always_ff @(posedge slot_clock or negedge rst_n) begin
       if (!rst_n) begin
@@ -98,10 +104,10 @@ module rim_readout
   // READ SCHEDULE
   // A chirp is taken in phase 0 and read in the phase-1 cycles in which the
   // registered rdo_ready is high.
-  logic       active;
-  logic [9:0] left;                    // reads after the current one
-  logic       context_clock;
-  logic       output_select;
+  logic                   active;
+  logic [LENGTH_BITS-1:0] left;        // reads after the current one
+  logic                   context_clock;
+  logic                   output_select;
 
   assign load = !phase_one && !active && list_count != '0 && !clear;
   assign read = phase_one && active && ready_registered && !clear;
@@ -149,10 +155,10 @@ module rim_readout
       left <= '0;
     end else if (load) begin
       active <= 1'b1;
-      left <= list_entry[list_read][10:1] - 10'd1;
+      left <= list_entry[list_read][LENGTH_BITS:1] - LENGTH_BITS'(1);
     end else begin
-      active <= left != 10'd0;
-      left <= left - 10'd1;
+      active <= left != LENGTH_BITS'(0);
+      left <= left - LENGTH_BITS'(1);
     end
   end
 
@@ -169,7 +175,7 @@ module rim_readout
     end else if (clear) begin
       read_address <= '0;
     end else begin
-      read_address <= read_address == 11'(LB_WORDS - 1) ? 11'd0 : read_address + 11'd1;
+      read_address <= read_address == RING_BITS'(LB_WORDS - 1) ? RING_BITS'(0) : read_address + RING_BITS'(1);
     end
   end
 
@@ -199,9 +205,9 @@ module rim_readout
       tag_select <= 1'b0;
       tag_macro <= '0;
     end else begin
-      tag_last <= left == 10'd0;
+      tag_last <= left == LENGTH_BITS'(0);
       tag_select <= output_select;
-      tag_macro <= read_address[10:9];
+      tag_macro <= read_address[ADDRESS_BITS +: 2];
     end
   end
 

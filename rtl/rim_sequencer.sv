@@ -1,30 +1,34 @@
 // Chirp sequencer between the capture FIFO and the four channels.
 module rim_sequencer
   import rim_pkg::*;
-(
-  input  logic        clk_core,
-  input  logic        core_reset_n,
-  input  logic        adc_alive_core,
-  input  logic        test_mode,
-  input  logic        run,
-  input  logic [9:0]  chirp_length,
-  input  logic        flush,           // BIST pass running
-  input  logic        fifo_empty,
-  input  logic [65:0] fifo_word,
-  output logic        fifo_read,
-  input  logic        word_taken,
-  output logic        smp_valid,
-  output logic        smp_first,
-  output logic [63:0] smp_data,
-  output logic        seq_last,
-  output logic        seq_abort,
-  output logic        chirp_start,
-  output logic        chirp_cut,
-  output logic        overrun,
-  output logic        phase            // high in the cycle that decides a word
+#(
+  parameter int MAX_CHIRP = rim_pkg::CHIRP_DEPTH,
+  localparam int LENGTH_BITS = $clog2(MAX_CHIRP + 1)
+) (
+  input  logic                   clk_core,
+  input  logic                   core_reset_n,
+  input  logic                   adc_alive_core,
+  input  logic                   test_mode,
+  input  logic                   run,
+  input  logic [LENGTH_BITS-1:0] chirp_length,
+  input  logic                   flush,  // BIST pass running
+  input  logic                   fifo_empty,
+  input  logic [65:0]            fifo_word,
+  output logic                   fifo_read,
+  input  logic                   word_taken,
+  output logic                   smp_valid,
+  output logic                   smp_first,
+  output logic [63:0]            smp_data,
+  output logic                   seq_last,
+  output logic                   seq_abort,
+  output logic                   chirp_start,
+  output logic                   chirp_cut,
+  output logic                   overrun,
+  output logic                   phase   // high in the cycle that decides a word
 );
 
-  localparam int RING_WORDS = LB_WORDS;
+  localparam int RING_WORDS = 3 * MAX_CHIRP;         // line-buffer ring of a channel
+  localparam int COUNT_BITS = $clog2(RING_WORDS + 1);
 
   // SAMPLE PERIOD
   always_ff @(posedge clk_core or negedge core_reset_n) begin
@@ -106,21 +110,21 @@ module rim_sequencer
   end
 
   // DECISION
-  logic        in_chirp;
-  logic [9:0]  chirp_count;
-  logic [9:0]  active_length;
-  logic [10:0] ring_count;
-  logic        ring_full;
-  logic        word_first;
-  logic        word_gap;
-  logic        last_sample;
-  logic        dispatch;
-  logic        abort;
+  logic                   in_chirp;
+  logic [LENGTH_BITS-1:0] chirp_count;
+  logic [LENGTH_BITS-1:0] active_length;
+  logic [COUNT_BITS-1:0]  ring_count;
+  logic                   ring_full;
+  logic                   word_first;
+  logic                   word_gap;
+  logic                   last_sample;
+  logic                   dispatch;
+  logic                   abort;
 
-  assign ring_full = ring_count >= 11'(RING_WORDS);
+  assign ring_full = ring_count >= COUNT_BITS'(RING_WORDS);
   assign word_first = held_word[64];
   assign word_gap = held_word[65];
-  assign last_sample = chirp_count == active_length - 10'd1;
+  assign last_sample = chirp_count == active_length - LENGTH_BITS'(1);
 
   always_comb begin
     consume = 1'b0;
@@ -191,25 +195,25 @@ module rim_sequencer
       chirp_count <= '0;
     end else if (chirp_start) begin
       in_chirp <= 1'b1;
-      chirp_count <= 10'd1;
+      chirp_count <= LENGTH_BITS'(1);
     end else if (dispatch) begin
       in_chirp <= !last_sample;
-      chirp_count <= chirp_count + 10'd1;
+      chirp_count <= chirp_count + LENGTH_BITS'(1);
     end
   end
 
   always_ff @(posedge length_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      active_length <= 10'(MAX_CHIRP);
+      active_length <= LENGTH_BITS'(MAX_CHIRP);
     end else begin
       active_length <= chirp_length;
     end
   end
 
   // RING COUNT
-  logic [10:0] ring_released;
+  logic [COUNT_BITS-1:0] ring_released;
 
-  assign ring_released = abort ? {1'b0, chirp_count} : 11'd0;
+  assign ring_released = abort ? COUNT_BITS'(chirp_count) : COUNT_BITS'(0);
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -217,7 +221,7 @@ module rim_sequencer
     end else if (flush) begin
       ring_count <= '0;
     end else begin
-      ring_count <= ring_count + 11'(dispatch) - 11'(word_taken) - ring_released;
+      ring_count <= ring_count + COUNT_BITS'(dispatch) - COUNT_BITS'(word_taken) - ring_released;
     end
   end
 
@@ -260,10 +264,10 @@ module rim_sequencer
   assert property (@(posedge clk_core) disable iff (!core_reset_n) smp_valid |=> !smp_valid)
     else $error("samples dispatched in consecutive cycles");
 
-  assert property (@(posedge clk_core) disable iff (!core_reset_n) ring_count <= 11'(RING_WORDS))
+  assert property (@(posedge clk_core) disable iff (!core_reset_n) ring_count <= COUNT_BITS'(RING_WORDS))
     else $error("ring count above the ring size");
 
-  assert property (@(posedge clk_core) disable iff (!core_reset_n) flush || ring_count + 11'(dispatch) >= 11'(word_taken) + ring_released)
+  assert property (@(posedge clk_core) disable iff (!core_reset_n) flush || ring_count + COUNT_BITS'(dispatch) >= COUNT_BITS'(word_taken) + ring_released)
     else $error("ring count below zero");
 
 endmodule

@@ -80,19 +80,21 @@ module rim_top (
   );
 
   // SEQUENCER
-  logic        run;
-  logic [9:0]  chirp_length;
-  logic        seq_clear;
-  logic        word_taken;
-  logic        smp_valid;
-  logic        smp_first;
-  logic [63:0] smp_data;
-  logic        seq_last;
-  logic        seq_abort;
-  logic        chirp_start;
-  logic        chirp_cut;
-  logic        overrun;
-  logic        phase;
+  localparam int LENGTH_BITS = $clog2(rim_pkg::CHIRP_DEPTH + 1);
+
+  logic                   run;
+  logic [LENGTH_BITS-1:0] chirp_length;
+  logic                   seq_clear;
+  logic                   word_taken;
+  logic                   smp_valid;
+  logic                   smp_first;
+  logic [63:0]            smp_data;
+  logic                   seq_last;
+  logic                   seq_abort;
+  logic                   chirp_start;
+  logic                   chirp_cut;
+  logic                   overrun;
+  logic                   phase;
 
   rim_sequencer u_sequencer (
     .clk_core       (clk_core),
@@ -180,16 +182,18 @@ module rim_top (
   );
 
   // GLOBAL REGISTERS
-  logic        bist_start;
-  logic        bist_done;
-  logic [19:0] bist_fail_flags;
-  logic [19:0] bist_fail;
-  logic        bist_en;
-  logic        bist_write;
-  logic        bist_read;
-  logic [8:0]  bist_addr;
-  logic        bist_data;
-  logic        bist_clear;
+  localparam int ADDRESS_BITS = $clog2(rim_pkg::CHIRP_DEPTH);
+
+  logic                    bist_start;
+  logic                    bist_done;
+  logic [19:0]             bist_fail_flags;
+  logic [19:0]             bist_fail;
+  logic                    bist_en;
+  logic                    bist_write;
+  logic                    bist_read;
+  logic [ADDRESS_BITS-1:0] bist_addr;
+  logic                    bist_data;
+  logic                    bist_clear;
 
   rim_global_regs u_global_regs (
     .clk_core        (clk_core),

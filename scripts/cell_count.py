@@ -10,6 +10,9 @@ CELL_PREFIX = "sg13g2_"
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+BUFFER = re.compile(r"^sg13g2_buf_")
+LIBERTY_CELL = re.compile(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{")
+LIBERTY_AREA = re.compile(r"\barea\s*:\s*([0-9.eE+-]+)\s*;")
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 ANTENNA = re.compile(r"^sg13g2_antenna")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
@@ -53,6 +56,46 @@ def read_components(path):
     return components
 
 
+def read_areas(paths):
+    areas = {}
+    for path in paths:
+        text = open(path).read()
+        for match in LIBERTY_CELL.finditer(text):
+            area = LIBERTY_AREA.search(text, match.end())
+            if area:
+                areas[match.group(1)] = float(area.group(1))
+    return areas
+
+
+def synthesis_summary(path, synthesized, areas):
+    missing = sorted({master for master in synthesized.values() if master not in areas})
+    if missing:
+        raise SystemExit(f"{path}: no Liberty area for {', '.join(missing[:5])}")
+    groups = collections.OrderedDict((label, [0, 0.0]) for label in ("logic", "flops", "buffers", "tie cells", "macros"))
+    for master in synthesized.values():
+        if not master.startswith(CELL_PREFIX):
+            label = "macros"
+        elif PLAIN_FLOP.match(master) or SCAN_FLOP.match(master):
+            label = "flops"
+        elif BUFFER.match(master):
+            label = "buffers"
+        elif TIE.match(master):
+            label = "tie cells"
+        else:
+            label = "logic"
+        groups[label][0] += 1
+        groups[label][1] += areas[master]
+    print(f"{path}: synthesized cells by kind, area in um2")
+    for label, (count, area) in groups.items():
+        print(f"  {label:40s} {count:8d} {area:14.1f}")
+    cells = sum(count for label, (count, _) in groups.items() if label != "macros")
+    area = sum(area for label, (_, area) in groups.items() if label != "macros")
+    trimmed = groups["buffers"][0] + groups["tie cells"][0]
+    trimmed_area = groups["buffers"][1] + groups["tie cells"][1]
+    print(f"  {'standard cells':40s} {cells:8d} {area:14.1f}")
+    print(f"  {'standard cells without buffers and ties':40s} {cells - trimmed:8d} {area - trimmed_area:14.1f}")
+
+
 def classify(name, master, synthesized):
     if name.startswith("TAP_"):
         return "tap cells"
@@ -74,11 +117,18 @@ def classify(name, master, synthesized):
 
 def main():
     parser = argparse.ArgumentParser(description="Counts the cells of a layout by where they come from.")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", help="layout of the level; without it the netlist alone is counted")
     parser.add_argument("--netlist", required=True, help="synthesized Verilog netlist of the same level")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty file for cell areas, once a file")
     args = parser.parse_args()
+    if not args.def_file and not args.lib:
+        parser.error("give --def, or --lib for a count of the netlist alone")
 
     synthesized = read_netlist(args.netlist)
+    if args.lib:
+        synthesis_summary(args.netlist, synthesized, read_areas(args.lib))
+    if not args.def_file:
+        return 0
     components = read_components(args.def_file)
 
     # SYNTHESIZED NETLIST

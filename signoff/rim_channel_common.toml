@@ -1,17 +1,3 @@
-# The SRAM models wrap the kit's core models and let the bench place a stuck
-# bit through sram_fault_pkg. Both lists start with the package, because the
-# models and the bench use it. The sign-off takes a file named twice only
-# once, so the package is compiled before either model.
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/sram/sram_fault_pkg.sv", "tb/sram/RM_IHPSG13_2P_512x32_c2_bm_bist.sv",
-         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram/sram_fault_pkg.sv", "tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
-         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
 # Partition budgets: the channel's side of each boundary path gets 30% of the
 # period, so its SDC places the outside at 70% (the top's 60% and 10% kept).
 [[timing.port]]

@@ -135,8 +135,8 @@ configurations), the channel flow through placement with
 its constraint, macro, supply, floorplan and chain checks, equivalence of the
 placed channel with the RTL, the early sign-off runs of both levels, the
 four-state reset check, the scan shift check of the channel, the unit bench of
-the global registers, the bench's runs with their clock gates held open, and
-the tests of our own checks (among them a copy of
+the global registers, the bench's runs with their clock gates held open,
+synthesis of both RIM-L levels, and the tests of our own checks (among them a copy of
 the placed channel in which one spare flop drives a net, which the chain and
 constraint checks must reject). Other targets:
 
@@ -150,6 +150,8 @@ constraint checks must reject). Other targets:
     make compare-release-3-0        # each changed unit, the channel and the top proved against release 3.0
     make compare-lockstep           # releases 4.0 and 3.0 side by side under the bench, every output on every edge
     make prove-mutants              # proofs of the surviving mutants (tests/mutants/) against the RTL
+    make synth-channel-long         # RIM-L's 1024-sample channel through synthesis (synth-top-long for its top)
+    make compare-netlists REFERENCE=DIR   # both levels' synthesized netlists against those kept in DIR
     tb/run.sh [RUN ...]             # bench runs at the period of $DESIGN (designs/rim_top_125.json)
     make test-open-gates            # every bench run gated and with the holding gates open, same port trace
     python3 model/make_cases.py     # regenerate tests/cases from the model
