@@ -8,37 +8,41 @@ and smoothed backward over the stored chirp. It is built in IHP SG13G2 for a 125
 clock, and the same layouts are signed off at 115 MHz: one partition,
 `rim_channel` with five SRAM macros, placed four times under `rim_top`.
 
-![rim_top, release 4.0](doc/images/rim_top_4_0.png)
+![rim_top, release 4.1 (the layout of release 4.0)](doc/images/rim_top_4_0.png)
 
-**Status: signed off, release 4.0.** Release 4.0 is commit a63655e: one
+**Status: signed off, release 4.1.** Release 4.1 is commit 8fccf07: one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it built both
 levels and gave SIGNOFF PASS on `rim_channel_125`, `rim_top_125` (clk_core at
 8.000 ns) and `rim_channel`, `rim_top` (8.695 ns) at the release bars, the
 power goals included, with every one of our own checks passing
-(runs/r13_release_4_0.rst, run 5). Every figure below comes from run r13 run 5
-unless it names another. An earlier release run of commit 696bc73 (run 3)
-passed as well; a63655e differs from it in the partition clock taps of the
-top and in the top's recorded figures.
+(runs/r14_release_4_1.rst). Every figure below comes from that run unless it
+names another.
 
-Release 4.0 is release 3.0's function, unchanged at every port and register
-(`ID` reads 0x5233), implemented again on new base layers with release 3.0's
-outline, pins, floorplan, macro places, grid and taps, for less power at the
-peak workload at 125 MHz: 24.06 mW a channel and 103.04 mW for the top (goals
-24.5 and 105.0 mW; release 3.0: 25.93 and 111.26 mW). The levers were clock
-gating of every bank that holds, correlator templates held for a chirp, clock
-gates placed at their banks' centres, power recovery after the tree, a planned
-reset tree, and one shared tap net for the four partition clock pins in place
-of the post-tree padding. The locked release 2.1 bench judged every RTL
-change.
+Release 4.1 is release 4.0's function (`ID` reads 0x5233) and release 4.0's
+layouts, byte for byte: 24.06 mW a channel and 103.04 mW for the top at the
+peak workload at 125 MHz (goals 24.5 and 105.0 mW). The bench is the
+project's own again, and new tests close the gaps that the locked bench left
+in the gated RTL: a clear with chirp flags in flight, every gate whose bank
+keeps its own hold held open with the same port trace, a long chirp followed
+by short ones that fill the forward-store ring, and sharper runs that catch
+two of release 4.0's surviving mutants at both periods. Release 4.0's RTL is
+proved equal to release 3.0's unit by unit and was run in lockstep with it on
+every bench run, and the top's partition clock tap step is simpler, with the
+same result.
 
 Known weaknesses: the registers of `u_ch0`, `u_ch1` and `u_ch3` arrive within
-0.04 ns of the hub's, but `u_ch2`'s, behind a 1,850 um pin net, come 0.16 ns
+0.05 ns of the hub's, but `u_ch2`'s, behind a 1,850 um pin net, come 0.16 ns
 after the other copies' at the slow corner and 0.10 ns at the fast one (clock
 hierarchy check 0.256 ns of 0.5 ns); setup at 125 MHz is thin (+0.032 ns in
-the channel, +0.023 ns flat). The run record gives the causes.
+the channel, +0.023 ns flat); four mutants survive (top 6, 24 and 106,
+channel 98), and the equivalence checker found no answer for any of them. The
+run records give the causes.
 
 Earlier releases, each in a line:
 
+* Release 4.0, commit a63655e (run r13): power recovery at 125 MHz, 24.06 mW
+  a channel and 103.04 mW in all; the same layouts and figures as 4.1, judged
+  by the locked release 2.1 bench.
 * Release 3.0, commit 13eb392 (run r12): the 125 MHz grade; channel setup
   +0.242 ns, top +1.245 ns, flat hold +0.003 ns, 111.26 mW, 0.756% drop.
 * Release 2.1, commit c492da9 (run r11): a metal-only ECO of the 2.0 top
@@ -51,6 +55,9 @@ Earlier releases, each in a line:
 * Release 1.0, commit 7eb2a5a (run r08): setup +1.610 ns, hold +0.112 ns,
   106.26 mW, 0.61% drop.
 
+Release 4.0 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
+checkout of commit a63655e without the later lock (which holds the RIM-L
+limits and no longer the bench); its sign-off there compares no lock.
 Release 3.0 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
 checkout of commit bfd8cad without the later lock (which holds the 125 MHz
 power goals); its sign-off there compares no lock. Releases 2.1 and 2.0 are
@@ -59,36 +66,52 @@ c170597 without the later lock (which holds the release 3.0 bench and the
 125 MHz limits); their sign-off there compares no lock. Releases 1.0 and 1.1 are rebuilt with `make signoff` from a checkout of
 commit 60910f4. RTL freeze was declared at commit d08f09c.
 
+## RIM-L, the 1024-sample derivative
+
+RIM-L (`rim_channel_long` placed four times under `rim_top_long`, 115 MHz
+only) is Ayutthaya-RIM with every line buffer and forward store at 1024 words.
+Its specification and interface sections, the reference model at either depth
+and the RTL with the depth as a parameter are in; the 512-sample block's
+synthesized netlists are byte-identical with that RTL. RIM-L has no bench,
+layout or sign-off yet, and its RTL is not frozen.
+
+| target | specification | RIM-L so far | run |
+|---|---|---|---|
+| channel size | ceiling 36,000 cells | 18,720 synthesized (rim_channel 17,576), 313,606 um2 of cells against 279,776 | first synthesis at 2a5e840, before placement |
+| core clock | 8.695 ns, slow corner with OCV | -1.116 ns worst estimated slack at synthesis (ideal clocks), read paths of the 1024-word macros not yet placed at their pins | CI's synthesis at 2a5e840 |
+| top own logic | ceiling 20,000 cells | 5,410 synthesized, channel boxed | first synthesis at 2a5e840 |
+| outline | 3:2 with a notch of about a quarter | planning figure 3.08 mm2 of channel core at 53% from the first synthesis (specification); not floorplanned | none yet |
+
 ## Targets and results
 
-| target | specification | measured (release 4.0) | run |
+| target | specification | measured (release 4.1) | run |
 |---|---|---|---|
-| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.032 (+0.220) ns; top +1.216 (+1.890) ns; flat +0.023 (+0.697) ns, figures at 8.695 ns in brackets | r13 |
-| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.047 ns; top +0.092 ns; flat +0.060 ns (SRAM inputs: +0.060 ns flat at worst) | r13 |
-| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.64 ns flat | r13 |
-| throughput | at most 2.0 core cycles per sample | 2.000 | bench `capacity`, r13 |
-| outline | release 3.0's (2.1's); goals 2,045,000 and 15,140,000 um2 | 4754.88 x 3167.64 um with 2.1's notch and 226 pins; channel 1524.96 x 1334.34 um with 2.1's 110 pins; 2,034,815 and 15,061,748 um2 | r13 |
-| channel size | ceiling 36,000 cells; start utilization at most 53.5% | 17,576 synthesized; 53.17% at the start of placement | r13 |
-| top own logic | ceiling 20,000 cells | 5,392 synthesized, 5,074 without buffers and ties | r13 |
-| spare cells | within 150 um of every row | worst 137.9 um (channel), 138.3 um (top); 851 and 1,288 spares | r13 |
-| plain channels between partitions | at most 30 um | 30.00 um (check_top) | r13 |
-| supply taps | five per rail on TopMetal2, tap edge only | 5 + 5 on the top edge (check_top) | r13 |
-| power at the peak workload | at most 24.5 mW a channel and 105.0 mW in all at 125 MHz | 24.06 mW a channel, 103.04 mW in all at 125 MHz; 23.81 and 101.92 mW at 115 MHz (release 3.0: 25.93 and 111.26 mW) | r13 |
-| static IR drop at 1.25 x peak workload (125 MHz) | 2% per rail | 0.614% (top 5.94 mV + channel 0.70 mV) | r13 |
-| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 16.2% (channel Metal1), 18.7% (top Metal1), 10.2% (top TopVia2) | r13 |
-| antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.99 of 200 at both levels | r13 |
-| DRC, LVS | clean | 0 markers and LVS pass at both levels | r13 |
-| equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r13 |
-| verification | self-checking bench | 12 runs at 8.000 ns; lines 99.5%, branches 98.7% (top), 99.5% and 99.1% (channel); mutants 28/30 and 18/20 (top), 30/30 and 17/20 (channel, 18/20 at 8.695 ns) | r13 |
+| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.032 (+0.220) ns; top +1.216 (+1.890) ns; flat +0.023 (+0.697) ns, figures at 8.695 ns in brackets | r14 |
+| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.047 ns; top +0.092 ns; flat +0.060 ns (SRAM inputs: +0.060 ns flat at worst) | r14 |
+| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.64 ns flat | r14 |
+| throughput | at most 2.0 core cycles per sample | 2.000 | bench `capacity`, r14 |
+| outline | release 3.0's (2.1's); goals 2,045,000 and 15,140,000 um2 | 4754.88 x 3167.64 um with 2.1's notch and 226 pins; channel 1524.96 x 1334.34 um with 2.1's 110 pins; 2,034,815 and 15,061,748 um2 | r14 |
+| channel size | ceiling 36,000 cells; start utilization at most 53.5% | 17,576 synthesized; 53.17% at the start of placement | r14 |
+| top own logic | ceiling 20,000 cells | 5,392 synthesized, 5,074 without buffers and ties | r14 |
+| spare cells | within 150 um of every row | worst 137.9 um (channel), 138.3 um (top); 851 and 1,288 spares | r14 |
+| plain channels between partitions | at most 30 um | 30.00 um (check_top) | r14 |
+| supply taps | five per rail on TopMetal2, tap edge only | 5 + 5 on the top edge (check_top) | r14 |
+| power at the peak workload | at most 24.5 mW a channel and 105.0 mW in all at 125 MHz | 24.06 mW a channel, 103.04 mW in all at 125 MHz; 23.81 and 101.92 mW at 115 MHz (release 3.0: 25.93 and 111.26 mW) | r14 |
+| static IR drop at 1.25 x peak workload (125 MHz) | 2% per rail | 0.614% (top 5.94 mV + channel 0.70 mV) | r14 |
+| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 16.2% (channel Metal1), 18.7% (top Metal1), 10.2% (top TopVia2) | r14 |
+| antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.99 of 200 at both levels | r14 |
+| DRC, LVS | clean | 0 markers and LVS pass at both levels | r14 |
+| equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r14 |
+| verification | self-checking bench | 12 runs at 8.000 ns; lines 99.8%, branches 98.9% (top), 100% and 99.4% (channel); mutants 28/30 and 19/20 (top), 30/30 and 19/20 (channel), at both grades | r14 |
 
 ## What is closed and what is open
 
 Closed: the specification and the interface note with both speed grades, the
 review table (doc/design_review.rst, every finding closed by its test or run,
 U1 to U5 for release 3.0, V1 to V5 for release 4.0, V1 with the weakness
-below), the integration notes (doc/integration.rst), the
+below, W1 for release 4.1), the integration notes (doc/integration.rst), the
 note on the grid as built (doc/grid.rst), the bit-exact reference model with
-its unit tests, the RTL of both levels, the locked self-checking bench with a
+its unit tests, the RTL of both levels, the self-checking bench with a
 stuck-bit fault in one macro of each type during BIST and the unit bench of
 the global registers, constraints for `func`, `shift` and `bist` at both
 levels and both grades, both levels routed to GDS with spare cells and antenna
@@ -103,9 +126,11 @@ floorplan, outline, current density and clock hierarchy checks.
 
 Open, and left to the chip: metal fill and density (not drawn and not checked
 here; the sign-off does not ask for them, and density windows cross the
-block's edge). Still listed: the mutants that survive, with their reasons in
-tb/README.rst, with the branches that the locked bench no longer reaches in
-the gated RTL. The sign-off's `rtl` check of the channel is not a full proof:
+block's edge). Still listed: the four mutants that survive (top 6, 24 and
+106, channel 98), for which neither a test nor the equivalence checker has
+been found, and the six branches that the bench does not reach with the kit's
+clock gate, with their reasons in tb/README.rst (five of them are reached with
+the holding gates open). The sign-off's `rtl` check of the channel is not a full proof:
 133 of its 9,913 compare points (`half_low` bits of the first slope's
 correlator) rest on 20,000 random cycles; `make signoff` proves both routed
 netlists equal to the RTL with the equivalence checker instead (only exit 0
