@@ -1,8 +1,9 @@
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-# Func and bist give the channel 70% of the period on each side of its ports,
-# because the hub takes 60% of the boundary and 10% is kept for setup and skew.
+# Func and bist place 70% of the period outside the channel on each side of its
+# ports and leave the channel 30%: the hub takes 60% of the boundary and 10% is
+# kept for setup and skew.
 if {$rim_mode eq "shift"} {
     set port_budget [expr {0.4 * $core_period}]
 } else {
