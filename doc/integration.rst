@@ -611,10 +611,10 @@ order. At power-up we expect all three to be held low together for at least
 200 ns with the clocks running. After a core reset the first register access
 may start in the first ``clk_reg`` cycle after ``rst_reg_n`` and ``rst_core_n``
 are both released, and it is acknowledged once the core has left reset. ADC
-words are taken from the first ``clk_adc`` cycle in which the capture has seen
-both ``rst_adc_n`` and ``rst_core_n`` released, and the first chirp starts at
-the next ``adc_first``. What each reset alone does to the other domains is in
-the interface note.
+words are taken once the capture has seen both ``rst_adc_n`` and ``rst_core_n``
+released, which for ``rst_adc_n`` is from the fourth rising ``clk_adc`` edge
+after its release, and the first chirp starts at the next ``adc_first``. What
+each reset alone does to the other domains is in the interface note.
 
 With ``test_mode`` high the resets bypass their synchronizers and act straight
 from their pins. They are held high during scan shift.

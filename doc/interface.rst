@@ -48,7 +48,10 @@ Clocks and resets
 The design is signed off at two speed grades on the same layouts, 125 MHz and
 115 MHz. They differ only in the ``clk_core`` period, and ``clk_adc`` and
 ``clk_reg`` are the same at both. Every count of core cycles or sample periods
-on this page holds at both grades.
+on this page holds at both grades. The function, the output margin, the chirp
+queue and the readout list hold for any ``clk_adc`` up to half the ``clk_core``
+rate, at which a word arrives in every sample period and the figures are
+counted. Timing is signed off at the rated clocks.
 
 ADC capture (``clk_adc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,9 +172,10 @@ Register map
 ------------
 
 Registers are 16 bits wide. Reserved bits read 0 and ignore writes. A reserved
-address reads 0 and ignores writes. All registers live in the core domain and
-are reset by ``rst_core_n`` only. The table gives ``rim_top``'s values, and
-RIM-L's ``CHIRP_LEN`` and ``ID`` are in its section.
+address reads 0 and ignores writes. Every register except ``DROP_COUNT`` lives
+in the core domain and is reset by ``rst_core_n`` only. ``DROP_COUNT`` is held
+in the ``clk_adc`` domain, and ``rst_adc_n`` alone clears it. The table gives
+``rim_top``'s values, and RIM-L's ``CHIRP_LEN`` and ``ID`` are in its section.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +259,7 @@ it; an event in the same cycle as the clearing write keeps it set.
    * - 0
      - ``CAPTURE_DROP``
      - sticky
-     - ``DROP_COUNT`` changed: the capture dropped a word (FIFO full, or core domain in reset)
+     - set when a word dropped by the capture (FIFO full, or core domain in reset) raises ``DROP_COUNT``; a drop at 255, or one that ``rst_adc_n`` clears before the core has seen it, need not set it
    * - 1
      - ``OVERRUN``
      - sticky
@@ -503,16 +507,17 @@ Memory BIST
 ~~~~~~~~~~~
 
 Writing ``CTRL.BIST_START`` while no pass runs starts a March C- pass over all
-20 macros; a write while a pass runs is ignored. At the start, every chirp in
-the channels is discarded, the output keeps only the word that it offers at that
-moment (it stays offered until taken), and the chirp that was leaving ends
-without ``out_last``. ADC words are taken from the FIFO and discarded while the
-pass runs. ``BIST_BUSY`` is high throughout. The chirps that a BIST start
+20 macros. A ``BIST_START`` written while a pass runs is ignored, and ``RUN``
+is written as usual. At the start, every chirp in the channels is discarded,
+the output keeps only the word that it offers at that moment (it stays offered
+until taken), and the chirp that was leaving ends without ``out_last``. While
+the pass runs, ADC words are taken from the FIFO and discarded only while
+``RUN`` is high. ``BIST_BUSY`` is high throughout. The chirps that a BIST start
 discards set neither ``CHIRP_CUT`` nor ``OVERRUN``, also when the same ``CTRL``
-write lowers ``RUN``. At the end, ``BIST_DONE`` is set,
-``BIST_FAIL0`` and ``BIST_FAIL1`` hold the pass's result (cleared at each start),
-and words are discarded until the next ``adc_first``. In ``rim_top`` a pass
-takes 5,150 core cycles or fewer.
+write lowers ``RUN``. At the end, ``BIST_DONE`` is set, ``BIST_FAIL0`` and
+``BIST_FAIL1`` hold the pass's result (cleared at each start), and words are
+discarded until the next ``adc_first``. In ``rim_top`` a pass takes 5,150 core
+cycles or fewer.
 
 Resets
 ------
@@ -529,19 +534,19 @@ which every synchronizer and crossing needs to see it.
      - effect in the other domains
    * - ``rst_core_n``
      - everything in the core domain returns to its reset value: registers, chirps, the rings, the packer; ``out_valid`` is low from the assertion until after the release
-     - ADC words offered while the core is in reset, and until the capture sees the release, are dropped and counted; ``reg_ack`` stays low, and a request made meanwhile is carried out after the release. An access that the core completed before the assertion may still be acknowledged, with its correct read data, in the first two ``clk_reg`` cycles after it
+     - ADC words offered while the core is in reset, and until the capture sees the release, are dropped and counted, except those that an ADC reset drops without a count (``rst_adc_n`` row); ``reg_ack`` stays low, and a request made meanwhile is carried out after the release. An access that the core completed before the assertion may still be acknowledged, with its correct read data, in the first two ``clk_reg`` cycles after it
    * - ``rst_adc_n``
-     - the capture's write side and ``DROP_COUNT`` clear; words offered meanwhile are dropped, and words offered in the first two ``clk_adc`` cycles after the release may be dropped and counted
+     - the capture's write side and ``DROP_COUNT`` clear. Words offered meanwhile and at the first two rising ``clk_adc`` edges after the release are dropped without a count, the word at the third edge is dropped and counted, and words are taken from the fourth edge
      - the core clears the FIFO's read side, discards a chirp in progress with ``CHIRP_CUT``, and discards words until the next ``adc_first``; registers and chirps already filled are unaffected
    * - ``rst_reg_n``
-     - the register front end clears; ``reg_ack`` is low until the release
+     - the register front end clears, and ``reg_ack`` is low until the release. A request raised while ``rst_reg_n`` is low is carried out after the release
      - the core abandons a request not yet carried out; a write is carried out entirely or not at all, and registers keep their values
 
 After a core reset the first access may come in the first ``clk_reg`` cycle
 after ``rst_reg_n`` and ``rst_core_n`` are both released; it is acknowledged once
-the core has left reset. ADC words are taken from the first ``clk_adc`` cycle in
-which the capture has seen both releases, and the sequencer starts with the
-next ``adc_first``.
+the core has left reset. ADC words are taken once the capture has seen both
+releases, which for ``rst_adc_n`` is from the fourth rising ``clk_adc`` edge
+after its release, and the sequencer starts with the next ``adc_first``.
 
 Partition ports
 ---------------
