@@ -656,14 +656,14 @@ OWN_CHECKS := $(BUILD)/owncheck
         power-split test-power-split check-clock-hierarchy test-check-clock-hierarchy check-macro-clock test-check-macro-clock
 
 check-top-floorplan:
-	$(PYTHON) scripts/check_top.py --def $(TOP)/final.def $(foreach lef,$(TOP_LEFS),--lef $(lef))
+	$(PYTHON) scripts/check_top.py --def $(TOP)/final.def --abstract $(TOP)/rim_top.lef $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 test-check-top:
 	@mkdir -p $(OWN_CHECKS)
-	@if $(PYTHON) scripts/check_top.py --def tests/cases/check_top/bad_top.def \
+	@if $(PYTHON) scripts/check_top.py --def tests/cases/check_top/bad_top.def --abstract tests/cases/check_top/bad_rim_top.lef \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) tests/cases/check_top/rim_channel.lef,--lef $(lef)) > $(OWN_CHECKS)/check_top_bad.log 2>&1; then \
 	  echo "check_top passed a bad top"; exit 1; fi
-	@for target in outline orientation channel notch pin-edge taps layers; do \
+	@for target in outline orientation channel notch pin-edge taps tap-reach tap-abstract layers; do \
 	  grep -q "FAIL $$target" $(OWN_CHECKS)/check_top_bad.log \
 	    || { echo "check_top missed the $$target fault"; cat $(OWN_CHECKS)/check_top_bad.log; exit 1; }; \
 	done

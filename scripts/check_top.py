@@ -12,7 +12,8 @@ CHANNEL_GAP = 30.0
 ORIENTATIONS = {"u_ch3": "R0", "u_ch0": "MX", "u_ch1": "R180", "u_ch2": "R180"}
 TAP_BAND = 60.0                 # tap margin along the top edge
 TAPS_PER_RAIL = 5
-HEADER_LAYERS = {"VDD": "TopMetal2", "VSS": "TopMetal1"}
+HEADER_LAYERS = {"VDD": "TopMetal1", "VSS": "TopMetal1"}
+TAP_LAYER = "TopMetal2"
 TOP_SIGNAL_LAYER = "TopMetal1"
 EDGE_REACH = 1.0                # pin centre to its edge
 CORNER_REACH = 100.0            # ADC clock, reset and lanes to the notch's inner corner
@@ -201,6 +202,47 @@ def supply_taps(check, design, box):
                      f"{net}: {good} of {len(ports)} taps on TopMetal2 along the top edge, planned {TAPS_PER_RAIL}")
 
 
+# TAP REACH
+# The chip comes in on the top metal from beyond the tap edge. Each tap needs a
+# way up to the edge that no other net's metal crosses and that the abstract
+# leaves unobstructed.
+def tap_reach(check, design, lef, box, abstract):
+    others = []
+    for name, wiring in list(design["special"].items()) + list(design["nets"].items()):
+        for layer, shape, via in wiring_boxes(design, wiring, lef):
+            if layer == TAP_LAYER:
+                others.append((name, shape))
+    for name, pin in design["pins"].items():
+        for layer, shape in pin["ports"]:
+            if layer == TAP_LAYER:
+                others.append((pin["net"], shape))
+    macro = abstract.macros.get(design["name"]) if abstract else None
+    if macro is None:
+        check.report(False, "tap-abstract", f"no abstract of {design['name']} to read")
+    for net in HEADER_LAYERS:
+        taps = [shape for pin in design["pins"].values() if pin["net"] == net
+                for layer, shape in pin["ports"] if layer == TAP_LAYER]
+        good = 0
+        for shape in taps:
+            where = f"({(shape[0] + shape[2]) / 2:.1f}, {(shape[1] + shape[3]) / 2:.1f})"
+            way = (shape[0], shape[1], shape[2], box[3])
+            faults = []
+            crossed = sorted({name for name, other in others if name != net and overlaps(way, other)})
+            if crossed:
+                faults.append(("tap-reach", f"the way up from the tap at {where} crosses {', '.join(crossed)}"))
+            if macro is not None:
+                if any(layer == TAP_LAYER and overlaps(way, other) for layer, other in macro["obstructions"]):
+                    faults.append(("tap-abstract", f"the abstract obstructs the way up from the tap at {where}"))
+                if not any(layer == TAP_LAYER and all(abs(a - b) < 0.001 for a, b in zip(shape, pin_shape))
+                           for layer, pin_shape in macro["pins"].get(net, [])):
+                    faults.append(("tap-abstract", f"the abstract has no pin at the tap at {where}"))
+            for target, text in faults:
+                check.report(False, target, f"{net}: {text}")
+            good += not faults and macro is not None
+        check.report(good == len(taps) > 0, "tap-reach",
+                     f"{net}: {good} of {len(taps)} taps open to the chip on {TAP_LAYER} from beyond the top edge")
+
+
 # LAYERS
 def layers(check, design, lef):
     limit = lef.order.index(TOP_SIGNAL_LAYER)
@@ -228,9 +270,10 @@ def main():
         description="Holds the routed top (DEF) to the outline, channel, notch, pin, tap and layer targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and partition LEFs")
+    parser.add_argument("--abstract", required=True, help="the top's own abstract LEF")
     args = parser.parse_args()
 
-    missing = [path for path in [args.def_file] + args.lef if not os.path.exists(path)]
+    missing = [path for path in [args.def_file, args.abstract] + args.lef if not os.path.exists(path)]
     if missing:
         print(f"FAIL inputs: {', '.join(missing)} missing")
         return 1
@@ -245,6 +288,7 @@ def main():
         notch_empty(check, design, lef, notch)
         pin_edges(check, design, box, notch)
         supply_taps(check, design, box)
+        tap_reach(check, design, lef, box, read_lef([args.abstract]))
     layers(check, design, lef)
 
     print(f"{check.faults} faults")

@@ -26,7 +26,7 @@ class Lef:
     def __init__(self):
         self.layers = {}          # name: {"type", "width", "dc"}
         self.order = []           # layers from bottom to top
-        self.macros = {}          # name: {"size", "class", "pins": {pin: [(layer, box)]}}
+        self.macros = {}          # name: {"size", "class", "pins": {pin: [(layer, box)]}, "obstructions": [(layer, box)]}
         self.vias = {}            # name: [(layer, box)]
 
 
@@ -40,6 +40,7 @@ def read_lef(paths, lef=None):
         block = None
         name = None
         pin = None
+        obstruction = False
         layer = None
         text = re.sub(r'"[^"]*"', '""', re.sub(r"#[^\n]*", "", open(path).read()))
         for statement in text.split(";"):
@@ -49,6 +50,7 @@ def read_lef(paths, lef=None):
                     pin = None
                 elif len(words) > 1 and words[1] == name:
                     block = None
+                    obstruction = False
                 else:
                     words = words[1:]
                     continue
@@ -64,7 +66,7 @@ def read_lef(paths, lef=None):
                     lef.layers.setdefault(name, {"type": None, "width": None, "dc": None})
                     lef.order.append(name)
                 elif block == "MACRO":
-                    lef.macros[name] = {"size": None, "class": None, "pins": {}}
+                    lef.macros[name] = {"size": None, "class": None, "pins": {}, "obstructions": []}
                 elif block == "VIA":
                     lef.vias[name] = []
                 if not words:
@@ -86,14 +88,19 @@ def read_lef(paths, lef=None):
                     macro["class"] = words[1]
                 elif keyword == "PIN":
                     pin = words[1]
+                    obstruction = False
                     macro["pins"].setdefault(pin, [])
                     words = words[2:]
                 elif keyword == "OBS":
                     pin = None
-                if pin and "LAYER" in words:
+                    obstruction = True
+                    words = words[1:]
+                if (pin or obstruction) and "LAYER" in words:
                     layer = words[words.index("LAYER") + 1]
                 if pin and words and words[0] == "RECT":
                     macro["pins"][pin].append((layer, tuple(float(value) for value in words[-4:])))
+                if obstruction and words and words[0] == "RECT":
+                    macro["obstructions"].append((layer, tuple(float(value) for value in words[-4:])))
             elif block == "VIA":
                 if "LAYER" in words:
                     layer = words[words.index("LAYER") + 1]
