@@ -813,11 +813,13 @@ the same in every orientation used above.
 
 The top's TopMetal2 straps run vertically from the tap edge across both arms.
 Over a partition, each lies on a TopMetal1 pin of the same net and joins it
-with TopVia2 arrays, and the partitions sit on that strap pitch. A header along
-the tap edge joins five taps per rail to the straps (VDD on TopMetal2, VSS on
-TopMetal1 beneath it). The taps are spaced to follow the current, with more over
-the left column that feeds the short arm. The hub has its own followpins and
-Metal5 and TopMetal1 straps under the TopMetal2 straps.
+with TopVia2 arrays, and the partitions sit on that strap pitch. Two headers on
+TopMetal1 along the tap edge, VDD nearer the edge, join five taps per rail to
+the straps. Each tap is a TopMetal2 pin from the edge itself down onto its own
+header, so the chip reaches every tap on TopMetal2 without crossing the other
+rail. The taps are spaced to follow the current, with more over the left column
+that feeds the short arm. The hub has its own followpins and Metal5 and
+TopMetal1 straps under the TopMetal2 straps.
 
 The static drop limit is 2% at 1.25 times the peak workload. Drop is linear in
 current, so we hold 1.6% at the workload itself, shared as 1.2% for the top

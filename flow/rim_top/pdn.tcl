@@ -61,23 +61,26 @@ proc rim_strap_grid {pins pitch margin limit} {
     }
     return $centres
 }
-set edge_margin [expr {$half_width + [rim_dbu $rim_header_gap]}]
+set edge_margin [expr {$half_width + [rim_dbu $rim_strap_side_gap]}]
 set vdd_straps [rim_strap_grid $vdd_pins $pitch $edge_margin [$die xMax]]
 set vss_straps [rim_strap_grid $vss_pins $pitch $edge_margin [$die xMax]]
 rim_figure strap_columns "[llength $vdd_straps] VDD, [llength $vss_straps] VSS, pitch $rim_strap_pitch"
 
 # HEADER AND TAPS
-# VDD runs along the tap edge on TopMetal2 and VSS on TopMetal1 beneath and
-# below it, where the VSS straps end. The taps of each rail follow the current
-# of the three columns, with more over the left column that feeds the short arm.
-lassign $rim_header_vss vss_from vss_to
+# Both headers run along the tap edge on TopMetal1, VDD nearer the edge. Each
+# tap is a TopMetal2 pin from the edge itself down onto its own header, so the
+# chip reaches every tap on TopMetal2 without crossing the other rail. The taps
+# of each rail follow the current of the three columns, with more over the left
+# column that feeds the short arm.
 lassign $rim_header_vdd vdd_from vdd_to
+lassign $rim_header_vss vss_from vss_to
 set top1 [$tech findLayer TopMetal1]
 set top2 [$tech findLayer TopMetal2]
 set vdd_wire [odb::dbSWire_create $vdd ROUTED]
 set vss_wire [odb::dbSWire_create $vss ROUTED]
-odb::dbSBox_create $vss_wire $top1 0 [rim_dbu [expr {$die_height - $vss_to}]] [$die xMax] [rim_dbu [expr {$die_height - $vss_from}]] STRIPE
-odb::dbSBox_create $vdd_wire $top2 0 [rim_dbu [expr {$die_height - $vdd_to}]] [$die xMax] [rim_dbu [expr {$die_height - $vdd_from}]] STRIPE
+foreach wire [list $vdd_wire $vss_wire] from [list $vdd_from $vss_from] to [list $vdd_to $vss_to] {
+    odb::dbSBox_create $wire $top1 0 [rim_dbu [expr {$die_height - $to}]] [$die xMax] [rim_dbu [expr {$die_height - $from}]] STRIPE
+}
 
 set column_edges [list 0 [expr {$rim_side_margin + [rim_microns [[$u_ch3 getMaster] getWidth]] + $rim_channel_gap / 2}]]
 lappend column_edges [expr {[lindex $column_edges 1] + [rim_microns [[$u_ch3 getMaster] getWidth]] + $rim_channel_gap}] $die_width
@@ -112,28 +115,24 @@ $vss_term setSigType GROUND
 $vdd_term setIoType INOUT
 $vss_term setIoType INOUT
 foreach x $tap_x {
-    set centre [rim_nearest $vdd_straps [rim_dbu $x]]
-    set pin [odb::dbBPin_create $vdd_term]
-    odb::dbBox_create $pin $top2 [expr {$centre - $half_tap}] [rim_dbu [expr {$die_height - $vdd_to}]] \
-        [expr {$centre + $half_tap}] [rim_dbu [expr {$die_height - $vdd_from}]]
-    $pin setPlacementStatus FIRM
-
-    set centre [rim_nearest $vss_straps [rim_dbu $x]]
-    set pin [odb::dbBPin_create $vss_term]
-    set tap_bottom [rim_dbu [expr {$die_height - $vss_to}]]
-    set tap_top [rim_dbu [expr {$die_height - $vdd_to - $rim_header_gap}]]
-    odb::dbBox_create $pin $top2 [expr {$centre - $half_tap}] $tap_bottom [expr {$centre + $half_tap}] $tap_top
-    odb::dbSBox_create $vss_wire $top2 [expr {$centre - $half_tap}] $tap_bottom [expr {$centre + $half_tap}] $tap_top STRIPE
-    $pin setPlacementStatus FIRM
+    foreach term [list $vdd_term $vss_term] wire [list $vdd_wire $vss_wire] straps [list $vdd_straps $vss_straps] \
+            to [list $vdd_to $vss_to] {
+        set centre [rim_nearest $straps [rim_dbu $x]]
+        set bottom [rim_dbu [expr {$die_height - $to}]]
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin $top2 [expr {$centre - $half_tap}] $bottom [expr {$centre + $half_tap}] [$die yMax]
+        odb::dbSBox_create $wire $top2 [expr {$centre - $half_tap}] $bottom [expr {$centre + $half_tap}] [$die yMax] STRIPE
+        $pin setPlacementStatus FIRM
+    }
 }
 
 # TOPMETAL2 STRAPS
-# Straps run from the header down across both arms: to the die bottom left of
-# the notch, to the notch strip above it. VSS straps stop under the VDD header.
-# Above the notch they stop short of its edge, which the router's check takes
-# for an obstruction that a strap ending on it would touch.
+# Straps run from their own header down across both arms: to the die bottom
+# left of the notch, to the notch strip above it. VDD straps pass over the VSS
+# header. Above the notch they stop short of its edge, which the router's check
+# takes for an obstruction that a strap ending on it would touch.
 foreach net [list $vdd $vss] wire [list $vdd_wire $vss_wire] straps [list $vdd_straps $vss_straps] \
-        end [list [expr {$die_height - $vdd_from}] [expr {$die_height - $vdd_to - $rim_header_gap}]] {
+        end [list [expr {$die_height - $vdd_from}] [expr {$die_height - $vss_from}]] {
     foreach centre $straps {
         set bottom [expr {$centre + $half_width < [rim_dbu $notch_x] ? 0 : [rim_dbu [expr {$notch_top + $rim_notch_clearance}]]}]
         odb::dbSBox_create $wire $top2 [expr {$centre - $half_width}] $bottom [expr {$centre + $half_width}] [rim_dbu $end] STRIPE

@@ -54,11 +54,11 @@ set rim_strap_width 8.2         ;# as the partitions' TopMetal1 pins
 set rim_strap_pitch 81.84
 set rim_metal5_width 2.0        ;# hub only
 set rim_metal5_pitch 30.24       ;# eight rows, VDD and VSS alternating
-set rim_header_vss {26.0 55.0}  ;# TopMetal1, from the top edge down; 29 um, under the 30 um that needs slits
-set rim_header_vdd {5.0 30.0}   ;# TopMetal2
-set rim_header_gap 5.0          ;# VDD header to VSS strap ends and taps
+set rim_header_vdd {4.0 28.0}   ;# TopMetal1, from the top edge down
+set rim_header_vss {31.0 55.0}  ;# TopMetal1; both under the 30 um that needs slits
+set rim_strap_side_gap 5.0      ;# strap edge to the die's sides
 set rim_taps_per_rail 5
-set rim_tap_width 50.0
+set rim_tap_width 36.0          ;# a VDD and a VSS tap side by side on neighbouring straps, 4.92 um apart
 set rim_column_current {2.0 1.5 1.0}  ;# left column with u_ch0, u_ch3; u_ch1 with the hub; u_ch2
 
 # PLACEMENT
