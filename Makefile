@@ -800,10 +800,14 @@ RELEASE_3_0 := 13eb392
 OLD_RTL_DIR := $(COMPARE)/release_3_0/rtl
 old_rtl_files = $(sort $(wildcard $(OLD_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(OLD_RTL_DIR)/*.sv)))
 
-$(OLD_RTL_DIR)/files.txt:
+# Release 3.0 lacks the register port's record of an answered request, which
+# a core reset could otherwise take as a new one. The reference takes that mend
+# too, so every comparison holds the rest of the design to release 3.0.
+$(OLD_RTL_DIR)/files.txt: tests/release_3_0/answered_request.patch
 	rm -rf $(OLD_RTL_DIR) && mkdir -p $(OLD_RTL_DIR)
 	git ls-tree --name-only $(RELEASE_3_0) rtl/ > $@.new
 	for file in $$(cat $@.new); do git show $(RELEASE_3_0):$$file > $(OLD_RTL_DIR)/$$(basename $$file) || exit 1; done
+	patch -s -p1 -d $(OLD_RTL_DIR) < $<
 	mv $@.new $@
 
 # UNIT EQUIVALENCE

@@ -60,8 +60,26 @@ module rim_reg_port (
     end
   end
 
+  // ANSWERED REQUEST
+  // A core reset returns the access to IDLE while the host may still hold an
+  // acknowledged request, so this side records the acknowledge until reg_req
+  // falls. The flag falls a cycle after request, so the core sees the request
+  // low before the flag clears.
+  logic answered;
+
+  always_ff @(posedge clk_reg or negedge reg_reset_n) begin
+    if (!reg_reset_n) begin
+      answered <= 1'b0;
+    end else if (!request) begin
+      answered <= 1'b0;
+    end else if (reg_ack) begin
+      answered <= 1'b1;
+    end
+  end
+
   // REQUEST INTO THE CORE
   logic request_seen;
+  logic answered_seen;
 
   sync_bit #(
     .STAGES      (3),
@@ -71,6 +89,16 @@ module rim_reg_port (
     .rst_n (core_reset_n),
     .d     (request),
     .q     (request_seen)
+  );
+
+  sync_bit #(
+    .STAGES      (3),
+    .RESET_VALUE (1'b0)
+  ) u_answered_sync (
+    .clk   (clk_core),
+    .rst_n (core_reset_n),
+    .d     (answered),
+    .q     (answered_seen)
   );
 
   // CORE ACCESS
@@ -101,7 +129,7 @@ module rim_reg_port (
   logic          read_clock;
   logic          read_load;
 
-  assign capture = state == IDLE && request_seen && reg_alive_core;
+  assign capture = state == IDLE && request_seen && !answered_seen && reg_alive_core;
 
   // The fields cross without synchronizers, so a register-side reset may
   // have cleared them during the capture. The access therefore waits until

@@ -29,8 +29,8 @@ reason = "level flag that rises on a dropped word and stays high until the core 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request", "u_reg_port.acknowledge"]
-reason = "four-phase request and acknowledge levels of the register port, each through a three-stage synchronizer"
+from = ["u_reg_port.request", "u_reg_port.acknowledge", "u_reg_port.answered"]
+reason = "four-phase request and acknowledge levels of the register port, and its flag of a request already acknowledged, each through a three-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
