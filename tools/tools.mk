@@ -145,11 +145,13 @@ SIMULATE_4STATE = poppy sim -nospecify -DFUNCTIONAL
 # against release 3.0's (the release leg), under the same job settings.
 # Modules in RELEASE_BOXES stay black boxes in all three, one for each set of
 # parameters, and are compared at their pins. The kit clock gates are read as
-# cells, eqcheck's default. Each leg appends its exit code, seconds and
+# cells, eqcheck's default. A box that the current RTL gives parameters and
+# release 3.0 does not (the memory depth) takes its plain name in the release
+# leg's copy of the netlist. Each leg appends its exit code, seconds and
 # verdict line to the unit's result file, and a leg that fails stops nothing.
 release_job = { echo "input_paths:"; \
 	  echo "  - ['$(1)/reference.v', '$(1)/reference.v.boxes']"; \
-	  echo "  - ['net/netlist.v', '$(1)/reference.v.boxes']"; \
+	  echo "  - ['$(if $(2),net/netlist.v,net/netlist_release.v)', '$(1)/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(RELEASE_UNIT)'"; \
 	  echo "verilog_design2_top: '$(RELEASE_UNIT)'"; \
 	  echo "liberty_files: [$(call equiv_quoted,$(RELEASE_LIBS))]"; \
@@ -186,6 +188,15 @@ define release_equivalence
 	  --threads $(THREADS) --same-polarity \
 	  --stages $(RELEASE_DIR)/net/stages -o $(RELEASE_DIR)/net/netlist.v $(RELEASE_NEW_RTL) > $(RELEASE_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(RELEASE_DIR)/synth.log; exit 1; }
+	@cp $(RELEASE_DIR)/net/netlist.v $(RELEASE_DIR)/net/netlist_release.v
+	@if [ -f $(RELEASE_DIR)/new/reference.v.boxes ]; then \
+	  sed -n 's|^// \([A-Za-z0-9_]*__[0-9a-f]*\): \([A-Za-z0-9_]*\) #.*|\1 \2|p' $(RELEASE_DIR)/new/reference.v.boxes | \
+	  while read hashed plain; do \
+	    if ! grep -q "^module $$hashed(" $(RELEASE_DIR)/old/reference.v.boxes && grep -q "^module $$plain(" $(RELEASE_DIR)/old/reference.v.boxes; then \
+	      sed -i "s/\b$$hashed\b/$$plain/g" $(RELEASE_DIR)/net/netlist_release.v; \
+	    fi; \
+	  done; \
+	fi
 	@$(call release_job,new,hints)
 	@$(call release_job,old,)
 	@rm -f $(RELEASE_DIR)/result.new
