@@ -1,5 +1,25 @@
 source flow/rim_top/setup.tcl
 
+# Input ports whose every load is a buffer, antenna diodes aside.
+proc rim_buffered_inputs {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set masters {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] ne "sg13g2_antennanp"} {
+                lappend masters [$master getName]
+            }
+        }
+        if {[llength $masters] && [llength [lsearch -all -inline -not -regexp $masters {^sg13g2_buf_}]] == 0} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
+
 if {$::env(PLACE_STEP) eq "global"} {
     rim_open pdn
     rim_report_placement start
@@ -40,11 +60,21 @@ if {$::env(PLACE_STEP) eq "global"} {
     rim_report_placement spared
 
     # REPAIR AND LEGALIZATION
-    # Every data port gets its own buffer, which sign-off asks for.
+    # Every data port gets its own buffer, which sign-off asks for. Setup
+    # repair may take out a port's only buffer, so each input that had one
+    # after buffer_ports and has lost it gets a buffer again.
     estimate_parasitics -placement
     buffer_ports
+    set buffered_inputs [rim_buffered_inputs]
     repair_design
     repair_timing -setup
+    set still_buffered [rim_buffered_inputs]
+    foreach name $buffered_inputs {
+        if {$name ni $still_buffered} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_ports $name]] -buffer_name port_buffer
+            puts "PORT BUFFER restored on $name"
+        }
+    }
     detailed_placement
     improve_placement
     global_connect
