@@ -32,35 +32,35 @@ rim_channel_125,wire_length_um,1.23809e+06
 rim_top,bench_cycles_per_sample,2
 rim_top,bench_steady_from_ns,22613.9
 rim_top,bench_steady_to_ns,63572.1
-rim_top,cell_area_um2,233755
+rim_top,cell_area_um2,234716
 rim_top,core_area_um2,1.57734e+06
 rim_top,die_area_um2,1.50617e+07
-rim_top,excepted_endpoints,828
+rim_top,excepted_endpoints,834
 rim_top,exceptions,8
-rim_top,hold_slack_ns,0.091745
+rim_top,hold_slack_ns,0.092485
 rim_top,max_delays_ns,68.695
 rim_top,period_ns,8.695
-rim_top,power_mw,101.919
-rim_top,setup_slack_ns,1.8896
-rim_top,synth_cells,5392
-rim_top,timed_endpoints,20920
-rim_top,wire_length_um,1.09518e+06
+rim_top,power_mw,102.034
+rim_top,setup_slack_ns,1.93034
+rim_top,synth_cells,5407
+rim_top,timed_endpoints,20952
+rim_top,wire_length_um,1.09828e+06
 rim_top_125,bench_cycles_per_sample,2
 rim_top_125,bench_steady_from_ns,21828
 rim_top_125,bench_steady_to_ns,62788
-rim_top_125,cell_area_um2,233755
+rim_top_125,cell_area_um2,234716
 rim_top_125,core_area_um2,1.57734e+06
 rim_top_125,die_area_um2,1.50617e+07
-rim_top_125,excepted_endpoints,828
+rim_top_125,excepted_endpoints,834
 rim_top_125,exceptions,8
-rim_top_125,hold_slack_ns,0.091745
+rim_top_125,hold_slack_ns,0.092485
 rim_top_125,max_delays_ns,68
 rim_top_125,period_ns,8
-rim_top_125,power_mw,103.044
-rim_top_125,setup_slack_ns,1.2156
-rim_top_125,synth_cells,5392
-rim_top_125,timed_endpoints,20920
-rim_top_125,wire_length_um,1.09518e+06
+rim_top_125,power_mw,103.162
+rim_top_125,setup_slack_ns,1.2851
+rim_top_125,synth_cells,5407
+rim_top_125,timed_endpoints,20952
+rim_top_125,wire_length_um,1.09828e+06
 rim_top_eco,bench_cycles_per_sample,2
 rim_top_eco,bench_steady_from_ns,22613.9
 rim_top_eco,bench_steady_to_ns,63572.1
