@@ -427,8 +427,8 @@ The plan of release 4.1 (the bench unlocked and its gaps closed) and of the
 1024-sample derivative RIM-L was worked through in ordinary operation, at the
 limits and at mode changes, with the macro sizes, the read path, the outline
 and the rings and queues recomputed from the kit's LEF and Liberty files.
-Release 4.1 is signed off in run r14. RIM-L's runs are r15, which is not yet
-run.
+Release 4.1 is signed off in run r14. RIM-L's first full pass will be run r16,
+which is not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -442,20 +442,20 @@ run.
    * - W1 (high, in the plan's text)
      - Forward stores that alternate from address 0 lose a waiting chirp's states: with chirps of 512, 64 and 64 samples the second short chirp writes store 0 from address 0 at about 576 + D + f periods, while the smoother reads the long chirp's word 0 only at 1023 + D + f (1024, 64, 64 at 1024 words).
      - The text now says what the design does: the two stores form one ring of two depths, each chirp starting where the one before ended, and a chirp waits at most the depth less its length, so 1024 + 16 x 64 = 2,048 words fit with the smoother's last read one period ahead of the reuse. No RTL change.
-     - the ``capacity`` run's case (a 512-sample chirp then ten 64-sample chirps, exact, with ``store_reuse`` on, the write one word behind the smoother's next read), r14; at 1024 words the same test in RIM-L's bench, r15
+     - the ``capacity`` run's case (a 512-sample chirp then ten 64-sample chirps, exact, with ``store_reuse`` on, the write one word behind the smoother's next read), r14; at 1024 words the same test in RIM-L's bench, r16
      - closed at 512 words (r14); open for RIM-L
    * - W2 (medium)
      - The outline arithmetic gives neither 3:2 nor the notch strip: with the top 3w + 0.18 mm wide and 2h + 0.5 mm tall, 3:2 needs w - h = 0.19 mm, so a 1.80 by 1.73 mm channel gives a 5.58 by 3.96 mm top (1.41), and a 5.6 by 3.7 mm top leaves 10 um of strip along the notch's top edge, where about 150 wires need about 70 um.
      - Channel near 1.86 by 1.67 mm, top near 5.76 by 3.84 mm, notch height the top's less the 60 um tap margin, a channel height and the 70 um strip (about 3.0 by 2.04 mm, 28%), all derived again from the first synthesized netlist.
-     - the outline derivation, the release outline and floorplan checks on ``rim_top_long``, r15
+     - the outline derivation, the release outline and floorplan checks on ``rim_top_long``, r16
      - open (RIM-L)
    * - W3 (medium)
      - A 16-deep chirp queue counts only the smoother's backlog: after a 1024-sample chirp and 64-sample chirps with the output never stalled, about 32 chirp lengths wait for readout when the long chirp's readout ends, and a stall that the line buffers absorb adds about 15.
      - The smoother's queue is 16 deep and the readout's chirp list holds one entry for each shortest chirp that the line-buffer ring can hold, 48 at 1024 words (24 at 512).
-     - a 1024-sample chirp then 50 chirps of 64 samples with the largest stall that the ring absorbs and one beyond it, in RIM-L's bench, r15
+     - a 1024-sample chirp then 50 chirps of 64 samples with the largest stall that the ring absorbs and one beyond it, in RIM-L's bench, r16
      - open (RIM-L)
    * - W4 (low)
      - RIM-L's bench at twice the samples, with its own length, ring and queue tests, mutants, coverage and early checks, would triple CI's time.
      - CI runs RIM-L's early checks, its depth-dependent runs with their mutants and one 1024-sample peak run; ``make signoff`` runs the whole RIM-L bench, mutants and coverage, and the README states the split.
-     - CI's time on a clean clone, r15
+     - CI's time on a clean clone, r16
      - open (RIM-L)

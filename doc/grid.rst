@@ -176,14 +176,17 @@ Top
 TopMetal2 carries only power. Its 8.2 um straps run vertically at the same
 81.84 um pitch from the tap edge across both arms, 58 for VDD and 57 for VSS,
 each on a partition pin of its net and joined to it by TopVia2 arrays. The
-header runs inside the 60 um top margin: VDD on TopMetal2 5 to 30 um below the
-edge, VSS on TopMetal1 26 to 55 um below it (29 um wide, since wider TopMetal1
-needs slits). Each rail has five 50 um taps on TopMetal2 on the top edge, drawn
-on straps at x = 372.36, 1108.92, 1845.48, 2827.56 and 4055.16 um (VDD) and
-331.44, 1068.00, 1886.40, 2786.64 and 4014.24 um (VSS). The left column feeds
-``u_ch0`` and ``u_ch3``, so two taps lie over it. None lies on the notch side.
-The hub has its own followpins, 2.0 um Metal5 straps and TopMetal1 straps, and
-every strap stops 2 um short of the notch.
+headers run inside the 60 um top margin, both on TopMetal1 and 24 um wide
+(wider TopMetal1 needs slits): VDD 4 to 28 um below the edge and VSS 31 to
+55 um below it. VDD straps pass over the VSS header to their own, and VSS
+straps end on theirs. Each rail has five taps, each a 36 um TopMetal2 pin from
+the top edge itself down onto its own header (to 28 um for VDD, 55 um for VSS),
+so the chip reaches every tap on TopMetal2 without crossing the other rail. The
+taps are drawn on straps at x = 372.36, 1108.92, 1845.48, 2827.56 and
+4055.16 um (VDD) and 331.44, 1068.00, 1886.40, 2786.64 and 4014.24 um (VSS).
+The left column feeds ``u_ch0`` and ``u_ch3``, so two taps lie over it. None
+lies on the notch side. The hub has its own followpins, 2.0 um Metal5 straps
+and TopMetal1 straps, and every strap stops 2 um short of the notch.
 
 Peak workload
 -------------

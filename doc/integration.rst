@@ -707,9 +707,15 @@ flops.
 Supply
 ------
 
-Each rail has five 50 um taps on TopMetal2 along the top edge. A VDD tap spans
-5 to 30 um below the edge, on the VDD header, and a VSS tap 35 to 55 um below
-it, above the VSS header on TopMetal1. The currents below are those through
+Each rail has five taps on TopMetal2 along the top edge, 36 um wide. Every tap
+starts at the edge itself and runs down onto its own header on TopMetal1, a
+VDD tap to 28 um below the edge and a VSS tap to 55 um. The chip connects each
+tap on TopMetal2 from beyond the top edge, by abutment or by a wire that comes
+straight down onto it, and never crosses the other rail there. Each VDD tap
+stands 4.92 um from a VSS tap on the neighbouring strap. The abstract
+(rim_top.lef) carries every tap as a pin and obstructs TopMetal2 everywhere
+else over the outline, with an opening 2 um wider than each tap on either side
+and below it, from the tap up to the edge. The currents below are those through
 each tap's shape in the current files of the release 2.1 top's sign-off in
 run r11, at the peak workload of 105.78 mW (four channels at 24.64 mW each,
 with every SRAM at its peak access count, and the hub; doc/grid.rst), scaled

@@ -378,12 +378,17 @@ Register port
 core domain through a three-stage synchronizer, and the core carries out the
 access and returns an acknowledge level through a three-stage synchronizer into
 ``clk_reg``. Address, direction and data are stable while the request is high,
-so they are taken without synchronizers once the request has crossed. Global
-registers live in the core domain. A channel access becomes a one-cycle
-``cfg_valid`` to that channel (or to all four for the broadcast range), and read
-data is taken three cycles later from ``cfg_rdata``. An access takes effect only
-in the sequencer's phase 0, in which it takes a word but decides nothing, so a
-register write never falls in the cycle of a chirp start or a discard.
+so they are taken without synchronizers once the request has crossed. A
+``clk_reg`` flag records that the request level still high has been
+acknowledged. It falls a cycle after the request and crosses into the core
+through a three-stage synchronizer, where it blocks a new capture, so a core
+reset while the host still holds an answered request does not carry that access
+out again. Global registers live in the core domain. A channel access becomes a
+one-cycle ``cfg_valid`` to that channel (or to all four for the broadcast
+range), and read data is taken three cycles later from ``cfg_rdata``. An access
+takes effect only in the sequencer's phase 0, in which it takes a word but
+decides nothing, so a register write never falls in the cycle of a chirp start
+or a discard.
 
 BIST controller
 ~~~~~~~~~~~~~~~
