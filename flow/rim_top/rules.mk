@@ -145,4 +145,12 @@ $(TOP)/layout.png: $(TOP)/final.def scripts/layout_picture.tcl
 
 picture-top: $(TOP)/layout.png
 
-.PHONY: picture-top
+# The first tap pair at the top edge, with its supply wiring.
+$(TOP)/taps.png: $(TOP)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(CHANNEL)/rim_channel.lef" PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  PICTURE_AREA="280 3090 430 3170" openroad -no_splash -exit -threads $(THREADS) scripts/layout_picture.tcl > $(TOP)/taps_picture.log 2>&1
+	@test -s $@
+
+picture-taps: $(TOP)/taps.png
+
+.PHONY: picture-top picture-taps
