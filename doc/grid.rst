@@ -3,7 +3,8 @@ Power grid as built
 
 This note describes the supply grid of ``rim_channel`` and ``rim_top`` as the
 flow draws it (flow/rim_channel/pdn.tcl, flow/rim_top/pdn.tcl) and its results
-at the peak workload. Release 4.0's results are in the section "Release 4.0",
+at the peak workload. Release 4.2's results are in the section "Release 4.2",
+release 4.0's in the section "Release 4.0",
 release 3.0's in the section "Release 3.0"
 (run r12). The tables after it are release 2.1's, from run r11, unless another
 run is named (runs/): the channel's from the sign-off of release 2.0's
@@ -16,6 +17,44 @@ spare cells of the routed release 2.0 top in signal wiring alone. None of its
 137 rerouted nets is a supply net, and the supply wiring in its DEF is the
 same as release 2.0's, so the grid, the taps and the channels are those of
 release 2.0.
+
+Release 4.2
+-----------
+
+Release 4.2 draws the top's header and taps anew (section "Top" below). Both
+headers now lie on TopMetal1, and each tap is a 36 um TopMetal2 pin from the
+top edge onto its own header. The straps, the tap centres and the channel's
+grid are release 4.1's. Figures are those of the release run r15 (sign-offs
+at both grades, check_current_density at 125 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.1 (r14)
+     - release 4.2 (r15)
+     - limit
+   * - power of the top, 125 MHz
+     - 103.04 mW
+     - 103.16 mW
+     - goal 105.0 mW
+   * - supply current through the top's taps, 125 MHz
+     - not read in r14
+     - 95.52 mA per rail, 15.83 to 22.29 mA a tap
+     -
+   * - total drop at 1.25 times, worst rail
+     - 6.64 mV (0.614%): top 5.94 + channel 0.70 mV
+     - 6.47 mV (0.599%): top 5.77 + channel 0.70 mV
+     - 2% (21.6 mV)
+   * - worst density, top
+     - 18.7% (Metal1); TopVia2 10.2%
+     - 16.0% (Metal1); TopVia2 9.9%, under the VSS tap at x = 1068.00 um
+     - 70%
+
+The VDD header on TopMetal1 is more resistive than the TopMetal2 header it
+replaces, but the top's drop fell by 0.17 mV. We did not trace the change to
+single segments; the top's own logic was placed and routed again around the
+new port buffer and register port, which moves the hub's current.
 
 Release 4.0
 -----------

@@ -716,10 +716,10 @@ stands 4.92 um from a VSS tap on the neighbouring strap. The abstract
 (rim_top.lef) carries every tap as a pin and obstructs TopMetal2 everywhere
 else over the outline, with an opening 2 um wider than each tap on either side
 and below it, from the tap up to the edge. The currents below are those through
-each tap's shape in the current files of the release 2.1 top's sign-off in
-run r11, at the peak workload of 105.78 mW (four channels at 24.64 mW each,
-with every SRAM at its peak access count, and the hub; doc/grid.rst), scaled
-by 1.25 (check_current_density).
+each tap's shape in the current files of the release 4.2 top's sign-off at
+125 MHz in run r15, at the peak workload of 103.16 mW (four channels at
+24.06 mW each, with every SRAM at its peak access count, and the hub;
+doc/grid.rst), scaled by 1.25 (check_current_density).
 
 .. list-table::
    :header-rows: 1
@@ -731,48 +731,44 @@ by 1.25 (check_current_density).
      - VSS current at 1.25 x peak (mA)
    * - 1
      - 372.36
-     - 26.09
+     - 25.67
      - 331.44
-     - 24.91
+     - 24.85
    * - 2
      - 1108.92
-     - 27.19
+     - 26.47
      - 1068.00
-     - 28.61
+     - 27.86
    * - 3
      - 1845.48
-     - 22.23
+     - 20.99
      - 1886.40
-     - 19.28
+     - 19.78
    * - 4
      - 2827.56
-     - 22.40
+     - 21.68
      - 2786.64
-     - 23.64
+     - 21.74
    * - 5
      - 4055.16
-     - 24.52
+     - 24.60
      - 4014.24
-     - 25.99
+     - 25.17
    * - all
      -
-     - 122.43
+     - 119.40
      -
-     - 122.43
+     - 119.40
 
 Every drop figure holds the taps at the ideal supply (1.08 V and 0 V at the
-slow corner, no package). At the workload the sign-off measures 3.30 mV on VDD
-and 4.87 mV on VSS in the top, both worst at ``u_ch3``, and 0.91 mV inside the
-channel (run r11). At 1.25 times the workload the worse rail drops 6.08 mV in
-the top and 1.14 mV in the channel, 7.22 mV (0.67%), against the 2% limit of
-21.6 mV (run r11, check_current_density). The chip's own drop up to the taps
-adds to ours. If the chip holds the same 2% from its pads to our cells, its
-grid and package may drop up to 14.38 mV to each tap at 1.25 times the peak
-workload. The worst current density at that load is 10.5% of the DC limit in
-the TopVia2 arrays under the taps and 13.1% (Metal1 in a channel) anywhere,
-against 70% (run r11). These are release 2.0's figures too (run r10), since
-release 2.1 leaves the grid and the channels as they were. Release 1.0's
-(run r08) were 6.58 mV (0.61%) and 12.7%.
+slow corner, no package). At 1.25 times the workload the worse rail drops
+5.77 mV in the top and 0.70 mV in the channel, 6.47 mV (0.599%), against the
+2% limit of 21.6 mV (run r15, check_current_density). The chip's own drop up
+to the taps adds to ours. If the chip holds the same 2% from its pads to our
+cells, its grid and package may drop up to 15.13 mV to each tap at 1.25 times
+the peak workload. The worst current density at that load is 9.9% of the DC
+limit in the TopVia2 arrays under a VSS tap and 16.2% (Metal1 in a channel)
+anywhere, against 70% (run r15).
 
 Antennas at the ports
 ---------------------

@@ -534,7 +534,7 @@ which every synchronizer and crossing needs to see it.
      - effect in the other domains
    * - ``rst_core_n``
      - everything in the core domain returns to its reset value: registers, chirps, the rings, the packer; ``out_valid`` is low from the assertion until after the release
-     - ADC words offered while the core is in reset, and until the capture sees the release, are dropped and counted, except those that an ADC reset drops without a count (``rst_adc_n`` row); ``reg_ack`` stays low, and a request made meanwhile is carried out after the release. An access that the core completed before the assertion may still be acknowledged, with its correct read data, in the first two ``clk_reg`` cycles after it
+     - ADC words offered while the core is in reset, and until the capture sees the release, are dropped and counted, except those that an ADC reset drops without a count (``rst_adc_n`` row); ``reg_ack`` stays low, and a request made meanwhile is carried out after the release. An access that the core completed before the assertion may still be acknowledged, with its correct read data, in the first two ``clk_reg`` cycles after it. A request already acknowledged is not carried out again, however long the host holds ``reg_req``
    * - ``rst_adc_n``
      - the capture's write side and ``DROP_COUNT`` clear. Words offered meanwhile and at the first two rising ``clk_adc`` edges after the release are dropped without a count, the word at the third edge is dropped and counted, and words are taken from the fourth edge
      - the core clears the FIFO's read side, discards a chirp in progress with ``CHIRP_CUT``, and discards words until the next ``adc_first``; registers and chirps already filled are unaffected

@@ -8,38 +8,40 @@ and smoothed backward over the stored chirp. It is built in IHP SG13G2 for a 125
 clock, and the same layouts are signed off at 115 MHz: one partition,
 `rim_channel` with five SRAM macros, placed four times under `rim_top`.
 
-![rim_top, release 4.1 (the layout of release 4.0)](doc/images/rim_top_4_0.png)
+![rim_top, release 4.2](doc/images/rim_top_4_2.png)
 
-**Status: signed off, release 4.1.** Release 4.1 is commit 8fccf07: one
+**Status: signed off, release 4.2.** Release 4.2 is commit 8aab87f: one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it built both
 levels and gave SIGNOFF PASS on `rim_channel_125`, `rim_top_125` (clk_core at
 8.000 ns) and `rim_channel`, `rim_top` (8.695 ns) at the release bars, the
 power goals included, with every one of our own checks passing
-(runs/r14_release_4_1.rst). Every figure below comes from that run unless it
+(runs/r15_release_4_2.rst). Every figure below comes from that run unless it
 names another.
 
-Release 4.1 is release 4.0's function (`ID` reads 0x5233) and release 4.0's
-layouts, byte for byte: 24.06 mW a channel and 103.04 mW for the top at the
-peak workload at 125 MHz (goals 24.5 and 105.0 mW). The bench is the
-project's own again, and new tests close the gaps that the locked bench left
-in the gated RTL: a clear with chirp flags in flight, every gate whose bank
-keeps its own hold held open with the same port trace, a long chirp followed
-by short ones that fill the forward-store ring, and sharper runs that catch
-two of release 4.0's surviving mutants at both periods. Release 4.0's RTL is
-proved equal to release 3.0's unit by unit and was run in lockstep with it on
-every bench run, and the top's partition clock tap step is simpler, with the
-same result.
+Release 4.2 mends two faults of release 4.1 in the top. The register port no
+longer carries out again, after a core reset, a request that the host still
+holds after its `reg_ack`. The top's supply header is drawn anew: both headers
+lie on TopMetal1, and each of the ten taps is a TopMetal2 pin from the top edge
+down onto its own header, so the chip reaches every tap on TopMetal2 without
+crossing the other rail, and the abstract leaves each tap open
+(doc/integration.rst, "Supply"). `ID` still reads 0x5233, and the channel's
+layout is release 4.1's byte for byte. At the peak workload at 125 MHz a
+channel takes 24.06 mW and the top 103.16 mW (goals 24.5 and 105.0 mW).
 
-Known weaknesses: the registers of `u_ch0`, `u_ch1` and `u_ch3` arrive within
-0.05 ns of the hub's, but `u_ch2`'s, behind a 1,850 um pin net, come 0.16 ns
-after the other copies' at the slow corner and 0.10 ns at the fast one (clock
-hierarchy check 0.256 ns of 0.5 ns); setup at 125 MHz is thin (+0.032 ns in
-the channel, +0.023 ns flat); four mutants survive (top 6, 24 and 106,
-channel 98), and the equivalence checker found no answer for any of them. The
-run records give the causes.
+Known weaknesses: the copies' registers no longer arrive together at the slow
+corner. Against the mean of all register clock pins, `u_ch1`'s reach 0.300 ns
+early at worst and the top's own 0.188 ns late (clock hierarchy check, limit
+0.5 ns, cause not traced); setup at 125 MHz is thin (+0.032 ns in the channel, +0.023 ns flat);
+four mutants survive (top 6, 24 and 106, channel 98), and the equivalence
+checker found no answer for any of them. The run records give the causes.
+
+![rim_top's first tap pair, release 4.2: the VSS tap (left) and the VDD tap, TopMetal2 from the top edge onto the two TopMetal1 headers](doc/images/rim_top_taps_4_2.png)
 
 Earlier releases, each in a line:
 
+* Release 4.1, commit 8fccf07 (run r14): release 4.0's function and layouts
+  with the project's own bench and its new tests; top setup +1.216 ns, hold
+  +0.092 ns, 103.04 mW, 0.614% drop.
 * Release 4.0, commit a63655e (run r13): power recovery at 125 MHz, 24.06 mW
   a channel and 103.04 mW in all; the same layouts and figures as 4.1, judged
   by the locked release 2.1 bench.
@@ -55,7 +57,8 @@ Earlier releases, each in a line:
 * Release 1.0, commit 7eb2a5a (run r08): setup +1.610 ns, hold +0.112 ns,
   106.26 mW, 0.61% drop.
 
-Release 4.0 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
+Release 4.1 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
+checkout of commit 8fccf07. Release 4.0 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
 checkout of commit a63655e without the later lock (which holds the RIM-L
 limits and no longer the bench); its sign-off there compares no lock.
 Release 3.0 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
@@ -64,7 +67,10 @@ power goals); its sign-off there compares no lock. Releases 2.1 and 2.0 are
 rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a checkout of commit
 c170597 without the later lock (which holds the release 3.0 bench and the
 125 MHz limits); their sign-off there compares no lock. Releases 1.0 and 1.1 are rebuilt with `make signoff` from a checkout of
-commit 60910f4. RTL freeze was declared at commit d08f09c.
+commit 60910f4. RTL freeze was declared at commit d08f09c. The scripts of
+release 2.1's metal-only ECO (flow/lib/eco.tcl, flow/lib/eco_spare.tcl and
+scripts/eco_*.py) stay in the tree outside the build and CI; they run at
+commit c492da9.
 
 ## RIM-L, the 1024-sample derivative
 
@@ -84,25 +90,25 @@ layout or sign-off yet, and its RTL is not frozen.
 
 ## Targets and results
 
-| target | specification | measured (release 4.1) | run |
+| target | specification | measured (release 4.2) | run |
 |---|---|---|---|
-| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.032 (+0.220) ns; top +1.216 (+1.890) ns; flat +0.023 (+0.697) ns, figures at 8.695 ns in brackets | r14 |
-| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.047 ns; top +0.092 ns; flat +0.060 ns (SRAM inputs: +0.060 ns flat at worst) | r14 |
-| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.64 ns flat | r14 |
-| throughput | at most 2.0 core cycles per sample | 2.000 | bench `capacity`, r14 |
-| outline | release 3.0's (2.1's); goals 2,045,000 and 15,140,000 um2 | 4754.88 x 3167.64 um with 2.1's notch and 226 pins; channel 1524.96 x 1334.34 um with 2.1's 110 pins; 2,034,815 and 15,061,748 um2 | r14 |
-| channel size | ceiling 36,000 cells; start utilization at most 53.5% | 17,576 synthesized; 53.17% at the start of placement | r14 |
-| top own logic | ceiling 20,000 cells | 5,392 synthesized, 5,074 without buffers and ties | r14 |
-| spare cells | within 150 um of every row | worst 137.9 um (channel), 138.3 um (top); 851 and 1,288 spares | r14 |
-| plain channels between partitions | at most 30 um | 30.00 um (check_top) | r14 |
-| supply taps | five per rail on TopMetal2, tap edge only | 5 + 5 on the top edge (check_top) | r14 |
-| power at the peak workload | at most 24.5 mW a channel and 105.0 mW in all at 125 MHz | 24.06 mW a channel, 103.04 mW in all at 125 MHz; 23.81 and 101.92 mW at 115 MHz (release 3.0: 25.93 and 111.26 mW) | r14 |
-| static IR drop at 1.25 x peak workload (125 MHz) | 2% per rail | 0.614% (top 5.94 mV + channel 0.70 mV) | r14 |
-| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 16.2% (channel Metal1), 18.7% (top Metal1), 10.2% (top TopVia2) | r14 |
-| antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.99 of 200 at both levels | r14 |
-| DRC, LVS | clean | 0 markers and LVS pass at both levels | r14 |
-| equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r14 |
-| verification | self-checking bench | 12 runs at 8.000 ns; lines 99.8%, branches 98.9% (top), 100% and 99.4% (channel); mutants 28/30 and 19/20 (top), 30/30 and 19/20 (channel), at both grades | r14 |
+| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.032 (+0.220) ns; top +1.285 (+1.930) ns; flat +0.023 (+0.697) ns, figures at 8.695 ns in brackets | r15 |
+| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.047 ns; top +0.092 ns; flat +0.060 ns (SRAM inputs: +0.060 ns flat at worst) | r15 |
+| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.70 ns flat | r15 |
+| throughput | at most 2.0 core cycles per sample | 2.000 | bench `capacity`, r15 |
+| outline | release 3.0's (2.1's); goals 2,045,000 and 15,140,000 um2 | 4754.88 x 3167.64 um with 2.1's notch and 226 pins; channel 1524.96 x 1334.34 um with 2.1's 110 pins; 2,034,815 and 15,061,748 um2 | r15 |
+| channel size | ceiling 36,000 cells; start utilization at most 53.5% | 17,576 synthesized; 53.17% at the start of placement | r15 |
+| top own logic | ceiling 20,000 cells | 5,407 synthesized, 5,074 logic cells | r15 |
+| spare cells | within 150 um of every row | worst 137.9 um (channel), 138.2 um (top); 851 and 1,288 spares | r15 |
+| plain channels between partitions | at most 30 um | 30.00 um (check_top) | r15 |
+| supply taps | five per rail on TopMetal2, tap edge only | 5 + 5 on the top edge, each open to the chip on TopMetal2 from beyond the edge (check_top, with the abstract) | r15 |
+| power at the peak workload | at most 24.5 mW a channel and 105.0 mW in all at 125 MHz | 24.06 mW a channel, 103.16 mW in all at 125 MHz; 23.81 and 102.03 mW at 115 MHz (release 3.0: 25.93 and 111.26 mW) | r15 |
+| static IR drop at 1.25 x peak workload (125 MHz) | 2% per rail | 0.599% (top 5.77 mV + channel 0.70 mV) | r15 |
+| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 16.2% (channel Metal1), 16.0% (top Metal1), 9.9% (top TopVia2, under a VSS tap) | r15 |
+| antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.99 of 200 at both levels | r15 |
+| DRC, LVS | clean | 0 markers and LVS pass at both levels | r15 |
+| equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r15 |
+| verification | self-checking bench | 12 runs at 8.000 ns; lines 99.8%, branches 98.9% (top), 100% and 99.4% (channel); mutants 28/30 and 19/20 (top), 30/30 and 19/20 (channel), at both grades | r15 |
 
 ## What is closed and what is open
 
@@ -134,12 +140,11 @@ the holding gates open). The sign-off's `rtl` check of the channel is not a full
 133 of its 9,913 compare points (`half_low` bits of the first slope's
 correlator) rest on 20,000 random cycles; `make signoff` proves both routed
 netlists equal to the RTL with the equivalence checker instead (only exit 0
-passes). `u_ch2`'s registers come 0.16 ns after those of the other three
-copies (routed, slow corner): its pin lies 800 um from the hub, and its
-1,850 um pin net from the shared tap adds wire delay and slew that the other
-pins do not see; the layout tool's estimate reads such a net, routed on Metal5
-and TopMetal1, about four times too resistive, so the tap step cannot balance
-it (runs/r13_release_4_0.rst, runs 4 and 5).
+passes). The copies' registers are not balanced as closely as in release 4.1: at the
+slow corner `u_ch1`'s reach 0.300 ns before the mean of all register clock
+pins and the top's own 0.188 ns after it, within the 0.5 ns limit. The top's
+tree was built again for the new layout, and the cause of the shift was not
+traced (runs/r15_release_4_2.rst).
 Setup at 125 MHz is +0.032 ns in the channel and +0.023 ns flat, on the
 correlator accumulate. A
 register write and a discard cannot meet in one cycle at the ports, so that
@@ -172,8 +177,9 @@ constraint checks must reject). Other targets:
     make spare-report LEVEL=rim_top # spare count, area, tie fanout, reach and port cover
     make antenna-strict-top         # strict antenna check at 90% (antenna-strict-channel for the channel)
     make equiv-final                # routed netlists of both levels against the RTL
-    make compare-release-3-0        # each changed unit, the channel and the top proved against release 3.0
-    make compare-lockstep           # releases 4.0 and 3.0 side by side under the bench, every output on every edge
+    make compare-release-3-0        # each changed unit, the channel and the top proved against release 3.0 (with the register port's mend)
+    make compare-lockstep           # this top and release 3.0's (with the mend) under the bench, every output on every edge
+    make picture-taps               # build/rim_top/taps.png, the first tap pair with its supply wiring
     make prove-mutants              # proofs of the surviving mutants (tests/mutants/) against the RTL
     make synth-channel-long         # RIM-L's 1024-sample channel through synthesis (synth-top-long for its top)
     make compare-netlists REFERENCE=DIR   # both levels' synthesized netlists against those kept in DIR
