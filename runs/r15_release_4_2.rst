@@ -89,8 +89,8 @@ checks' lines::
   ok   em: TopVia2     9.88% of 10 mA/cut (at most 70%): 0.9879 mA/cut at 1.25 x workload, VSS (1057.22, 3125.62)-(1056.95, 3127.64)
   CLOCK ok   u_ch1  2806 pins, insertion 2.816 ns (2.604 to 2.906), spread 0.302 ns, worst 0.300 ns from the mean
   CLOCK ok   top    1223 pins, insertion 2.986 ns (2.899 to 3.092), spread 0.193 ns, worst 0.188 ns from the mean
-  release    rim_reg_port      exit 0      0.8 s  EQUIVALENT (exit 0)
-  release    rim_channel       exit 0      0.2 s  EQUIVALENT (exit 0)
+  release    rim_reg_port      exit 0      0.8 s
+  release    rim_channel       exit 0      0.2 s
   the lockstep comparison rejects the copy that holds reg_rdata as expected
 
 .. list-table::
