@@ -218,9 +218,10 @@ each on a partition pin of its net and joined to it by TopVia2 arrays. The
 headers run inside the 60 um top margin, both on TopMetal1 and 24 um wide
 (wider TopMetal1 needs slits): VDD 4 to 28 um below the edge and VSS 31 to
 55 um below it. VDD straps pass over the VSS header to their own, and VSS
-straps end on theirs. Each rail has five taps, each a 36 um TopMetal2 pin from
+straps end on theirs. Each rail has five taps, each a 30 um TopMetal2 pin from
 the top edge itself down onto its own header (to 28 um for VDD, 55 um for VSS),
-so the chip reaches every tap on TopMetal2 without crossing the other rail. The
+so the chip reaches every tap on TopMetal2 without crossing the other rail. A
+VSS tap is 55 um long, so a wider tap would need slits (Slt.c.TM2). The
 taps are drawn on straps at x = 372.36, 1108.92, 1845.48, 2827.56 and
 4055.16 um (VDD) and 331.44, 1068.00, 1886.40, 2786.64 and 4014.24 um (VSS).
 The left column feeds ``u_ch0`` and ``u_ch3``, so two taps lie over it. None

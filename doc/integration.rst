@@ -707,13 +707,15 @@ flops.
 Supply
 ------
 
-Each rail has five taps on TopMetal2 along the top edge, 36 um wide. Every tap
+Each rail has five taps on TopMetal2 along the top edge, 30 um wide, the
+widest TopMetal2 that the kit allows without slits (rule Slt.c.TM2). Every tap
 starts at the edge itself and runs down onto its own header on TopMetal1, a
 VDD tap to 28 um below the edge and a VSS tap to 55 um. The chip connects each
 tap on TopMetal2 from beyond the top edge, by abutment or by a wire that comes
-straight down onto it, and never crosses the other rail there. Each VDD tap
-stands 4.92 um from a VSS tap on the neighbouring strap. The abstract
-(rim_top.lef) carries every tap as a pin and obstructs TopMetal2 everywhere
+straight down onto it, and never crosses the other rail there. A chip wire
+that meets a tap forms one shape with it, so the pair needs slits wherever it
+is over 30 um wide in both directions. Each VDD tap stands 10.92 um from a VSS
+tap on the neighbouring strap. The abstract (rim_top.lef) carries every tap as a pin and obstructs TopMetal2 everywhere
 else over the outline, with an opening 2 um wider than each tap on either side
 and below it, from the tap up to the edge. The currents below are those through
 each tap's shape in the current files of the release 4.2 top's sign-off at

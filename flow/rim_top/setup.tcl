@@ -58,7 +58,7 @@ set rim_header_vdd {4.0 28.0}   ;# TopMetal1, from the top edge down
 set rim_header_vss {31.0 55.0}  ;# TopMetal1; both under the 30 um that needs slits
 set rim_strap_side_gap 5.0      ;# strap edge to the die's sides
 set rim_taps_per_rail 5
-set rim_tap_width 36.0          ;# a VDD and a VSS tap side by side on neighbouring straps, 4.92 um apart
+set rim_tap_width 30.0          ;# widest TopMetal2 without slits
 set rim_column_current {2.0 1.5 1.0}  ;# left column with u_ch0, u_ch3; u_ch1 with the hub; u_ch2
 
 # PLACEMENT
