@@ -965,7 +965,7 @@ compare-lockstep: $(NEW_RENAMED)/files.txt $(OLD_RENAMED)/files.txt $(HELD_RENAM
 # out beside the channel's. The strict antenna checks, which run on one core
 # for 10 to 15 minutes each, go beside the sign-off runs. Every step runs even
 # when an earlier one fails, and the target fails if any did. A release passes
-# SIGNOFF_FLAGS=--release.
+# SIGNOFF_FLAGS=--release, and then also runs drc-extra on both levels.
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff_pair = signoff run signoff/$(1)_125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1)_125.log 2>&1 & grade_125=$$!; \
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1 || status=1; \
@@ -980,10 +980,12 @@ signoff:
 	$(call signoff_pair,rim_channel); \
 	wait $$top_layout || { status=1; tail -20 $(BUILD)/top_layout.log; }; \
 	$(MAKE) antenna-strict-top > $(BUILD)/antenna_strict_top.log 2>&1 & antenna_top=$$!; \
+	$(if $(filter --release,$(SIGNOFF_FLAGS)),$(MAKE) drc-extra-levels > $(BUILD)/drc_extra.log 2>&1 & drc_extra=$$!;) \
 	$(call signoff_pair,rim_top); \
 	$(MAKE) -k handoff || status=1; \
 	wait $$antenna_channel || status=1; \
 	wait $$antenna_top || status=1; \
+	$(if $(filter --release,$(SIGNOFF_FLAGS)),wait $$drc_extra || status=1; cat $(BUILD)/drc_extra.log;) \
 	for log in antenna_strict_channel antenna_strict_top; do \
 	  grep -h '^ANTENNA' $(BUILD)/$$log.log || status=1; \
 	done; \
@@ -1000,6 +1002,34 @@ signoff:
 	$(MAKE) check-current-density LEVEL=rim_channel SIGNOFF_RUN=$(BUILD)/signoff/rim_channel_125 CHANNEL_RUN=$(BUILD)/signoff/rim_channel_125 || status=1; \
 	$(MAKE) check-current-density LEVEL=rim_top SIGNOFF_RUN=$(BUILD)/signoff/rim_top_125 CHANNEL_RUN=$(BUILD)/signoff/rim_channel_125 || status=1; \
 	exit $$status
+
+# KIT'S EXTRA RULES
+# A release of over 10,000 cells leaves the kit's extra DRC rules out, the
+# metal slit rules among them. Both levels' configurations turn them on, so a
+# sign-off run of drc alone without --release runs them on the same GDS. The
+# layout is the same at both grades. The top's run needs the channel's
+# sign-off report, which holds the channel's GDS to its drc and lvs.
+DRC_EXTRA_JOBS ?= $(SIGNOFF_JOBS)
+
+drc-extra:
+	@test -n "$(LEVEL)" || { echo "drc-extra needs LEVEL=rim_channel or LEVEL=rim_top"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --only drc -v -j $(DRC_EXTRA_JOBS) --out $(BUILD)/signoff/$(LEVEL)_drc \
+	  > $(BUILD)/signoff_$(LEVEL)_drc.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|FAIL|PASS) +drc|^SIGNOFF' $(BUILD)/signoff_$(LEVEL)_drc.log; \
+	  if grep -q 'extra rules were not run' $(BUILD)/signoff_$(LEVEL)_drc.log; then \
+	    echo "drc-extra: the kit's extra rules did not run on $(LEVEL)"; status=1; \
+	  fi; \
+	  exit $$status
+
+drc-extra-levels:
+	status=0; \
+	$(MAKE) drc-extra LEVEL=rim_channel > $(BUILD)/drc_extra_rim_channel.log 2>&1 & channel=$$!; \
+	$(MAKE) drc-extra LEVEL=rim_top > $(BUILD)/drc_extra_rim_top.log 2>&1 || status=1; \
+	wait $$channel || status=1; \
+	cat $(BUILD)/drc_extra_rim_channel.log $(BUILD)/drc_extra_rim_top.log; \
+	exit $$status
+
+.PHONY: drc-extra drc-extra-levels
 
 # LATER STAGES
 # Clock tree, routing, GDS and hand-off views of each level.

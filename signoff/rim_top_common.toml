@@ -81,7 +81,8 @@ workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
-# Both levels are over 10,000 cells, so the kit's extra rules are left out as
-# at a release; the channel's GDS passed them in full in run r05.
+# Both levels are over 10,000 cells, and a release then leaves the kit's extra
+# rules out. They run at every other sign-off run, and a release runs them by
+# make drc-extra on each level's GDS.
 [decks]
-extra_rules = false
+extra_rules = true

@@ -172,7 +172,8 @@ constraint checks must reject). Other targets:
 
     make place-channel place-top    # synthesis to placement with spares, both levels
     make signoff                    # both levels to GDS and views, four sign-offs and own checks
-    make signoff SIGNOFF_FLAGS=--release   # the same, at the release bars
+    make signoff SIGNOFF_FLAGS=--release   # the same, at the release bars, with drc-extra
+    make drc-extra LEVEL=rim_top    # the sign-off's drc alone with the kit's extra rules, which a release leaves out
     make handoff                    # build/handoff/LEVEL: GDS, LEF, Liberty, netlist, SPEF, SDC, manifest
     make spare-report LEVEL=rim_top # spare count, area, tie fanout, reach and port cover
     make antenna-strict-top         # strict antenna check at 90% (antenna-strict-channel for the channel)
