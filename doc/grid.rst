@@ -3,8 +3,8 @@ Power grid as built
 
 This note describes the supply grid of ``rim_channel`` and ``rim_top`` as the
 flow draws it (flow/rim_channel/pdn.tcl, flow/rim_top/pdn.tcl) and its results
-at the peak workload. Release 4.2's results are in the section "Release 4.2",
-release 4.0's in the section "Release 4.0",
+at the peak workload. Release 4.3's results are in the section "Release 4.3",
+release 4.2's in the section "Release 4.2", release 4.0's in the section "Release 4.0",
 release 3.0's in the section "Release 3.0"
 (run r12). The tables after it are release 2.1's, from run r11, unless another
 run is named (runs/): the channel's from the sign-off of release 2.0's
@@ -17,6 +17,39 @@ spare cells of the routed release 2.0 top in signal wiring alone. None of its
 137 rerouted nets is a supply net, and the supply wiring in its DEF is the
 same as release 2.0's, so the grid, the taps and the channels are those of
 release 2.0.
+
+Release 4.3
+-----------
+
+Release 4.3 narrows the top's taps from 36 to 30 um, since a VSS tap runs
+55 um from the edge to its header and TopMetal2 over 30 um wide in both
+directions needs slits (Slt.c.TM2). Everything else in both grids is release
+4.2's. Figures are those of the release run r17 (check_current_density at
+125 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.2 (r15)
+     - release 4.3 (r17)
+     - limit
+   * - total drop at 1.25 times, worst rail
+     - 6.47 mV (0.599%): top 5.77 + channel 0.70 mV
+     - 6.50 mV (0.602%): top 5.80 + channel 0.70 mV
+     - 2% (21.6 mV)
+   * - TopVia2 under a tap, worst density
+     - 9.9% (VSS tap at x = 1068.00 um)
+     - 12.9% (VDD tap at x = 1108.92 um)
+     - 70%
+   * - worst density, top, anywhere
+     - 16.0% (Metal1)
+     - 16.0% (Metal1)
+     - 70%
+
+A 30 um tap meets its 24 um header through 12 by 15 TopVia2 cuts, against 12
+by 18 before, so each cut carries a fifth more of the tap's current on
+average.
 
 Release 4.2
 -----------

@@ -718,8 +718,8 @@ is over 30 um wide in both directions. Each VDD tap stands 10.92 um from a VSS
 tap on the neighbouring strap. The abstract (rim_top.lef) carries every tap as a pin and obstructs TopMetal2 everywhere
 else over the outline, with an opening 2 um wider than each tap on either side
 and below it, from the tap up to the edge. The currents below are those through
-each tap's shape in the current files of the release 4.2 top's sign-off at
-125 MHz in run r15, at the peak workload of 103.16 mW (four channels at
+each tap's shape in the current files of the release 4.3 top's sign-off at
+125 MHz in run r17, at the peak workload of 103.16 mW (four channels at
 24.06 mW each, with every SRAM at its peak access count, and the hub;
 doc/grid.rst), scaled by 1.25 (check_current_density).
 
@@ -733,29 +733,29 @@ doc/grid.rst), scaled by 1.25 (check_current_density).
      - VSS current at 1.25 x peak (mA)
    * - 1
      - 372.36
-     - 25.67
+     - 25.69
      - 331.44
-     - 24.85
+     - 24.78
    * - 2
      - 1108.92
-     - 26.47
+     - 26.43
      - 1068.00
-     - 27.86
+     - 27.92
    * - 3
      - 1845.48
-     - 20.99
+     - 21.05
      - 1886.40
-     - 19.78
+     - 19.75
    * - 4
      - 2827.56
-     - 21.68
+     - 21.63
      - 2786.64
-     - 21.74
+     - 21.79
    * - 5
      - 4055.16
      - 24.60
      - 4014.24
-     - 25.17
+     - 25.15
    * - all
      -
      - 119.40
@@ -764,13 +764,13 @@ doc/grid.rst), scaled by 1.25 (check_current_density).
 
 Every drop figure holds the taps at the ideal supply (1.08 V and 0 V at the
 slow corner, no package). At 1.25 times the workload the worse rail drops
-5.77 mV in the top and 0.70 mV in the channel, 6.47 mV (0.599%), against the
-2% limit of 21.6 mV (run r15, check_current_density). The chip's own drop up
+5.80 mV in the top and 0.70 mV in the channel, 6.50 mV (0.602%), against the
+2% limit of 21.6 mV (run r17, check_current_density). The chip's own drop up
 to the taps adds to ours. If the chip holds the same 2% from its pads to our
-cells, its grid and package may drop up to 15.13 mV to each tap at 1.25 times
-the peak workload. The worst current density at that load is 9.9% of the DC
-limit in the TopVia2 arrays under a VSS tap and 16.2% (Metal1 in a channel)
-anywhere, against 70% (run r15).
+cells, its grid and package may drop up to 15.10 mV to each tap at 1.25 times
+the peak workload. The worst current density at that load is 12.9% of the DC
+limit in the TopVia2 arrays under a VDD tap and 16.2% (Metal1 in a channel)
+anywhere, against 70% (run r17).
 
 Antennas at the ports
 ---------------------

@@ -323,6 +323,17 @@ for the SRAM inputs. Area is the placed standard-cell area without macros.
      - 0
      - 380,509 channel, 234,716 top (cell area, sign-off)
 
+   * - r17, release 4.3
+     - 83abe49
+     - both levels
+     - make signoff --release from a clean checkout, empty HOME; all four sign-offs, drc with the kit's extra rules on both levels and every own check pass, 124 min 28 s; the top's taps 30 um wide, the rest of both layouts as in release 4.2
+     - channel +0.032 (+0.220); top +1.285 (+1.930), flat +0.023 (+0.697)
+     - 0
+     - channel +0.047; top +0.092 (flat +0.060)
+     - none reported
+     - 0, the kit's extra rules included
+     - 380,509 channel, 234,716 top (cell area, sign-off)
+
 runs/signoff.csv is written by the sign-off command's ``--record`` option and
 holds the figures that its ``record`` check compares.
 
@@ -330,4 +341,5 @@ Records: ``r01_num_slopes.rst``, ``r02_placement.rst``, ``r03_ir_estimate.rst``,
 ``r04_top_routed.rst``, ``r05_signoff.rst``, ``r06_top_signoff.rst``,
 ``r07_make_signoff.rst``, ``r08_closure.rst``, ``r09_release_1_1.rst``,
 ``r10_release_2_0.rst``, ``r11_release_2_1.rst``, ``r12_release_3_0.rst``,
-``r13_release_4_0.rst``, ``r14_release_4_1.rst``, ``r15_release_4_2.rst``.
+``r13_release_4_0.rst``, ``r14_release_4_1.rst``, ``r15_release_4_2.rst``,
+``r17_release_4_3.rst``. Run r16 is kept for RIM-L's first full pass.
