@@ -8,37 +8,42 @@ and smoothed backward over the stored chirp. It is built in IHP SG13G2 for a 125
 clock, and the same layouts are signed off at 115 MHz: one partition,
 `rim_channel` with five SRAM macros, placed four times under `rim_top`.
 
-![rim_top, release 4.2](doc/images/rim_top_4_2.png)
+![rim_top, release 4.3](doc/images/rim_top_4_3.png)
 
-**Status: signed off, release 4.2.** Release 4.2 is commit 8aab87f: one
+**Status: signed off, release 4.3.** Release 4.3 is commit 83abe49: one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it built both
 levels and gave SIGNOFF PASS on `rim_channel_125`, `rim_top_125` (clk_core at
 8.000 ns) and `rim_channel`, `rim_top` (8.695 ns) at the release bars, the
-power goals included, with every one of our own checks passing
-(runs/r15_release_4_2.rst). Every figure below comes from that run unless it
+power goals included, passed the sign-off's drc with the kit's extra rules on
+both levels (`make drc-extra`), and every one of our own checks
+(runs/r17_release_4_3.rst). Every figure below comes from that run unless it
 names another.
 
-Release 4.2 mends two faults of release 4.1 in the top. The register port no
-longer carries out again, after a core reset, a request that the host still
-holds after its `reg_ack`. The top's supply header is drawn anew: both headers
-lie on TopMetal1, and each of the ten taps is a TopMetal2 pin from the top edge
-down onto its own header, so the chip reaches every tap on TopMetal2 without
-crossing the other rail, and the abstract leaves each tap open
-(doc/integration.rst, "Supply"). `ID` still reads 0x5233, and the channel's
-layout is release 4.1's byte for byte. At the peak workload at 125 MHz a
-channel takes 24.06 mW and the top 103.16 mW (goals 24.5 and 105.0 mW).
+Release 4.3 mends one fault of release 4.2. Its five VSS taps, 36 um wide and
+55 um long on TopMetal2, broke the kit's slit rule Slt.c.TM2, which allows
+30 um in both directions. The release sign-off leaves the kit's extra rules,
+where the slit rules are, out at this size, so a release now also runs them
+on both levels. The taps are 30 um wide. The function (`ID` still reads
+0x5233), the channel's layout and the top's placement and signal wiring are
+release 4.2's. At the peak workload at 125 MHz a channel takes 24.06 mW and
+the top 103.16 mW (goals 24.5 and 105.0 mW).
 
 Known weaknesses: the copies' registers no longer arrive together at the slow
 corner. Against the mean of all register clock pins, `u_ch1`'s reach 0.300 ns
 early at worst and the top's own 0.188 ns late (clock hierarchy check, limit
 0.5 ns, cause not traced); setup at 125 MHz is thin (+0.032 ns in the channel, +0.023 ns flat);
 four mutants survive (top 6, 24 and 106, channel 98), and the equivalence
-checker found no answer for any of them. The run records give the causes.
+checker found no answer for any of them. The GDS has no metal fill and metal
+density is not checked. The run records give the causes.
 
-![rim_top's first tap pair, release 4.2: the VSS tap (left) and the VDD tap, TopMetal2 from the top edge onto the two TopMetal1 headers](doc/images/rim_top_taps_4_2.png)
+![rim_top's first tap pair, release 4.3: the VSS tap (left) and the VDD tap, TopMetal2 from the top edge onto the two TopMetal1 headers](doc/images/rim_top_taps_4_3.png)
 
 Earlier releases, each in a line:
 
+* Release 4.2, commit 8aab87f (run r15): the register port's held request
+  mended, both headers on TopMetal1 and each tap open to the chip from the
+  edge; its 36 um VSS taps break Slt.c.TM2. Top setup +1.285 ns, hold
+  +0.092 ns, 103.16 mW, 0.599% drop.
 * Release 4.1, commit 8fccf07 (run r14): release 4.0's function and layouts
   with the project's own bench and its new tests; top setup +1.216 ns, hold
   +0.092 ns, 103.04 mW, 0.614% drop.
@@ -57,8 +62,8 @@ Earlier releases, each in a line:
 * Release 1.0, commit 7eb2a5a (run r08): setup +1.610 ns, hold +0.112 ns,
   106.26 mW, 0.61% drop.
 
-Release 4.1 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
-checkout of commit 8fccf07. Release 4.0 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
+Release 4.2 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
+checkout of commit 8aab87f, and release 4.1 from one of commit 8fccf07. Release 4.0 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
 checkout of commit a63655e without the later lock (which holds the RIM-L
 limits and no longer the bench); its sign-off there compares no lock.
 Release 3.0 is rebuilt with `make signoff SIGNOFF_FLAGS=--release` from a
@@ -90,25 +95,25 @@ layout or sign-off yet, and its RTL is not frozen.
 
 ## Targets and results
 
-| target | specification | measured (release 4.2) | run |
+| target | specification | measured (release 4.3) | run |
 |---|---|---|---|
-| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.032 (+0.220) ns; top +1.285 (+1.930) ns; flat +0.023 (+0.697) ns, figures at 8.695 ns in brackets | r15 |
-| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.047 ns; top +0.092 ns; flat +0.060 ns (SRAM inputs: +0.060 ns flat at worst) | r15 |
-| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.70 ns flat | r15 |
-| throughput | at most 2.0 core cycles per sample | 2.000 | bench `capacity`, r15 |
-| outline | release 3.0's (2.1's); goals 2,045,000 and 15,140,000 um2 | 4754.88 x 3167.64 um with 2.1's notch and 226 pins; channel 1524.96 x 1334.34 um with 2.1's 110 pins; 2,034,815 and 15,061,748 um2 | r15 |
-| channel size | ceiling 36,000 cells; start utilization at most 53.5% | 17,576 synthesized; 53.17% at the start of placement | r15 |
-| top own logic | ceiling 20,000 cells | 5,407 synthesized, 5,074 logic cells | r15 |
-| spare cells | within 150 um of every row | worst 137.9 um (channel), 138.2 um (top); 851 and 1,288 spares | r15 |
-| plain channels between partitions | at most 30 um | 30.00 um (check_top) | r15 |
-| supply taps | five per rail on TopMetal2, tap edge only | 5 + 5 on the top edge, each open to the chip on TopMetal2 from beyond the edge (check_top, with the abstract) | r15 |
-| power at the peak workload | at most 24.5 mW a channel and 105.0 mW in all at 125 MHz | 24.06 mW a channel, 103.16 mW in all at 125 MHz; 23.81 and 102.03 mW at 115 MHz (release 3.0: 25.93 and 111.26 mW) | r15 |
-| static IR drop at 1.25 x peak workload (125 MHz) | 2% per rail | 0.599% (top 5.77 mV + channel 0.70 mV) | r15 |
-| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 16.2% (channel Metal1), 16.0% (top Metal1), 9.9% (top TopVia2, under a VSS tap) | r15 |
-| antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.99 of 200 at both levels | r15 |
-| DRC, LVS | clean | 0 markers and LVS pass at both levels | r15 |
-| equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r15 |
-| verification | self-checking bench | 12 runs at 8.000 ns; lines 99.8%, branches 98.9% (top), 100% and 99.4% (channel); mutants 28/30 and 19/20 (top), 30/30 and 19/20 (channel), at both grades | r15 |
+| core clock, setup, slow corner (max RC) with OCV | 8.000 ns and 8.695 ns met | channel +0.032 (+0.220) ns; top +1.285 (+1.930) ns; flat +0.023 (+0.697) ns, figures at 8.695 ns in brackets | r17 |
+| hold, fast corner (min RC) | met, 50 ps uncertainty | channel +0.047 ns; top +0.092 ns; flat +0.060 ns (SRAM inputs: +0.060 ns flat at worst) | r17 |
+| modes | func, shift, bist | all three timed at three corners at both grades; shift +19.70 ns flat | r17 |
+| throughput | at most 2.0 core cycles per sample | 2.000 | bench `capacity`, r17 |
+| outline | release 3.0's (2.1's); goals 2,045,000 and 15,140,000 um2 | 4754.88 x 3167.64 um with 2.1's notch and 226 pins; channel 1524.96 x 1334.34 um with 2.1's 110 pins; 2,034,815 and 15,061,748 um2 | r17 |
+| channel size | ceiling 36,000 cells; start utilization at most 53.5% | 17,576 synthesized; 53.17% at the start of placement | r17 |
+| top own logic | ceiling 20,000 cells | 5,407 synthesized, 5,074 logic cells | r17 |
+| spare cells | within 150 um of every row | worst 137.9 um (channel), 138.2 um (top); 851 and 1,288 spares | r17 |
+| plain channels between partitions | at most 30 um | 30.00 um (check_top) | r17 |
+| supply taps | five per rail on TopMetal2, tap edge only | 5 + 5 on the top edge, each 30 um wide and open to the chip on TopMetal2 from beyond the edge (check_top, with the abstract) | r17 |
+| power at the peak workload | at most 24.5 mW a channel and 105.0 mW in all at 125 MHz | 24.06 mW a channel, 103.16 mW in all at 125 MHz; 23.81 and 102.03 mW at 115 MHz (release 3.0: 25.93 and 111.26 mW) | r17 |
+| static IR drop at 1.25 x peak workload (125 MHz) | 2% per rail | 0.602% (top 5.80 mV + channel 0.70 mV) | r17 |
+| current density at 1.25 x peak workload (125 MHz) | under 70% of the DC limit | worst 16.2% (channel Metal1), 16.0% (top Metal1), 12.9% (top TopVia2, under a VDD tap) | r17 |
+| antennas | kit rules, and 90% of each rule under the strict reading | no net over the limit; strict check worst 169.99 of 200 at both levels | r17 |
+| DRC, LVS | clean | 0 markers at both levels, the kit's extra rules included (`make drc-extra`); LVS pass at both levels | r17 |
+| equivalence | routed netlists equal to the RTL | the equivalence checker ends with exit 0 on both levels (the top with the channels boxed) | r17 |
+| verification | self-checking bench | 12 runs at 8.000 ns; lines 99.8%, branches 98.9% (top), 100% and 99.4% (channel); mutants 28/30 and 19/20 (top), 30/30 and 19/20 (channel), at both grades | r17 |
 
 ## What is closed and what is open
 
