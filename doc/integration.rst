@@ -715,8 +715,8 @@ tap on TopMetal2 from beyond the top edge, by abutment or by a wire that comes
 straight down onto it, and never crosses the other rail there. A chip wire
 that meets a tap forms one shape with it, so the pair needs slits wherever it
 is over 30 um wide in both directions. Each VDD tap stands 10.92 um from a VSS
-tap on the neighbouring strap. The abstract (rim_top.lef) carries every tap as a pin and obstructs TopMetal2 everywhere
-else over the outline, with an opening 2 um wider than each tap on either side
+tap on the neighbouring strap. The abstract (rim_top.lef) carries every tap
+as a pin and obstructs TopMetal2 everywhere else over the outline, with an opening 2 um wider than each tap on either side
 and below it, from the tap up to the edge. The currents below are those through
 each tap's shape in the current files of the release 4.3 top's sign-off at
 125 MHz in run r17, at the peak workload of 103.16 mW (four channels at

@@ -40,7 +40,7 @@ to_ns = "steady_to_ns"
 # [power.macro_mw], derived by scripts/sram_addition.py from that grade's run.
 
 # Both levels are over 10,000 cells, and a release then leaves the kit's extra
-# rules out. They run at every other sign-off run, and a release runs them by
-# make drc-extra on each level's GDS.
+# rules out. They run in every sign-off run without --release, and a release
+# runs them by make drc-extra on each level's GDS.
 [decks]
 extra_rules = true

@@ -82,7 +82,7 @@ from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 
 # Both levels are over 10,000 cells, and a release then leaves the kit's extra
-# rules out. They run at every other sign-off run, and a release runs them by
-# make drc-extra on each level's GDS.
+# rules out. They run in every sign-off run without --release, and a release
+# runs them by make drc-extra on each level's GDS.
 [decks]
 extra_rules = true
